@@ -1,6 +1,7 @@
 # FLOW
 FLOW_HOME ?= /opt/orfs/flow
-WORK_HOME := $(CURDIR)/build/flow
+WORK_HOME ?= $(CURDIR)/build/flow
+NUM_CORES ?= 8
 RESULTS   := $(WORK_HOME)/results/asap7/dogpf/base
 LOGS      := $(WORK_HOME)/logs/asap7/dogpf/base
 STAMPS    := $(WORK_HOME)/stamps
@@ -10,7 +11,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
