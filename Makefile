@@ -13,19 +13,32 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
+# Stages from the clock tree on read flow/layout.mk, which includes the placement settings, so that
+# a change there leaves synthesis and placement alone.
+LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk design.json
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl
 PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl
+CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
+FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan early ir-estimate \
+.PHONY: synth floorplan place cts grt route final gds signoff ci-flow check-flow check-floorplan early ir-estimate \
 	function xcheck cases ci picture FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the digest of its inputs changes, so a stage
@@ -38,6 +51,8 @@ $(STAMPS)/%.sha: FORCE
 $(STAMPS)/synth.sha: STAMP_INPUTS = $(SYNTH_INPUTS)
 $(STAMPS)/floorplan.sha: STAMP_INPUTS = $(FLOORPLAN_INPUTS)
 $(STAMPS)/place.sha: STAMP_INPUTS = $(PLACE_INPUTS)
+$(STAMPS)/cts.sha: STAMP_INPUTS = $(CTS_INPUTS)
+$(STAMPS)/finish.sha: STAMP_INPUTS = $(FINISH_INPUTS)
 
 # STAGES
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
@@ -48,6 +63,21 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(LAYOUT_ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(LAYOUT_ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish.sha
+	$(LAYOUT_ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(LAYOUT_ORFS) do-gds
 
 # FLOW CHECKS
 # check_flow fails on a constraint that matches nothing, an unconstrained

@@ -281,6 +281,14 @@ Each macro sits in a wrapper with a functional port and a BIST port. Read
 data is registered in the wrapper, so it is seen two cycles after the read.
 The fakeram models have only a typical view, so sign-off derates them by 10%.
 
+Every macro input needs about 50 ps of hold at every corner. The macros' clock
+pins are therefore taken off the clock before the tree is built and hung on it
+afterwards, on the branch of their own driving flops that arrives about 50 ps
+before those flops. Data launched by those flops then has about 8 ps of hold
+to cover instead of about 58 ps with aligned clocks. The 50 ps come out of the
+setup budget of the macro inputs, and the read path, which the wrapper's
+register captures on the flop clock, gains them.
+
 Floorplan
 ---------
 

@@ -65,3 +65,10 @@ name = ["ahb_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# ROUTING LAYERS
+# Signals and the clock use M1 to M7, and M8 and M9 carry only the supply mesh.
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"

@@ -1,0 +1,21 @@
+# SETTINGS UP TO PLACEMENT
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# The tree is built on placed flops, the RAMs are hung on it afterwards, and timing is repaired only
+# once the constraints have been read again with the tree in place.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_REPORT_METRICS    = 1
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
