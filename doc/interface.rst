@@ -269,12 +269,28 @@ Shift-DR.
 Data registers shift in from ``tap_tdi`` at their most significant bit and
 out at bit 0 on ``tap_tdo``.
 
-A BIST request crosses to ``clk`` by a four-phase handshake: the TAP holds a
-request level until the ``clk`` side returns it through its own synchronizer.
-The ``clk`` side starts on a rising edge of the synchronized request. The BIST
-status returns to ``tck`` through synchronizers, and the fail bits are loaded
-into the TAP only when the synchronized done bit is 1, so a capture shows
-either the previous state or a complete result.
+A BIST request crosses to ``clk`` by a four-phase level handshake, with a
+two-stage synchronizer on each side:
+
+- The TAP raises its request at an Update-DR of MBIST_CTRL with bit 0 set, but
+  only while its synchronized acknowledge is low. An Update-DR while the
+  acknowledge is still seen high raises nothing and is lost.
+- The TAP holds the request until it sees the acknowledge high, and then
+  lowers it.
+- The ``clk`` side starts a run, or refuses it as in Memory BIST, when it sees
+  the request rise. It raises the acknowledge in the same cycle and lowers it
+  when it sees the request fall.
+
+A request that the ``clk`` side sees high while its internal reset is asserted
+is acknowledged after the reset without starting a run, and MBIST_STATUS keeps
+its reset value. ``tap_trst_n`` lowers the request and sets the TAP's
+synchronized acknowledge to 1, so a new request waits until the ``clk`` side's
+acknowledge is seen low. A run that has started is not affected by
+``tap_trst_n``.
+
+The BIST status returns to ``tck`` through synchronizers, and the fail bits
+are loaded into the TAP only when the synchronized done bit is 1, so a capture
+shows either the previous state or a complete result.
 
 Requests that meet
 ==================
@@ -291,9 +307,11 @@ Requests that meet
    * - AHB-Lite access during BIST
      - served normally; a start is refused
    * - ``rst_n`` during a TAP to ``clk`` request
-     - the run stops or does not start; the request is not taken again after the reset
+     - the run stops or does not start, MBIST_STATUS reads 0, and the request is acknowledged without a run
    * - ``tap_trst_n`` during a TAP to ``clk`` request
-     - the run starts if the request reached the ``clk`` side first, and otherwise not; the order is free
+     - the request falls, and the run starts if the ``clk`` side saw it rise first and otherwise not (the order is free)
+   * - Update-DR of MBIST_CTRL while the TAP still sees the previous acknowledge high
+     - no request, and MBIST_STATUS is unchanged
    * - ``rs_ready`` or ``oc_ready`` low at a tile boundary
      - the stream stalls in order; the next tile's beats follow the held beat
    * - AHB-Lite transfer in the first cycle after ``rst_n`` rises

@@ -49,8 +49,6 @@ module dogpf_tap (
   logic [31:0] dr_shift;
 
   logic        acknowledge_sync;
-  logic        request_pending;
-  logic        request_start;
   logic        update_start;
   logic        busy_sync;
   logic        done_sync;
@@ -156,11 +154,14 @@ module dogpf_tap (
   end
 
   // BIST REQUEST HANDSHAKE
-  // An update that meets the tail of the previous handshake waits as pending, so it is not lost.
+  // An update is taken only while the acknowledge is seen low, and is otherwise dropped.
   assign update_start = (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr_shift[0];
-  assign request_start = (update_start || request_pending) && !mbist_request && !acknowledge_sync;
 
-  dogpf_sync u_acknowledge_sync (
+  // The acknowledge resets to 1, so that after tap_trst_n a new request waits until the clk side
+  // has lowered the acknowledge of the old one.
+  dogpf_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_acknowledge_sync (
     .clk   (tck),
     .rst_n (trst_n),
     .d     (mbist_acknowledge),
@@ -170,18 +171,10 @@ module dogpf_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_request <= 1'b0;
-      request_pending <= 1'b0;
-    end else begin
-      if (request_start) begin
-        mbist_request <= 1'b1;
-      end else if (acknowledge_sync) begin
-        mbist_request <= 1'b0;
-      end
-      if (request_start) begin
-        request_pending <= 1'b0;
-      end else if (update_start) begin
-        request_pending <= 1'b1;
-      end
+    end else if (acknowledge_sync) begin
+      mbist_request <= 1'b0;
+    end else if (update_start) begin
+      mbist_request <= 1'b1;
     end
   end
 
