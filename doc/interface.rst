@@ -28,7 +28,7 @@ constraints.
      - 1
      - async
      -
-     - reset of the ``clk`` domain, active low
+     - reset of the ``clk`` domain, active low, taken through a two-stage synchronizer
    * - ``in_valid``, ``in_data``
      - in
      - 1, 256
@@ -127,7 +127,9 @@ too. The occupancy of tile N and its resampled particles are two separate
 streams, and their order against each other is free.
 
 While the internal reset is asserted, ``in_ready``, ``rs_valid`` and
-``oc_valid`` are low.
+``oc_valid`` are low. It asserts two ``clk`` edges after ``rst_n`` is first
+sampled low, and beats that move before then are ordinary beats. The tile in
+flight is then discarded.
 
 With ``rs_ready`` and ``oc_ready`` high and no conflicts, the first resampled
 beat of a tile leaves the same number of cycles after the tile's last input
@@ -144,10 +146,11 @@ register returns the new value. A read of an unused address returns 0 and a
 write to it or to a read-only register is ignored.
 
 The address phase is taken whenever ``ahb_hready`` is high, and the register
-that holds it is outside the reset. While the internal reset is asserted a
-captured transfer waits in its data phase, with ``ahb_hreadyout`` low, and
-completes in the first cycle after the reset ends (DR7). While ``rst_n`` is
-low and no transfer has been captured, ``ahb_hreadyout`` is high.
+that holds it is outside the reset. A transfer whose data phase ends before the
+internal reset asserts completes normally. While the internal reset is
+asserted a captured transfer waits in its data phase, with ``ahb_hreadyout``
+low, and completes in the first cycle after the reset ends (DR7). While
+``rst_n`` is low and no transfer has been captured, ``ahb_hreadyout`` is high.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -314,5 +317,7 @@ Requests that meet
      - no request, and MBIST_STATUS is unchanged
    * - ``rs_ready`` or ``oc_ready`` low at a tile boundary
      - the stream stalls in order; the next tile's beats follow the held beat
+   * - beat or AHB-Lite transfer after ``rst_n`` falls and before the internal reset asserts
+     - completed as usual
    * - AHB-Lite transfer in the first cycle after ``rst_n`` rises
      - held in its data phase until the internal reset ends, then completed

@@ -362,13 +362,22 @@ Clocks and resets
 
 Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV.
 
-``rst_n`` resets the ``clk`` domain. It asserts the internal reset at once and
-is released through a two-stage synchronizer, so the internal reset lasts two
-``clk`` edges after ``rst_n`` rises. Every other ``clk`` register resets
-synchronously, so every one of them can be a scan flop. In test mode the
-internal reset follows ``rst_n`` directly. Every clock-gate enable is forced
-on while the internal reset is asserted (DR8). ``rst_n`` must stay low for at
-least 2 ``clk`` cycles with ``clk`` running.
+``rst_n`` resets the ``clk`` domain. It passes through two plain ``clk`` flops,
+the synchronizer stages, and the internal reset is the output of the second
+stage. The internal reset therefore asserts two ``clk`` edges after ``rst_n``
+is first sampled low and ends two edges after ``rst_n`` rises. Every other
+``clk`` register resets synchronously from it, so every one of them can be a
+scan flop, and the ports close with it: ``in_ready``, ``rs_valid`` and
+``oc_valid`` are low and ``ahb_hreadyout`` holds a captured transfer while it
+is asserted. Outside test mode no output of the ``clk`` domain changes except
+just after a rising edge of ``clk``. Every clock-gate enable is forced on while the
+internal reset is asserted (DR8).
+
+Until the internal reset asserts, the block works normally, and a transfer
+completed in that time is an ordinary transfer. The reset then discards the
+tile in flight. ``rst_n`` must stay low for at least 3 ``clk`` cycles with
+``clk`` running. In test mode the internal reset follows ``rst_n`` directly,
+so that scan controls it.
 
 ``tap_trst_n`` resets the TAP asynchronously and must stay low for at least
 one ``tck`` period. ``tap_tms`` held high for five ``tck`` edges has the same
@@ -378,7 +387,9 @@ A reset of one domain leaves the other running. ``rst_n`` alone clears the
 datapath, the registers and the BIST (a running BIST stops, and its status
 clears), and leaves the TAP and its instruction as they are. ``tap_trst_n``
 alone returns the TAP to Test-Logic-Reset with IDCODE, ends test mode, and
-leaves a running BIST and the datapath alone.
+leaves a running BIST and the datapath alone. What each reset does to a BIST
+request that is crossing between the domains is given with the handshake in
+the interface specification.
 
 Modes
 =====

@@ -152,11 +152,10 @@ module dogpf #(
   );
 
   // DATAPATH
-  // The internal reset asserts without a clock edge, so the registered
-  // handshakes are masked with it to close the ports at once.
   logic front_in_ready;
   logic front_oc_valid;
 
+  // Ports closed in reset
   assign in_ready = front_in_ready && !rst;
   assign oc_valid = front_oc_valid && !rst;
 

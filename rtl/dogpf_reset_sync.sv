@@ -8,12 +8,10 @@ module dogpf_reset_sync (
 
   logic [1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage <= 2'b00;
-    end else begin
-      stage <= {stage[0], 1'b1};
-    end
+  // Both stages are plain flops without a reset, so the internal reset asserts and releases only at
+  // clk edges and never moves an output between them.
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], rst_n};
   end
 
   // Scan capture must control the reset from the pin, so the bypass sits after the stages.

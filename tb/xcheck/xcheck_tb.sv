@@ -26,7 +26,7 @@ module xcheck_tb;
   logic         tap_tck = 1'b0;
   logic         tap_tms = 1'b1;
   logic         tap_tdi = 1'b0;
-  logic         tap_trst_n = 1'b0;
+  logic         tap_trst_n = 1'b1;
   logic         tap_tdo;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
@@ -91,10 +91,18 @@ module xcheck_tb;
     end
   end
 
+  // RESETS
+  // Both resets are held for their minimum lengths. tap_trst_n falls after time 0 so that the TAP's
+  // asynchronous reset sees an edge, and the test mode is known before the synchronizer's first edge.
   initial begin
-    repeat (20) @(posedge clk);
-    #40;
+    #0.1;
+    tap_trst_n = 1'b0;
+    #20;
     tap_trst_n = 1'b1;
+  end
+
+  initial begin
+    repeat (3) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
