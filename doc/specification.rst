@@ -52,7 +52,8 @@ is 258 beats, and at 64 cells 260.
      - unsigned weight
 
 A likelihood ``L`` is unsigned with 4 integer and 12 fraction bits, so 0x1000
-is 1.0.
+is 1.0. The weight update truncates the scaled weight toward zero and
+saturates it at 65,535.
 
 The framer counts beats. The first beat after reset is the first header beat
 of a tile, and every tile has exactly ``CELLS/16 + 256`` beats. There is no
@@ -187,9 +188,12 @@ empty slot gives the particle of the nearest written slot below it, carried
 across rows. Slot 0 is only empty when ``W = 0``, and then it, and every slot
 after it, gives the zero particle (all 64 bits 0).
 
-The packer sets the weight field of every particle to ``W >> 10``, the mean
-weight of the tile, and keeps the other fields as stored. The resampled tile
-is sorted by cell, since systematic resampling keeps the sorted order.
+The packer sets the weight field of every particle to the rounded mean weight
+of the tile, ``(W + 512) >> 10``, and to 1 where that is 0 but ``W > 0``. It
+keeps the other fields as stored. A tile that is fed back frame after frame
+keeps its mass, where a truncated mean would let the mass of a light tile
+fall to 0 within a few frames. The resampled tile is sorted by cell, since
+systematic resampling keeps the sorted order.
 
 A tile with ``W = 0`` (all weights 0, all likelihoods 0, or every particle
 leaving) therefore gives 256 beats of zeros and ``CELLS`` occupancy beats of mass 0,

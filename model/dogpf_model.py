@@ -39,6 +39,13 @@ def ceilpos(numerator, divisor):
     return (numerator - 1) // divisor + 1
 
 
+def output_weight(total):
+    # Rounded mean of the tile, kept at 1 for any mass so that a tile fed back keeps it.
+    if total == 0:
+        return 0
+    return max(1, (total + 512) >> 10)
+
+
 @dataclass
 class Particle:
     x: int          # 4.8 unsigned, cells
@@ -220,7 +227,7 @@ class Block:
         # resampler fill and packer
         written = [word is not None for word in slots]
         assert total == 0 or written[0]
-        mean_weight = total >> 10
+        mean_weight = output_weight(total)
         carry = 0
         resampled = []
         for word in slots:

@@ -198,6 +198,17 @@ module dogpf #(
     .set_free      (set_free)
   );
 
+  // OUTPUT WEIGHT
+  // The back end keeps only bits 25:10 of the total weight for the packer, so the rounded mean is
+  // formed here and passed in those bits. A tile with any mass gets an output weight of at least 1.
+  logic        weight_round_up;
+  logic [15:0] output_weight;
+  logic [25:0] back_weight;
+
+  assign weight_round_up = sc_w[9] || (sc_w[25:10] == 16'd0 && sc_w[8:0] != 9'd0);
+  assign output_weight = sc_w[25:10] + {15'd0, weight_round_up};
+  assign back_weight = {output_weight, 10'd0};
+
   dogpf_back u_back (
     .clk          (clk),
     .rst          (rst),
@@ -205,7 +216,7 @@ module dogpf #(
     .core_clk     (core_clk),
     .sc_start     (sc_start),
     .sc_set       (sc_set),
-    .sc_w         (sc_w),
+    .sc_w         (back_weight),
     .sc_beat      (sc_beat),
     .sc_valid     (sc_valid),
     .sc_slot      (sc_slot),
