@@ -52,7 +52,8 @@ is 258 beats, and at 64 cells 260.
      - unsigned weight
 
 A likelihood ``L`` is unsigned with 4 integer and 12 fraction bits, so 0x1000
-is 1.0.
+is 1.0. The weight update truncates the scaled weight toward zero and
+saturates it at 65,535.
 
 The framer counts beats. The first beat after reset is the first header beat
 of a tile, and every tile has exactly ``CELLS/16 + 256`` beats. There is no
@@ -187,9 +188,12 @@ empty slot gives the particle of the nearest written slot below it, carried
 across rows. Slot 0 is only empty when ``W = 0``, and then it, and every slot
 after it, gives the zero particle (all 64 bits 0).
 
-The packer sets the weight field of every particle to ``W >> 10``, the mean
-weight of the tile, and keeps the other fields as stored. The resampled tile
-is sorted by cell, since systematic resampling keeps the sorted order.
+The packer sets the weight field of every particle to the rounded mean weight
+of the tile, ``(W + 512) >> 10``, and to 1 where that is 0 but ``W > 0``. It
+keeps the other fields as stored. A tile that is fed back frame after frame
+keeps its mass, where a truncated mean would let the mass of a light tile
+fall to 0 within a few frames. The resampled tile is sorted by cell, since
+systematic resampling keeps the sorted order.
 
 A tile with ``W = 0`` (all weights 0, all likelihoods 0, or every particle
 leaving) therefore gives 256 beats of zeros and ``CELLS`` occupancy beats of mass 0,
@@ -370,13 +374,22 @@ Clocks and resets
 
 Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV.
 
-``rst_n`` resets the ``clk`` domain. It asserts the internal reset at once and
-is released through a two-stage synchronizer, so the internal reset lasts two
-``clk`` edges after ``rst_n`` rises. Every other ``clk`` register resets
-synchronously, so every one of them can be a scan flop. In test mode the
-internal reset follows ``rst_n`` directly. Every clock-gate enable is forced
-on while the internal reset is asserted (DR8). ``rst_n`` must stay low for at
-least 2 ``clk`` cycles with ``clk`` running.
+``rst_n`` resets the ``clk`` domain. It passes through two plain ``clk`` flops,
+the synchronizer stages, and the internal reset is the output of the second
+stage. The internal reset therefore asserts two ``clk`` edges after ``rst_n``
+is first sampled low and ends two edges after ``rst_n`` rises. Every other
+``clk`` register resets synchronously from it, so every one of them can be a
+scan flop, and the ports close with it: ``in_ready``, ``rs_valid`` and
+``oc_valid`` are low and ``ahb_hreadyout`` holds a captured transfer while it
+is asserted. Outside test mode no output of the ``clk`` domain changes except
+just after a rising edge of ``clk``. Every clock-gate enable is forced on while the
+internal reset is asserted (DR8).
+
+Until the internal reset asserts, the block works normally, and a transfer
+completed in that time is an ordinary transfer. The reset then discards the
+tile in flight. ``rst_n`` must stay low for at least 3 ``clk`` cycles with
+``clk`` running. In test mode the internal reset follows ``rst_n`` directly,
+so that scan controls it.
 
 ``tap_trst_n`` resets the TAP asynchronously and must stay low for at least
 one ``tck`` period. ``tap_tms`` held high for five ``tck`` edges has the same
@@ -386,7 +399,9 @@ A reset of one domain leaves the other running. ``rst_n`` alone clears the
 datapath, the registers and the BIST (a running BIST stops, and its status
 clears), and leaves the TAP and its instruction as they are. ``tap_trst_n``
 alone returns the TAP to Test-Logic-Reset with IDCODE, ends test mode, and
-leaves a running BIST and the datapath alone.
+leaves a running BIST and the datapath alone. What each reset does to a BIST
+request that is crossing between the domains is given with the handshake in
+the interface specification.
 
 Modes
 =====
