@@ -48,7 +48,8 @@ set_output_delay {*}$tck_edge -max 8000 [get_ports tap_tdo]
 set_output_delay {*}$tck_edge -min 0 [get_ports tap_tdo]
 
 # ASYNCHRONOUS RESETS
-# rst_n clears the reset synchronizer at once and drives the synchronous resets directly in test mode, so its paths are held to one clk period and have no hold check.
+# rst_n is sampled by the reset synchronizer and drives the synchronous resets directly in test mode. It is
+# asynchronous to clk, so its paths are held to one clk period and have no hold check.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
