@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/mac
 PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl
 
 .PHONY: synth floorplan place ci-flow check-flow check-floorplan early ir-estimate \
-	function xcheck cases ci picture FORCE
+	scan-chains scan-chains-fault function xcheck cases ci picture FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -62,6 +62,27 @@ check-floorplan: $(RESULTS)/3_place.odb
 	grep -q "^FLOORPLAN CHECK PASSED" $(LOGS)/check_floorplan.log
 
 ci-flow: check-flow check-floorplan
+
+# SCAN CHAINS
+# scan-chains traces every chain of CHAIN_ODB and writes the chain definition. scan-chains-fault
+# runs the same check on a copy with one stitching fault (CHAIN_FAULT is swap or lockup), and
+# passes only if the check rejects it.
+CHAIN_ODB   ?= $(RESULTS)/3_place.odb
+CHAIN_FILE  ?= $(CURDIR)/build/scan/dogpf.chains
+CHAIN_FAULT ?= swap
+
+scan-chains: $(CHAIN_ODB)
+	@mkdir -p $(dir $(CHAIN_FILE))
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl CHAIN_ODB=$(abspath $<) CHAIN_FILE=$(CHAIN_FILE) RUN_LOG_NAME_STEM=scan_chains
+	grep -q "^SCAN CHAIN CHECK PASSED" $(LOGS)/scan_chains.log
+
+scan-chains-fault: $(CHAIN_ODB)
+	@mkdir -p build/scan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_fault.tcl CHAIN_ODB=$(abspath $<) CHAIN_FAULT=$(CHAIN_FAULT) \
+		FAULT_ODB=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).odb RUN_LOG_NAME_STEM=scan_fault
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl CHAIN_ODB=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).odb \
+		CHAIN_FILE=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).chains RUN_LOG_NAME_STEM=scan_chains_fault
+	grep -q "^SCAN CHAIN CHECK FAILED" $(LOGS)/scan_chains_fault.log
 
 ir-estimate: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=ir_estimate
