@@ -39,6 +39,37 @@ def ceilpos(numerator, divisor):
     return (numerator - 1) // divisor + 1
 
 
+# BANK SPREADING
+
+def pick_step(first, teeth, per_bank):
+    """Step t onto the first min(teeth, 4) slots whose bank has the fewest picks."""
+    best = 0
+    for step in range(1, min(teeth, LANES)):
+        if per_bank[(first + step) % LANES] < per_bank[(first + best) % LANES]:
+            best = step
+    return best
+
+
+def stored_word(word, step):
+    """Bank word: the particle with its step t in the low bits of the weight field."""
+    return (word & ((1 << 48) - 1)) | step << 48
+
+
+def fill_slots(slots):
+    """Resampler fill: slot s takes the written slot p <= s + 3 with the largest p
+    whose start p - t is at most s, else the particle of slot s - 1."""
+    filled = []
+    carry = 0
+    for slot in range(SLOTS):
+        for written in range(min(SLOTS - 1, slot + LANES - 1), slot - 1, -1):
+            word = slots[written]
+            if word is not None and written - ((word >> 48) & 0x3) <= slot:
+                carry = word
+                break
+        filled.append(carry)
+    return filled
+
+
 @dataclass
 class Particle:
     x: int          # 4.8 unsigned, cells
@@ -211,21 +242,20 @@ class Block:
                 first = ceilpos(1024 * (cumulative - arrival.weight) - offset, total)
                 after = ceilpos(1024 * cumulative - offset, total)
                 if after > first:
-                    assert slots[first] is None
-                    slots[first] = arrival.word
-                    per_bank[first % LANES] += 1
+                    step = pick_step(first, after - first, per_bank)
+                    slot = first + step
+                    assert slots[slot] is None
+                    slots[slot] = stored_word(arrival.word, step)
+                    per_bank[slot % LANES] += 1
             tile_conflicts += sum(n - 1 for n in per_bank if n > 1)
         self.conflicts = min(MASK32, self.conflicts + tile_conflicts)
 
         # resampler fill and packer
         written = [word is not None for word in slots]
-        assert total == 0 or written[0]
+        assert total == 0 or any(written[:LANES])
         mean_weight = total >> 10
-        carry = 0
         resampled = []
-        for word in slots:
-            if word is not None:
-                carry = word
+        for carry in fill_slots(slots):
             if total == 0:
                 resampled.append(0)
             else:

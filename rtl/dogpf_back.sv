@@ -30,7 +30,7 @@ module dogpf_back (
   output logic [3:0][1:0][7:0]   bank_addr,
   output logic [3:0][1:0][63:0]  bank_wdata,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0][1:0][63:0]  bank_rdata,     // the weight field is written as 0 and not read
+  input  logic [3:0][1:0][63:0]  bank_rdata,     // the weight field holds only t
   /* verilator lint_on UNUSEDSIGNAL */
 
   // STATUS
@@ -44,7 +44,7 @@ module dogpf_back (
 
   // ROUTER
   logic [3:0][1:0]       pop;
-  logic [3:0][1:0][55:0] head;
+  logic [3:0][1:0][57:0] head;
   logic [1:0]            last_push;
   logic                  beat_pending;
 
@@ -101,15 +101,15 @@ module dogpf_back (
   logic [7:0] read_row;
   logic [3:0] written;
 
-  logic [3:0][1:0][47:0] read_data;
+  logic [3:0][1:0][49:0] read_data;
 
   for (genvar l = 0; l < 4; l++) begin : g_bank
-    logic [1:0][47:0] write_data;
+    logic [1:0][49:0] write_data;
 
-    assign bank_wdata[l][0] = {16'd0, write_data[0]};
-    assign bank_wdata[l][1] = {16'd0, write_data[1]};
-    assign read_data[l][0] = bank_rdata[l][0][47:0];
-    assign read_data[l][1] = bank_rdata[l][1][47:0];
+    assign bank_wdata[l][0] = {14'd0, write_data[0]};
+    assign bank_wdata[l][1] = {14'd0, write_data[1]};
+    assign read_data[l][0] = bank_rdata[l][0][49:0];
+    assign read_data[l][1] = bank_rdata[l][1][49:0];
 
     dogpf_bank_write u_write (
       .clk        (clk),

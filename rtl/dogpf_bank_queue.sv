@@ -16,11 +16,11 @@ module dogpf_bank_queue #(
   input  logic              push_valid,
   input  logic              push_set,
   input  logic [2:0]        push_count,
-  input  logic [3:0][55:0]  lane_entry,
+  input  logic [3:0][57:0]  lane_entry,
 
   // POP
   output logic [1:0]        pop,
-  output logic [1:0][55:0]  head
+  output logic [1:0][57:0]  head
 );
 
   // Each queue is four interleaved columns, and entry n goes to column n mod 4. A column then
@@ -69,10 +69,10 @@ module dogpf_bank_queue #(
   end
 
   // CROSSBAR TO THE COLUMNS
-  logic [3:0][55:0] column_data;
+  logic [3:0][57:0] column_data;
 
   for (genvar q = 0; q < 4; q++) begin : g_column_data
-    logic [55:0] data;
+    logic [57:0] data;
 
     always_comb begin
       data = '0;
@@ -116,7 +116,7 @@ module dogpf_bank_queue #(
     logic [4:0]             occupancy_next;
     logic [4:0]             allocated_with;
     logic [4:0]             allocated_next;
-    logic [DEPTH-1:0][55:0] store;          // entry 4 * row + column
+    logic [DEPTH-1:0][57:0] store;          // entry 4 * row + column
 
     assign push_here = push_valid && (push_set == 1'(s));
     assign pop[s] = (occupancy != 5'd0);
@@ -190,7 +190,7 @@ module dogpf_bank_queue #(
     end
 
     // HEAD
-    logic [55:0] head_word;
+    logic [57:0] head_word;
 
     always_comb begin
       head_word = '0;

@@ -6,7 +6,7 @@ module dogpf_bank_write (
 
   // QUEUE HEADS
   input  logic [1:0]        pop,
-  input  logic [1:0][55:0]  head,
+  input  logic [1:0][57:0]  head,
 
   // ROW READ
   input  logic              read_issue,
@@ -18,7 +18,7 @@ module dogpf_bank_write (
   output logic [1:0]        bank_ce,
   output logic [1:0]        bank_we,
   output logic [1:0][7:0]   bank_addr,
-  output logic [1:0][47:0]  bank_wdata
+  output logic [1:0][49:0]  bank_wdata
 );
 
   logic [1:0] map_written;
@@ -42,8 +42,8 @@ module dogpf_bank_write (
     end
 
     always_ff @(posedge data_clk) begin
-      bank_addr[s] <= pop[s] ? head[s][55:48] : read_row;
-      bank_wdata[s] <= head[s][47:0];
+      bank_addr[s] <= pop[s] ? head[s][57:50] : read_row;
+      bank_wdata[s] <= head[s][49:0];
     end
 
     // WRITTEN MAP

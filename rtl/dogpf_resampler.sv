@@ -1,4 +1,4 @@
-// Row reader of the resampler, filling every empty slot from the nearest written slot below it.
+// Row reader of the resampler, giving every slot the particle whose first tooth is the nearest at or below it.
 module dogpf_resampler (
   input  logic                   clk,
   input  logic                   core_clk,
@@ -16,7 +16,7 @@ module dogpf_resampler (
   output logic                   read_set,
   output logic [7:0]             read_row,
   input  logic [3:0]             written,
-  input  logic [3:0][1:0][47:0]  read_data,
+  input  logic [3:0][1:0][49:0]  read_data,     // t and particle
 
   // FILLED ROW
   input  logic                   take,
@@ -26,23 +26,27 @@ module dogpf_resampler (
   output logic [3:0][47:0]       fill_row
 );
 
-  // A row holds a credit from its read until the cycle after its beat leaves. Five credits
-  // cover that loop at one row a cycle, and the packer holds five beats. The credit comes back
-  // from a register to keep rs_ready out of the read decision.
-  localparam logic [2:0] CREDITS = 3'd5;
+  // A row holds a credit from its read until the cycle after its beat leaves. Six credits
+  // cover that loop at one row a cycle, and the packer holds five beats. A held row goes on
+  // only with the row after it, which holds a credit of its own, so the packer can be full only
+  // when the last row of a tile would go on alone. That row then waits for a credit to come
+  // back. The credit comes back from a register to keep rs_ready out of the read decision.
+  localparam logic [2:0] CREDITS = 3'd6;
 
   // ROW ISSUE
   // The next set may start in the cycle of the last row of the set before, so back-to-back
   // tiles leave no gap on the port.
   logic       reading;
   logic       next_set;
+  logic       last_row;
   logic       finishing;
   logic       start;
   logic       returned;
   logic [2:0] credit;
 
+  assign last_row = (read_row == 8'd255);
   assign read_issue = reading && ((credit < CREDITS) || returned);
-  assign finishing = read_issue && (read_row == 8'd255);
+  assign finishing = read_issue && last_row;
   assign start = (!reading || finishing) && (next_set ? set_full[1] : set_full[0]);
   assign read_start[0] = start && !next_set;
   assign read_start[1] = start && next_set;
@@ -78,8 +82,8 @@ module dogpf_resampler (
   logic [3:1]      row_valid;
   logic [3:1]      row_set;
   logic [3:1]      row_last;
-  logic [2:1]      row_first;
-  logic [2:1][3:0] row_written;
+  logic [3:1]      row_first;
+  logic [3:1][3:0] row_written;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -91,43 +95,102 @@ module dogpf_resampler (
 
   always_ff @(posedge clk) begin
     row_set <= {row_set[2:1], read_set};
-    row_last <= {row_last[2:1], (read_row == 8'd255)};
-    row_first <= {row_first[1], (read_row == 8'd0)};
-    row_written <= {row_written[1], written};
+    row_last <= {row_last[2:1], last_row};
+    row_first <= {row_first[2:1], (read_row == 8'd0)};
+    row_written <= {row_written[2:1], written};
   end
 
-  // FILL SELECT
-  // The source of every slot is decoded in stage 2, so the fill itself is one AND-OR of the
-  // eight macro outputs and the carry. Slot m takes the highest written slot at or below it,
-  // else the carry, which is zero on the first row.
-  logic [3:0][7:0] source_next;     // [slot][2 * lower slot + set]
-  logic [3:0]      carry_next;
-  logic [3:0][7:0] source;
-  logic [3:0]      from_carry;
+  // ROW WORDS
+  logic [3:0][49:0] row_word;
+  logic [3:0][1:0]  row_step;
 
-  for (genvar m = 0; m < 4; m++) begin : g_select
-    for (genvar j = 0; j < 4; j++) begin : g_lower
-      logic taken;
+  for (genvar j = 0; j < 4; j++) begin : g_row
+    assign row_word[j] = row_set[3] ? read_data[j][1] : read_data[j][0];
+    assign row_step[j] = row_word[j][49:48];
+  end
 
-      if (j <= m) begin : g_below
-        logic [3:0] higher;
+  // HOLD STAGE
+  // A particle written at slot p starts at slot p - t, up to three slots before it, so a row is
+  // filled only once the row after it has arrived. The last row of a tile goes on alone once
+  // the packer has room for it.
+  logic             hold_valid;
+  logic             hold_set;
+  logic             hold_last;
+  logic             hold_first;
+  logic [3:0]       hold_written;
+  logic [3:1][1:0]  hold_step;     // slot 0 of a row always starts at or below itself
+  logic [3:0][47:0] hold_data;
+  logic             fire;
+  logic             alone;         // the packer has room for a row with no row behind it
+  logic             ahead;         // the next row of the same tile is in stage 3
 
-        assign higher = row_written[2] >> (j + 1);
-        assign taken = row_written[2][j] && ((higher & 4'((1 << (m - j)) - 1)) == 4'b0000);
-      end else begin : g_above
-        assign taken = 1'b0;
-      end
+  assign alone = (credit < CREDITS) || returned || (row_valid[2:1] != 2'b00);
+  assign fire = hold_valid && (row_valid[3] || (hold_last && alone));
+  assign ahead = row_valid[3] && !hold_last;
 
-      assign source_next[m][2*j] = taken && !row_set[2];
-      assign source_next[m][2*j+1] = taken && row_set[2];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else if (row_valid[3]) begin
+      hold_valid <= 1'b1;
+    end else if (fire) begin
+      hold_valid <= 1'b0;
     end
-
-    assign carry_next[m] = ((row_written[2] & 4'((2 << m) - 1)) == 4'b0000) && !row_first[2];
   end
 
   always_ff @(posedge clk) begin
-    source <= source_next;
-    from_carry <= carry_next;
+    if (row_valid[3]) begin
+      hold_set <= row_set[3];
+      hold_last <= row_last[3];
+      hold_first <= row_first[3];
+      hold_written <= row_written[3];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (row_valid[3]) begin
+      hold_step <= {row_step[3], row_step[2], row_step[1]};
+      hold_data <= {row_word[3][47:0], row_word[2][47:0], row_word[1][47:0], row_word[0][47:0]};
+    end
+  end
+
+  // FILL SELECT
+  // Slot m of the held row takes the highest written slot, up to three ahead of it, whose first
+  // tooth is at or below m, else the carry, which is zero on the first row. Slots of the held
+  // row come from registers, so only the three slots of the next row wait for its read data.
+  logic [3:0][3:0] from_hold;      // [slot][held slot]
+  logic [3:0]      hold_found;
+  logic [3:0][7:0] from_next;      // [slot][2 * next slot + set]
+  logic [3:0]      next_found;
+  logic [3:0]      from_carry;
+
+  for (genvar m = 0; m < 4; m++) begin : g_select
+    logic [3:0] hold_start;       // held slot i starts at or below m
+    logic [3:0] next_start;       // next slot i starts at or below m
+
+    for (genvar i = 0; i < 4; i++) begin : g_start
+      if (i <= m) begin : g_below
+        assign hold_start[i] = hold_written[i];
+      end else begin : g_above
+        assign hold_start[i] = hold_written[i] && (hold_step[i] >= 2'(i - m));
+      end
+
+      if (i < m) begin : g_reach
+        assign next_start[i] = ahead && row_written[3][i] && (row_step[i] >= 2'(4 + i - m));
+      end else begin : g_none
+        assign next_start[i] = 1'b0;
+      end
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : g_highest
+      assign from_hold[m][i] = hold_start[i] && ((hold_start >> (i + 1)) == 4'b0000);
+      assign from_next[m][2*i] = next_start[i] && ((next_start >> (i + 1)) == 4'b0000) && !row_set[3];
+      assign from_next[m][2*i+1] = next_start[i] && ((next_start >> (i + 1)) == 4'b0000) && row_set[3];
+    end
+
+    assign hold_found[m] = hold_start != 4'b0000;
+    assign next_found[m] = next_start != 4'b0000;
+    assign from_carry[m] = !hold_found[m] && !hold_first;
   end
 
   // SLOT FILL
@@ -135,32 +198,37 @@ module dogpf_resampler (
   logic [47:0]      carry;
 
   for (genvar j = 0; j < 4; j++) begin : g_word
-    assign bank_word[2*j] = read_data[j][0];
-    assign bank_word[2*j+1] = read_data[j][1];
+    assign bank_word[2*j] = read_data[j][0][47:0];
+    assign bank_word[2*j+1] = read_data[j][1][47:0];
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_slot
-    logic [7:0]  slot_source;
-    logic        slot_carry;
-    logic [47:0] data;
-
-    assign slot_source = source[m];
-    assign slot_carry = from_carry[m];
+    logic [47:0] held;
+    logic [47:0] next;
 
     always_comb begin
-      data = slot_carry ? carry : 48'd0;
-      for (int i = 0; i < 8; i++) begin
-        if (slot_source[i]) begin
-          data = data | bank_word[i];
+      held = from_carry[m] ? carry : 48'd0;
+      for (int i = 0; i < 4; i++) begin
+        if (from_hold[m][i]) begin
+          held = held | hold_data[i];
         end
       end
     end
 
-    assign fill_row[m] = data;
+    always_comb begin
+      next = 48'd0;
+      for (int i = 0; i < 8; i++) begin
+        if (from_next[m][i]) begin
+          next = next | bank_word[i];
+        end
+      end
+    end
+
+    assign fill_row[m] = next_found[m] ? next : held;
   end
 
   always_ff @(posedge core_clk) begin
-    if (row_valid[3]) begin
+    if (fire) begin
       carry <= fill_row[3];
     end
   end
@@ -179,9 +247,9 @@ module dogpf_resampler (
     end
   end
 
-  assign fill_valid = row_valid[3];
-  assign fill_last = row_last[3];
-  assign fill_weight = row_set[3] ? read_weight[1] : read_weight[0];
-  assign rows_pending = (row_valid != 3'b000);
+  assign fill_valid = fire;
+  assign fill_last = hold_last;
+  assign fill_weight = hold_set ? read_weight[1] : read_weight[0];
+  assign rows_pending = (row_valid != 3'b000) || hold_valid;
 
 endmodule

@@ -13,7 +13,7 @@ module dogpf_router #(
   input  logic [3:0]             sc_valid,
   input  logic [3:0][9:0]        sc_slot,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0][63:0]       sc_particle,    // the packer replaces the weight field
+  input  logic [3:0][63:0]       sc_particle,    // span in the weight field's low bits
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   sc_last,
   output logic                   sc_hold,
@@ -21,38 +21,59 @@ module dogpf_router #(
 
   // QUEUE HEADS
   output logic [3:0][1:0]        pop,
-  output logic [3:0][1:0][55:0]  head,
+  output logic [3:0][1:0][57:0]  head,
   output logic [1:0]             last_push,
   output logic                   beat_pending
 );
 
-  // BANK OF EACH PARTICLE
+  // BANK PICK
+  // A particle with n teeth may take any of its first min(n, 4) slots. In lane order, each takes
+  // the slot whose bank the lower lanes of the beat have picked least, the lowest on a tie.
   logic [3:0]      live;
+  logic [3:0][1:0] span;         // candidate slots less one
+  logic [3:0][1:0] step;         // t, picked slot less the first tooth
+  logic [3:0][1:0] bank;
+  logic [2:0][3:0] picked;       // [lane][bank]
+  logic [3:0][1:0] rank;         // lower lanes of the beat in the same bank
   logic [3:0][3:0] match;        // [bank][lane]
-  logic [3:0][3:0] same_bank;    // [lane][lower lane]
   logic [3:0][2:0] count;
-  logic [3:0][1:0] rank;
-  logic [3:1]      repeat_bank;  // a lower lane goes to the same bank
+  logic [3:0][9:0] slot;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    assign live[k] = sc_beat && sc_valid[k];
+    logic [3:0][1:0] earlier;    // [bank] picks of the lower lanes
+    logic [3:0][1:0] load;       // [t] picks of the bank at slot j0 + t
+    logic [1:0]      best;
 
-    for (genvar l = 0; l < 4; l++) begin : g_bank
-      assign match[l][k] = live[k] && (sc_slot[k][1:0] == 2'(l));
+    assign live[k] = sc_beat && sc_valid[k];
+    assign span[k] = sc_particle[k][49:48];
+
+    for (genvar b = 0; b < 4; b++) begin : g_before
+      assign earlier[b] = 2'(k > 0 && picked[0][b]) + 2'(k > 1 && picked[1][b]) + 2'(k > 2 && picked[2][b]);
     end
 
-    for (genvar j = 0; j < 4; j++) begin : g_lower
-      if (j < k) begin : g_compare
-        assign same_bank[k][j] = sc_valid[j] && (sc_slot[j][1:0] == sc_slot[k][1:0]);
-      end else begin : g_none
-        assign same_bank[k][j] = 1'b0;
+    for (genvar t = 0; t < 4; t++) begin : g_load
+      assign load[t] = earlier[2'(sc_slot[k][1:0] + 2'(t))];
+    end
+
+    always_comb begin
+      best = 2'd0;
+      for (int t = 1; t < 4; t++) begin
+        if ((2'(t) <= span[k]) && (load[t] < load[best])) begin
+          best = 2'(t);
+        end
       end
     end
 
-    assign rank[k] = 2'(same_bank[k][0]) + 2'(same_bank[k][1]) + 2'(same_bank[k][2]);
+    assign step[k] = best;
+    assign bank[k] = sc_slot[k][1:0] + step[k];
+    assign rank[k] = load[step[k]];
+    assign slot[k] = sc_slot[k] + {8'd0, step[k]};
 
-    if (k > 0) begin : g_repeat
-      assign repeat_bank[k] = live[k] && (same_bank[k] != 4'b0000);
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      if (k < 3) begin : g_picked
+        assign picked[k][b] = sc_valid[k] && (bank[k] == 2'(b));
+      end
+      assign match[b][k] = live[k] && (bank[k] == 2'(b));
     end
   end
 
@@ -62,6 +83,12 @@ module dogpf_router #(
 
   // CONFLICTS
   // Every particle after the first of its bank in a beat is one conflict.
+  logic [3:1] repeat_bank;
+
+  for (genvar k = 1; k < 4; k++) begin : g_repeat
+    assign repeat_bank[k] = live[k] && (rank[k] != 2'd0);
+  end
+
   assign conflict_inc = 2'(repeat_bank[1]) + 2'(repeat_bank[2]) + 2'(repeat_bank[3]);
 
   // INPUT REGISTER
@@ -69,7 +96,7 @@ module dogpf_router #(
   logic                  beat_set;
   logic                  beat_last;
   logic [3:0][2:0]       beat_count;
-  logic [3:0][55:0]      beat_entry;
+  logic [3:0][57:0]      beat_entry;    // address, t and particle
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -84,10 +111,10 @@ module dogpf_router #(
   always_ff @(posedge clk) begin
     beat_set <= sc_set;
     beat_last <= sc_last;
-    beat_entry <= {sc_slot[3][9:2], sc_particle[3][47:0],
-                   sc_slot[2][9:2], sc_particle[2][47:0],
-                   sc_slot[1][9:2], sc_particle[1][47:0],
-                   sc_slot[0][9:2], sc_particle[0][47:0]};
+    beat_entry <= {slot[3][9:2], step[3], sc_particle[3][47:0],
+                   slot[2][9:2], step[2], sc_particle[2][47:0],
+                   slot[1][9:2], step[1], sc_particle[1][47:0],
+                   slot[0][9:2], step[0], sc_particle[0][47:0]};
   end
 
   assign beat_pending = beat_valid;

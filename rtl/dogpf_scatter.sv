@@ -4,7 +4,9 @@ module dogpf_scatter (
   input  logic             advance,
 
   // RUNNING WEIGHT
-  input  logic [63:0]      staged_particle,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]      staged_particle,    // the weight field is not carried
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [25:0]      base_weight,
   input  logic [17:0]      below_weight,
   input  logic [17:0]      through_weight,
@@ -23,8 +25,8 @@ module dogpf_scatter (
   // NUMERATORS
   // 1024*C - u - 1 in 37 bits as one three-input sum, where -u - 1 is the
   // complement of u.
-  logic [63:0] particle1;
-  logic [63:0] particle2;
+  logic [47:0] particle1;
+  logic [47:0] particle2;
   logic [36:0] start_numerator;
   logic [36:0] end_numerator;
   logic [36:0] start2;
@@ -35,7 +37,7 @@ module dogpf_scatter (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      particle1 <= staged_particle;
+      particle1 <= staged_particle[47:0];
       particle2 <= particle1;
       start2 <= start_numerator;
       end2 <= end_numerator;
@@ -73,7 +75,7 @@ module dogpf_scatter (
   );
 
   // PARTICLE DELAY
-  logic [STEPS-1:0][63:0] delay;
+  logic [STEPS-1:0][47:0] delay;
 
   always_ff @(posedge clk) begin
     if (advance)
@@ -83,15 +85,21 @@ module dogpf_scatter (
   // SLOT
   // j0 = q0 + 1 and j1 = q1 + 1 for positive numerators, else 0. The particle
   // holds a tooth when j1 > j0, and then j0 is at most 1023.
-  logic holds_tooth;
+  logic        holds_tooth;
+  logic [10:0] teeth;      // j1 - j0 while the particle holds a tooth
+  logic [1:0]  span;       // min(j1 - j0, 4) - 1
 
   assign holds_tooth = slot_enable & end_positive & (~start_positive | (end_quotient > start_quotient));
+  assign teeth = start_positive ? {1'b0, end_quotient} - {1'b0, start_quotient} : {1'b0, end_quotient} + 11'd1;
+  assign span = (teeth[10:2] != 9'd0) ? 2'd3 : teeth[1:0] - 2'd1;
 
+  // The weight field of the beat carries the span to the router, because the
+  // packer replaces the weight anyway.
   always_ff @(posedge clk) begin
     if (advance) begin
       sc_valid <= holds_tooth;
       sc_slot <= start_positive ? start_quotient + 10'd1 : 10'd0;
-      sc_particle <= delay[STEPS-1];
+      sc_particle <= {14'd0, span, delay[STEPS-1]};
     end
   end
 
