@@ -425,7 +425,7 @@ module dogpf #(
     .mbist_done     (mbist_done),
     .mbist_refused  (mbist_refused),
     .tile_busy      (tile_busy),
-    .conflict_valid (sc_beat),
+    .conflict_valid (1'b1),          // the router's count carries its own beat
     .conflict_inc   (conflict_inc),
     .tile_done      (tile_done)
   );

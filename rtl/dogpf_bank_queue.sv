@@ -6,17 +6,13 @@ module dogpf_bank_queue #(
   input  logic              data_clk,
   input  logic              rst,
 
-  // BEAT ENTERING THE ROUTER
+  // BEAT ENTERING THE QUEUES
   input  logic              enter_set,
   input  logic [3:0]        enter_match,
   input  logic [3:0][1:0]   enter_rank,
-  output logic [1:0]        nearly_full,     // under four entries free if the beat is for this set
-
-  // PUSH
-  input  logic              push_valid,
-  input  logic              push_set,
-  input  logic [2:0]        push_count,
   input  logic [3:0][57:0]  lane_entry,
+  input  logic [2:0]        ahead_count,     // particles of the next beat that may come here
+  output logic [1:0]        nearly_full,     // under four entries free after this beat and the next
 
   // POP
   output logic [1:0]        pop,
@@ -29,50 +25,25 @@ module dogpf_bank_queue #(
   localparam logic [4:0] LIMIT = 5'(DEPTH - 4);
 
   logic [1:0][1:0] column_next;    // column of the next entry
+  logic [2:0]      enter_count;
+
+  assign enter_count = 3'(enter_match[0]) + 3'(enter_match[1]) + 3'(enter_match[2]) + 3'(enter_match[3]);
 
   // COLUMN SELECT
-  // The column of every particle is found while the beat enters the router, from the column
-  // pointer as it will be after this cycle's push. The push itself is then a plain AND-OR.
-  // Both sets are worked out and the late enter_set picks one.
-  logic [1:0][1:0]      column_after;
-  logic [1:0][3:0][3:0] select_set;       // [set][column][lane]
-  logic [3:0][3:0]      select_next;
-  logic [3:0][3:0]      column_select;
-  logic [1:0][3:0]      write_next;
-  logic [1:0][3:0]      column_write;     // [set][column]
-
-  for (genvar s = 0; s < 2; s++) begin : g_after
-    logic pushing;
-
-    assign pushing = push_valid && (push_set == 1'(s));
-    assign column_after[s] = pushing ? 2'(column_next[s] + push_count[1:0]) : column_next[s];
-
-    for (genvar q = 0; q < 4; q++) begin : g_column
-      for (genvar k = 0; k < 4; k++) begin : g_lane
-        assign select_set[s][q][k] = enter_match[k] && (2'(column_after[s] + enter_rank[k]) == 2'(q));
-      end
-
-      assign write_next[s][q] = (enter_set == 1'(s)) && (select_set[s][q] != 4'b0000);
-    end
-  end
-
-  assign select_next = enter_set ? select_set[1] : select_set[0];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      column_select <= '0;
-      column_write <= '0;
-    end else begin
-      column_select <= select_next;
-      column_write <= write_next;
-    end
-  end
-
-  // CROSSBAR TO THE COLUMNS
+  // The beat comes from the router's pick register, so the column of every particle is decoded
+  // and loaded in the same cycle.
+  logic [1:0]       column_base;
+  logic [3:0][3:0]  column_select;    // [column][lane]
   logic [3:0][57:0] column_data;
+
+  assign column_base = enter_set ? column_next[1] : column_next[0];
 
   for (genvar q = 0; q < 4; q++) begin : g_column_data
     logic [57:0] data;
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+      assign column_select[q][k] = enter_match[k] && (2'(column_base + enter_rank[k]) == 2'(q));
+    end
 
     always_comb begin
       data = '0;
@@ -86,103 +57,56 @@ module dogpf_bank_queue #(
     assign column_data[q] = data;
   end
 
-  // PARTICLES OF THE ENTERING BEAT
-  // The allocation runs on a beat that has only just arrived, so its count is kept as at-least
-  // and exactly flags that select among sums formed from registers.
-  logic [4:0] at_least;        // entry 0 always set
-  logic [4:0] exactly;
-
-  assign at_least[0] = 1'b1;
-  assign at_least[1] = enter_match != 4'b0000;
-  assign at_least[2] = (enter_match[0] && enter_match[1]) || (enter_match[0] && enter_match[2])
-                    || (enter_match[0] && enter_match[3]) || (enter_match[1] && enter_match[2])
-                    || (enter_match[1] && enter_match[3]) || (enter_match[2] && enter_match[3]);
-  assign at_least[3] = (enter_match[0] && enter_match[1] && enter_match[2])
-                    || (enter_match[0] && enter_match[1] && enter_match[3])
-                    || (enter_match[0] && enter_match[2] && enter_match[3])
-                    || (enter_match[1] && enter_match[2] && enter_match[3]);
-  assign at_least[4] = enter_match == 4'b1111;
-  assign exactly = at_least & ~{1'b0, at_least[4:1]};
-
   // QUEUES OF BOTH SETS
   for (genvar s = 0; s < 2; s++) begin : g_set
     logic                   push_here;
-    logic [4:0]             allocated_base;
-    logic [4:0][4:0]        allocated_plus;   // [count]
-    logic [4:0]             over;
     logic [DEPTH-1:0]       head_entry;
     logic [4:0]             occupancy;
-    logic [4:0]             allocated;
     logic [4:0]             occupancy_next;
-    logic [4:0]             allocated_with;
-    logic [4:0]             allocated_next;
     logic [DEPTH-1:0][57:0] store;          // entry 4 * row + column
 
-    assign push_here = push_valid && (push_set == 1'(s));
+    assign push_here = (enter_set == 1'(s)) && (enter_match != 4'b0000);
     assign pop[s] = (occupancy != 5'd0);
 
-    assign occupancy_next = occupancy + (push_here ? {2'b00, push_count} : 5'd0) - {4'd0, pop[s]};
-    assign allocated_base = allocated - {4'd0, pop[s]};
-
-    for (genvar c = 0; c < 5; c++) begin : g_count
-      assign allocated_plus[c] = allocated_base + 5'(c);
-      assign over[c] = (allocated_plus[c] > LIMIT);
-    end
-
-    always_comb begin
-      allocated_with = '0;
-      for (int c = 0; c < 5; c++) begin
-        if (exactly[c]) begin
-          allocated_with = allocated_with | allocated_plus[c];
-        end
-      end
-    end
-
-    assign allocated_next = (enter_set == 1'(s)) ? allocated_with : allocated_base;
-    assign nearly_full[s] = (at_least & over) != 5'b00000;
+    assign occupancy_next = occupancy + (push_here ? {2'b00, enter_count} : 5'd0) - {4'd0, pop[s]};
+    assign nearly_full[s] = (occupancy_next + {2'b00, ahead_count}) > LIMIT;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         column_next[s] <= 2'd0;
         occupancy <= 5'd0;
-        allocated <= 5'd0;
         head_entry <= DEPTH'(1);
       end else begin
         if (push_here) begin
-          column_next[s] <= column_next[s] + push_count[1:0];
+          column_next[s] <= column_next[s] + enter_count[1:0];
         end
         occupancy <= occupancy_next;
-        allocated <= allocated_next;
         if (pop[s]) begin
           head_entry <= {head_entry[DEPTH-2:0], head_entry[DEPTH-1]};
         end
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) allocated <= 5'(DEPTH));
+    assert property (@(posedge clk) disable iff (rst) occupancy <= 5'(DEPTH));
 
     // COLUMNS
-    // The entry to load is decoded a cycle early, so each store enable comes from a register.
     for (genvar q = 0; q < 4; q++) begin : g_column
+      logic            write;
       logic [ROWS-1:0] write_row;
-      logic [ROWS-1:0] write_row_after;
-      logic [ROWS-1:0] load;
 
-      assign write_row_after = column_write[s][q] ? {write_row[ROWS-2:0], write_row[ROWS-1]} : write_row;
+      assign write = (enter_set == 1'(s)) && (column_select[q] != 4'b0000);
 
       always_ff @(posedge clk) begin
         if (rst) begin
           write_row <= ROWS'(1);
-          load <= '0;
-        end else begin
-          write_row <= write_row_after;
-          load <= write_next[s][q] ? write_row_after : '0;
+        end else if (write) begin
+          write_row <= {write_row[ROWS-2:0], write_row[ROWS-1]};
         end
       end
 
       for (genvar r = 0; r < ROWS; r++) begin : g_row
         always_ff @(posedge data_clk) begin
-          if (load[r]) begin
+          if (write && write_row[r]) begin
             store[4*r+q] <= column_data[q];
           end
         end

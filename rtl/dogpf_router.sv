@@ -26,104 +26,154 @@ module dogpf_router #(
   output logic                   beat_pending
 );
 
-  // BANK PICK
-  // A particle with n teeth may take any of its first min(n, 4) slots. In lane order, each takes
-  // the slot whose bank the lower lanes of the beat have picked least, the lowest on a tie.
+  // CANDIDATE BANKS
+  // A particle with n teeth may take any of its first min(n, 4) slots j0 + t, so its candidates
+  // are a cyclic run of banks from the bank of j0.
   logic [3:0]      live;
-  logic [3:0][1:0] span;         // candidate slots less one
-  logic [3:0][1:0] step;         // t, picked slot less the first tooth
-  logic [3:0][1:0] bank;
-  logic [2:0][3:0] picked;       // [lane][bank]
-  logic [3:0][1:0] rank;         // lower lanes of the beat in the same bank
-  logic [3:0][3:0] match;        // [bank][lane]
-  logic [3:0][2:0] count;
-  logic [3:0][9:0] slot;
+  logic [3:0][1:0] span;            // candidate slots less one
+  logic [3:0][3:0] start_bank;      // [lane] bank of j0, one-hot
+  logic [3:0][3:0] candidate;       // [lane][bank]
 
-  for (genvar k = 0; k < 4; k++) begin : g_lane
-    logic [3:0][1:0] earlier;    // [bank] picks of the lower lanes
-    logic [3:0][1:0] load;       // [t] picks of the bank at slot j0 + t
-    logic [1:0]      best;
-
+  for (genvar k = 0; k < 4; k++) begin : g_candidate
     assign live[k] = sc_beat && sc_valid[k];
     assign span[k] = sc_particle[k][49:48];
 
-    for (genvar b = 0; b < 4; b++) begin : g_before
-      assign earlier[b] = 2'(k > 0 && picked[0][b]) + 2'(k > 1 && picked[1][b]) + 2'(k > 2 && picked[2][b]);
-    end
-
-    for (genvar t = 0; t < 4; t++) begin : g_load
-      assign load[t] = earlier[2'(sc_slot[k][1:0] + 2'(t))];
-    end
-
-    always_comb begin
-      best = 2'd0;
-      for (int t = 1; t < 4; t++) begin
-        if ((2'(t) <= span[k]) && (load[t] < load[best])) begin
-          best = 2'(t);
-        end
-      end
-    end
-
-    assign step[k] = best;
-    assign bank[k] = sc_slot[k][1:0] + step[k];
-    assign rank[k] = load[step[k]];
-    assign slot[k] = sc_slot[k] + {8'd0, step[k]};
-
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      if (k < 3) begin : g_picked
-        assign picked[k][b] = sc_valid[k] && (bank[k] == 2'(b));
-      end
-      assign match[b][k] = live[k] && (bank[k] == 2'(b));
+      assign start_bank[k][b] = sc_slot[k][1:0] == 2'(b);
+      assign candidate[k][b] = 2'(2'(b) - sc_slot[k][1:0]) <= span[k];
     end
   end
 
-  for (genvar l = 0; l < 4; l++) begin : g_count
-    assign count[l] = 3'(match[l][0]) + 3'(match[l][1]) + 3'(match[l][2]) + 3'(match[l][3]);
+  // BANK PICK
+  // In lane order, each particle takes the first candidate bank, counted from the bank of j0,
+  // that the lower lanes of the beat have picked least. The picks are kept as masks of banks
+  // picked at least once, twice and three times, so that each lane adds only a few gates to
+  // the chain. When every candidate has two picks the particle has one candidate only.
+  logic [3:0][3:0] once;            // [lane] banks picked by lower lanes
+  logic [3:0][3:0] twice;
+  logic [3:0][3:0] thrice;
+  logic [3:0][3:0] taken;           // [lane] picked bank, one-hot
+  logic [3:0][1:0] rank;            // lower lanes of the beat in the same bank
+
+  assign once[0] = 4'b0000;
+  assign twice[0] = 4'b0000;
+  assign thrice[0] = 4'b0000;
+
+  for (genvar k = 0; k < 4; k++) begin : g_pick
+    logic [3:0][3:0] earlier;       // [bank] banks after the bank of j0 and before this one
+    logic [3:0]      unpicked;      // candidates with no pick
+    logic [3:0]      single;        // candidates with at most one pick
+    logic [3:0]      first_unpicked;
+    logic [3:0]      first_single;
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      for (genvar c = 0; c < 4; c++) begin : g_earlier
+        assign earlier[b][c] = 2'(2'(c) - sc_slot[k][1:0]) < 2'(2'(b) - sc_slot[k][1:0]);
+      end
+
+      assign first_unpicked[b] = unpicked[b] && ((unpicked & earlier[b]) == 4'b0000);
+      assign first_single[b] = single[b] && ((single & earlier[b]) == 4'b0000);
+    end
+
+    assign unpicked = candidate[k] & ~once[k];
+    assign single = candidate[k] & ~twice[k];
+
+    assign taken[k] = (unpicked != 4'b0000) ? first_unpicked
+                    : (single != 4'b0000) ? first_single
+                    : start_bank[k];
+
+    assign rank[k] = ((taken[k] & thrice[k]) != 4'b0000) ? 2'd3
+                   : ((taken[k] & twice[k]) != 4'b0000) ? 2'd2
+                   : ((taken[k] & once[k]) != 4'b0000) ? 2'd1
+                   : 2'd0;
+
+    if (k < 3) begin : g_next
+      assign once[k+1] = sc_valid[k] ? (once[k] | taken[k]) : once[k];
+      assign twice[k+1] = sc_valid[k] ? (twice[k] | (once[k] & taken[k])) : twice[k];
+      assign thrice[k+1] = sc_valid[k] ? (thrice[k] | (twice[k] & taken[k])) : thrice[k];
+    end
+  end
+
+  // PICK REGISTER
+  // The pick is a chain through the four lanes, so it ends in a register, and the beat enters
+  // the queues from there.
+  logic                  pick_beat;
+  logic                  pick_set;
+  logic                  pick_last;
+  logic [3:0]            pick_live;
+  logic [3:0][3:0]       pick_taken;
+  logic [3:0][1:0]       pick_rank;
+  logic [3:0][9:0]       pick_first;     // j0
+  logic [3:0][47:0]      pick_particle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_beat <= 1'b0;
+      pick_live <= '0;
+    end else begin
+      pick_beat <= sc_beat;
+      pick_live <= live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_set <= sc_set;
+    pick_last <= sc_last;
+    pick_taken <= taken;
+    pick_rank <= rank;
+    pick_first <= sc_slot;
+    pick_particle <= {sc_particle[3][47:0], sc_particle[2][47:0], sc_particle[1][47:0], sc_particle[0][47:0]};
+  end
+
+  assign beat_pending = pick_beat;
+  assign last_push[0] = pick_beat && pick_last && !pick_set;
+  assign last_push[1] = pick_beat && pick_last && pick_set;
+
+  // QUEUE ENTRIES
+  // The slot is p = j0 + t, so the address is j0 div 4, one higher where the picked bank lies
+  // below the bank of j0.
+  logic [3:0][3:0]  match;          // [bank][lane]
+  logic [3:0][57:0] entry;          // [lane] address, t and particle
+
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    logic [1:0] bank;
+    logic [1:0] step;
+    logic [7:0] address;
+
+    assign bank = {pick_taken[k][3] || pick_taken[k][2], pick_taken[k][3] || pick_taken[k][1]};
+    assign step = bank - pick_first[k][1:0];
+    assign address = pick_first[k][9:2] + {7'd0, bank < pick_first[k][1:0]};
+    assign entry[k] = {address, step, pick_particle[k]};
+
+    for (genvar l = 0; l < 4; l++) begin : g_bank
+      assign match[l][k] = pick_live[k] && pick_taken[k][l];
+    end
   end
 
   // CONFLICTS
-  // Every particle after the first of its bank in a beat is one conflict.
+  // Every particle after the first of its bank in a beat is one conflict. The count is taken
+  // from the pick register and so carries its own beat.
   logic [3:1] repeat_bank;
 
   for (genvar k = 1; k < 4; k++) begin : g_repeat
-    assign repeat_bank[k] = live[k] && (rank[k] != 2'd0);
+    assign repeat_bank[k] = pick_live[k] && (pick_rank[k] != 2'd0);
   end
 
   assign conflict_inc = 2'(repeat_bank[1]) + 2'(repeat_bank[2]) + 2'(repeat_bank[3]);
 
-  // INPUT REGISTER
-  logic                  beat_valid;
-  logic                  beat_set;
-  logic                  beat_last;
-  logic [3:0][2:0]       beat_count;
-  logic [3:0][57:0]      beat_entry;    // address, t and particle
+  // NEXT BEAT
+  // The beat in the scatter register enters the queues in the next cycle, so the hold counts,
+  // for every bank, the particles of that beat that may pick it.
+  logic [3:0][2:0] ahead;           // [bank]
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_valid <= 1'b0;
-      beat_count <= '0;
-    end else begin
-      beat_valid <= sc_beat;
-      beat_count <= count;
-    end
+  for (genvar l = 0; l < 4; l++) begin : g_ahead
+    assign ahead[l] = 3'(live[0] && candidate[0][l]) + 3'(live[1] && candidate[1][l])
+                    + 3'(live[2] && candidate[2][l]) + 3'(live[3] && candidate[3][l]);
   end
-
-  always_ff @(posedge clk) begin
-    beat_set <= sc_set;
-    beat_last <= sc_last;
-    beat_entry <= {slot[3][9:2], step[3], sc_particle[3][47:0],
-                   slot[2][9:2], step[2], sc_particle[2][47:0],
-                   slot[1][9:2], step[1], sc_particle[1][47:0],
-                   slot[0][9:2], step[0], sc_particle[0][47:0]};
-  end
-
-  assign beat_pending = beat_valid;
-  assign last_push[0] = beat_valid && beat_last && !beat_set;
-  assign last_push[1] = beat_valid && beat_last && beat_set;
 
   // QUEUES
   logic [3:0][1:0] nearly_full;
-  logic [3:0]      full_now;       // a queue of the open set is nearly full
+  logic [3:0]      full_now;        // a queue of the open set is nearly full
 
   for (genvar l = 0; l < 4; l++) begin : g_bank
     dogpf_bank_queue #(
@@ -132,14 +182,12 @@ module dogpf_router #(
       .clk         (clk),
       .data_clk    (lane_clk[l]),
       .rst         (rst),
-      .enter_set   (sc_set),
+      .enter_set   (pick_set),
       .enter_match (match[l]),
-      .enter_rank  (rank),
+      .enter_rank  (pick_rank),
+      .lane_entry  (entry),
+      .ahead_count (ahead[l]),
       .nearly_full (nearly_full[l]),
-      .push_valid  (beat_valid),
-      .push_set    (beat_set),
-      .push_count  (beat_count[l]),
-      .lane_entry  (beat_entry),
       .pop         (pop[l]),
       .head        (head[l])
     );
@@ -148,7 +196,9 @@ module dogpf_router #(
   // HOLD
   // The hold looks only at the set of the scatter still open after this cycle. A scatter that
   // starts in this cycle has a free set with empty queues, which keep at least four entries
-  // free after its first beat, so the late sc_set stays out of the hold.
+  // free after its first two beats, so the late sc_set stays out of the hold. A tile's first
+  // beat follows a bubble, so the pick register never holds a beat of the other set while the
+  // hold counts.
   logic scatter_open;
   logic scatter_set;
   logic scatter_open_next;
