@@ -158,34 +158,69 @@ its first tooth and the tooth after its last are
    j1 = ceilpos(1024*C - u)
 
 both by exact integer division (numerators of 37 bits, a 26-bit divisor and
-11-bit quotients from 0 to 1,024). A particle with ``j1 > j0`` is written
-once, to output slot ``j0``: bank ``j0 mod 4``, address ``j0 div 4``, in the
-bank set of its tile. Its slot is marked in the bank set's written map. A
-particle with ``j1 = j0`` is dropped. When ``W = 0`` no particle is written.
+11-bit quotients from 0 to 1,024). A particle with ``n = j1 - j0 >= 1`` teeth
+is written once, to one of its first ``min(n, 4)`` slots ``p = j0 + t``, with
+``t`` from 0 to ``min(n, 4) - 1``. The router picks ``t`` (see Router). The
+particle goes to bank ``p mod 4``, address ``p div 4``, in the bank set of its
+tile, and slot ``p`` is marked in the bank set's written map. A particle with
+``j1 = j0`` is dropped. When ``W = 0`` no particle is written.
 
-When ``W > 0`` every tooth is held by exactly one particle, so slot 0 is
-always written and exactly one particle starts on each written slot.
+.. list-table:: Bank word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:0
+     - x, y, vx and vy of the particle, as in the particle word
+   * - 49:48
+     - ``t``, so that the start of the particle is ``j0 = p - t``
+   * - 63:50
+     - 0
+
+The weight is not stored, because the packer replaces it.
+
+When ``W > 0`` every tooth is held by exactly one particle, so the ``j1`` of
+one written particle is the ``j0`` of the next. Since ``p < j1``, every
+written slot lies below the start of the next written particle, and written
+slots are in the same order as the starts. The particle that starts at 0 is
+written in one of slots 0 to 3.
 
 Router
 ------
 
 The 4 x 4 cell router sends each written particle to its bank through a queue
-for each bank and bank set. A conflict is a scatter beat in which more than
-one particle goes to one bank. Each bank takes one write a cycle, so a
-conflict costs one cycle of that bank for each extra particle, and no data.
-The CONFLICTS register counts, for every scatter beat and bank, the number of
-particles for that bank less one, where that is positive. The scatter stalls
-only when a queue that it must write is full.
+for each bank and bank set. It first picks the slot of every written particle
+of a scatter beat. The particles are taken in lane order 0, 1, 2, 3, and each
+picks the candidate ``t`` whose bank has been picked by the fewest earlier
+particles of the same beat, the lowest ``t`` on a tie. A particle with one
+tooth has one candidate, ``t = 0``.
+
+A conflict is a bank picked by more than one particle of a scatter beat. Each
+bank takes one write a cycle, so a conflict costs one cycle of that bank for
+each extra particle, and no data. The CONFLICTS register counts, for every
+scatter beat and bank, the picks of that bank less one, where that is
+positive.
+
+The pick runs through the four lanes in turn, so it has a cycle of its own
+after the scatter register, and the beat enters the queues from the pick
+register in the next cycle. The scatter stalls when a queue of its bank set
+could have fewer than four free entries after the beat in the pick register
+and the particles of the beat in the scatter register that may pick its bank.
 
 Resampler and packer
 --------------------
 
 Once every write of a tile has reached its bank set, the resampler reads the
-set's 256 rows, one row (four slots) a cycle. Slot ``4r + m`` of row ``r`` is
-particle ``m`` of output beat ``r``. A written slot gives its particle. An
-empty slot gives the particle of the nearest written slot below it, carried
-across rows. Slot 0 is only empty when ``W = 0``, and then it, and every slot
-after it, gives the zero particle (all 64 bits 0).
+set's 256 rows, one row (four slots) a cycle. Slot ``s = 4r + m`` of row ``r``
+is particle ``m`` of output beat ``r``. It gives the particle that holds tooth
+``s``, the one with ``j0 <= s < j1``. Because the starts are in slot order,
+that is the particle of the highest written slot ``p`` whose start ``p - t``
+is at most ``s``. Such a slot lies at most three slots above ``s``, so slot
+``s`` needs only the slots of rows ``r`` and ``r + 1`` and, when none of them
+qualifies, the particle of slot ``4r - 1``, carried across rows. The
+resampler therefore holds each row until the next row of the tile has been
+read, and the last row of a tile goes on alone. When ``W = 0`` no slot is
+written, and every slot gives the zero particle (all 64 bits 0).
 
 The packer sets the weight field of every particle to ``W >> 10``, the mean
 weight of the tile, and keeps the other fields as stored. The resampled tile
@@ -242,10 +277,10 @@ Units and floorplan
      - cumulative weight, two dividers for ``j0`` and ``j1``
    * - router
      - common
-     - 4 x 4 crossbar, queues per bank and bank set, written maps
+     - bank pick, 4 x 4 crossbar, queues per bank and bank set, written maps
    * - resampler, packer
      - per lane and common
-     - row read, fill of empty slots, equal weight
+     - row read one row ahead, fill of every slot from the starts, equal weight
    * - occupancy
      - common
      - ``CELLS`` beats a tile
@@ -318,11 +353,11 @@ Cycle 0 is the cycle in which the last beat of tile N is taken.
    * - 12 to 267
      - scatter reads the arrival buffers, four particles a cycle, while tile N+1 arrives
    * - about 285
-     - last bank write, after the dividers and the router
+     - last bank write, after the dividers, the pick register and the queues
    * - 286 onwards
-     - the resampler reads the 256 rows of tile N's bank set
+     - the resampler reads the 256 rows of tile N's bank set, one row ahead of the fill
    * - at most 320
-     - first resampled beat of tile N on ``rs_data``
+     - first resampled beat of tile N on ``rs_data``, five cycles after its first row is read
 
 Every step has a fixed length, so with no conflicts and ``rs_ready`` high the
 latency from the last input beat to the first resampled beat is the same for
@@ -331,6 +366,18 @@ every tile, and at most 320 cycles.
 The sustained rate is one tile per ``256 + CELLS/16`` cycles, 258 at 32 cells,
 while the outputs are ready. The arrival buffers are single-port. Each takes
 128 writes and 128 reads a tile, so writes and reads alternate.
+
+Conflicts come from the data, so the rate must hold with them, and only a few
+cycles of backlog a tile can be absorbed. The heavy case is a tile sorted by
+cell whose weight sits in a few beats. With equal weights only in beats 192 to
+255, every weighted particle holds four teeth and starts at ``j0 = 4i``. Were
+each particle written at its start, all 256 writes of the tile would go to one
+bank, four a beat, and a tile would take about 448 cycles. With the pick, the
+four particles of such a beat take ``t`` = 0, 1, 2 and 3, and each bank is
+written once a beat. A stream of these tiles must run at 258 cycles a tile
+with the outputs ready, at the latency of a conflict-free tile. In general a
+beat in which every written particle holds four teeth or more has no
+conflict, and conflicts remain only among particles with fewer teeth.
 
 Each lane has two bank sets used in turn: tile N writes set ``N mod 2``. The
 scatter of tile N+2 waits until the resampler has read all of tile N.
