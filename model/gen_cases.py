@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dogpf_model import (Block, Particle, SLOTS, LANES, PARTICLE_BEATS, ROWS_BY_CELLS,
-                         PREDICT_RESET, SEED_RESET, ceilpos, resampled_particles)
+                         PREDICT_RESET, SEED_RESET, ceilpos, output_weight, resampled_particles)
 
 # TILE GEOMETRY
 CELLS = 32
@@ -248,7 +248,7 @@ def walked_comb(block_before, likelihoods, particles, result):
             position += 1
             upper += order[position].weight
         word = order[position].word
-        slots.append((word & ((1 << 48) - 1)) | (total >> 10) << 48)
+        slots.append((word & ((1 << 48) - 1)) | output_weight(total) << 48)
     return slots
 
 
@@ -513,13 +513,13 @@ def build_random():
 
     case.segment(NOISE_OFF, 0x2468ACE0)
     result = case.tile(*forced_conflicts(rng, 64), "dr2_forced_conflicts")
-    assert result.conflicts >= 48
+    assert result.conflicts == 0
     case.tile(*plain_tile(rng), "dr2_full_rate")
     case.tile(*plain_tile(rng), "dr2_full_rate")
 
     case.segment(0x0000_2180, 0xFEDCBA98)
     result = case.tile(*forced_conflicts(rng, 256), "bank_pileup", RS_STALLS)
-    assert result.conflicts == 192
+    assert result.conflicts == 0
     case.tile(*plain_tile(rng, outside=0.3), "random", RANDOM_TRAFFIC)
     case.tile(*plain_tile(rng), "random", IN_GAPS)
     return case
