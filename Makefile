@@ -28,7 +28,7 @@ PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_stitch.tc
 CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route final gds signoff ci-flow check-flow check-floorplan early ir-estimate \
+.PHONY: synth floorplan place cts grt route final gds signoff signoff-run final-chains layout-figures clock-tree ci-flow check-flow check-floorplan early ir-estimate \
 	scan-chains scan-chains-fault function xcheck cases ci picture FORCE
 
 synth: $(RESULTS)/1_synth.odb
@@ -91,7 +91,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=check_floorplan
 	grep -q "^FLOORPLAN CHECK PASSED" $(LOGS)/check_floorplan.log
 
-ci-flow: check-flow check-floorplan
+ci-flow: check-flow check-floorplan scan-chains
 
 # SCAN CHAINS
 # scan-chains traces every chain of CHAIN_ODB and writes the chain definition. scan-chains-fault
@@ -113,6 +113,29 @@ scan-chains-fault: $(CHAIN_ODB)
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl CHAIN_ODB=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).odb \
 		CHAIN_FILE=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).chains RUN_LOG_NAME_STEM=scan_chains_fault
 	grep -q "^SCAN CHAIN CHECK FAILED" $(LOGS)/scan_chains_fault.log
+
+# LAYOUT FIGURES
+# Checks of the final database that sign-off does not make: SLVT share, hold-buffer area and
+# outline, then skew, insertion delay and the RAM clock lead on the extracted parasitics.
+layout-figures: $(RESULTS)/6_final.odb
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=layout_figures
+	grep -q "^LAYOUT FIGURES PASSED" $(LOGS)/layout_figures.log
+
+clock-tree: $(RESULTS)/6_final.odb
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl CHECK_ODB=$< CHECK_SPEF=$(RESULTS)/6_final.spef \
+		RUN_LOG_NAME_STEM=clock_tree
+	grep -q "^CLOCK TREE CHECK PASSED" $(LOGS)/clock_tree.log
+
+# SIGN-OFF
+# Rebuilds the layout as far as needed, then runs sign-off and every own check. Run it with -k, so
+# that one failing check leaves the others to run.
+signoff: signoff-run final-chains layout-figures clock-tree xcheck
+
+signoff-run: $(RESULTS)/6_final.gds
+	signoff run signoff/dogpf.toml --out build/signoff
+
+final-chains: $(RESULTS)/6_final.odb
+	$(MAKE) scan-chains CHAIN_ODB=$< CHAIN_FILE=$(CURDIR)/build/scan/dogpf.chains
 
 ir-estimate: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=ir_estimate
