@@ -85,8 +85,13 @@ dict for {name original} $::macro_clock_nets {
 }
 
 # REPAIR
+# Setup repair can be left to later stages (CTS_REPAIR_SETUP = 0) while the RTL still misses by
+# more than sizing can recover. Hold is always repaired here, on the built tree.
 estimate_parasitics -placement
-repair_timing_helper
+if {$::env(CTS_REPAIR_SETUP)} {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

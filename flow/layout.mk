@@ -8,6 +8,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_REPAIR_SETUP      ?= 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
