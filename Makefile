@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/mac
 PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl
 
 .PHONY: synth floorplan place ci-flow check-flow check-floorplan early ir-estimate \
-	scan-chains scan-chains-fault function xcheck cases ci picture FORCE
+	scan-chains scan-chains-fault scan-shift scan-shift-fault function xcheck cases ci picture FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -83,6 +83,26 @@ scan-chains-fault: $(CHAIN_ODB)
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl CHAIN_ODB=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).odb \
 		CHAIN_FILE=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).chains RUN_LOG_NAME_STEM=scan_chains_fault
 	grep -q "^SCAN CHAIN CHECK FAILED" $(LOGS)/scan_chains_fault.log
+
+# SHIFT SIMULATION
+# scan-shift writes the netlist of CHAIN_ODB with cell models from the Liberty and shifts a stream
+# through every chain of the chain definition. scan-shift-fault runs it again with chain 0 one
+# flop longer than traced, and passes only if the simulation rejects it.
+SHIFT_DIR := $(CURDIR)/build/scan/shift
+SHIFT_TB  := tb/scan/scan_shift_tb.sv tb/scan/scan_cells.sv
+
+scan-shift: scan-chains
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_netlist.tcl CHAIN_ODB=$(abspath $(CHAIN_ODB)) SHIFT_DIR=$(SHIFT_DIR) RUN_LOG_NAME_STEM=scan_netlist
+	verilator --binary --timing -j $(NUM_CORES) -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+		-Mdir $(SHIFT_DIR)/obj $(SHIFT_TB) $(SHIFT_DIR)/cells.v $(SHIFT_DIR)/dogpf.v > $(SHIFT_DIR)/verilator.log
+	$(SHIFT_DIR)/obj/Vscan_shift_tb +chains=$(CHAIN_FILE) | tee $(SHIFT_DIR)/shift.log
+	grep -q "^SCAN SHIFT PASSED" $(SHIFT_DIR)/shift.log
+
+scan-shift-fault: scan-shift
+	awk '$$1 == "chain" && $$2 == 0 { $$8 = $$8 + 1 } { print }' $(CHAIN_FILE) > $(SHIFT_DIR)/fault.chains
+	! $(SHIFT_DIR)/obj/Vscan_shift_tb +chains=$(SHIFT_DIR)/fault.chains > $(SHIFT_DIR)/shift_fault.log
+	cat $(SHIFT_DIR)/shift_fault.log
+	grep -q "^SCAN SHIFT FAILED" $(SHIFT_DIR)/shift_fault.log
 
 ir-estimate: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=ir_estimate
