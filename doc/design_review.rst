@@ -7,6 +7,8 @@ reviewers with no part in it who worked concrete cases through it. The table
 keeps each fault with its failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named by their
 plusargs (``test=...``); each prints the finding's name when its check passes.
+Rows DR13 to DR18 come from a second reading of the plan, made after the
+first RTL, and their fixes are in the RTL and the layout flow.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +106,52 @@ plusargs (``test=...``); each prints the finding's name when its check passes.
      - Macro area is 11,236 um2 from the LEF outlines, the schedule counts the
        dividers and router, and macro clock pins are fed after their flops.
      - floorplan check script, ``test=latency``, hold-buffer area script
+   * - DR13
+     - Input sorted by cell with equal weights only in beats 192 to 255 gives
+       ``j0 = 4i``, so every write went to bank 0 and a tile took about 448
+       cycles instead of 258.
+     - serious
+     - A particle may be written to any of its first four slots, chosen per
+       beat to spread the banks. The slot's offset from ``j0`` is stored with
+       the particle, and the resampler reads one row ahead.
+     - bench ``test=sorted`` (period of back-heavy sorted tiles)
+   * - DR14
+     - With ``oc_ready`` low for 300 cycles, tile N+1's snapshot could
+       overwrite the counts that tile N's remaining occupancy beats were read
+       from.
+     - serious
+     - The next snapshot waits until the last occupancy beat of the tile
+       before is taken or queued, and ``in_ready`` stops the input until then.
+     - bench ``test=stall``, stream hold assertions on every run
+   * - DR15
+     - An asynchronous assertion of the internal reset changed ``in_ready``,
+       ``rs_valid``, ``oc_valid`` and ``ahb_hreadyout`` between clk edges.
+     - serious
+     - ``rst_n`` passes through both synchronizer stages in both directions, so
+       the internal reset and the port gating change only at clk edges. The
+       minimum ``rst_n`` length is 3 clk cycles.
+     - bench ``test=resets`` (``rst_n`` between edges at several offsets)
+   * - DR16
+     - A reset of one domain alone could start the BIST unasked or leave the
+       TAP waiting for an acknowledge.
+     - moderate
+     - A four-phase level handshake. The TAP raises a request only at
+       Update-DR with the acknowledge low, and its acknowledge synchronizer
+       resets to 1. After ``rst_n`` a request already high is acknowledged
+       without a run.
+     - bench ``test=resets`` (each domain reset in each phase of a request)
+   * - DR17
+     - The likelihood's binary point and the output weight were open, and a
+       truncated mean halved a fed-back tile every frame until W = 0.
+     - serious
+     - L is unsigned 4.12, and the output weight is ``(W + 512) >> 10``, at
+       least 1 when W > 0.
+     - bench ``test=edge`` (w = 1000 with L = 0x8000, twelve fed-back frames,
+       weight check on every tile)
+   * - DR18
+     - Macro clocks 50 ps after their flops added about 100 ps of hold need at
+       each of about 1,140 macro inputs.
+     - moderate
+     - The RAM clock pins are hung on the register tree about 50 ps ahead of
+       their driving flops, and the 50 ps come out of the input setup budget.
+     - clock-tree script (RAM lead), sign-off hold at the fast corner
