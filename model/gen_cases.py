@@ -18,6 +18,7 @@ Y_RANGE = 256 * ROWS
 HALF = CELLS // 2
 LAST_QUARTER = CELLS - CELLS // 4
 HEAVY_CELL = CELLS * 5 // 8
+BACK_BEAT = 192
 
 # Per-tile stimulus flags, read by the testbench
 IN_GAPS = 1 << 0           # random in_valid gaps
@@ -26,6 +27,8 @@ OC_STALLS = 1 << 2         # random oc_ready low
 RS_BOUNDARY = 1 << 3       # rs_ready toggled around the tile's first and last beats
 IN_BOUNDARY = 1 << 4       # in_valid gaps at the header and the first particle beat
 PARTICLE_GAP = 1 << 5      # one idle cycle before the first particle beat
+OC_HOLD = 1 << 6           # oc_ready low from 8 cycles after the tile's last input beat
+HOLD_END_SHIFT = 16        # last cycle of that hold in bits 31:16, 300 when 0
 RANDOM_TRAFFIC = IN_GAPS | RS_STALLS | OC_STALLS
 
 # Tile kinds, printed by the testbench
@@ -51,6 +54,11 @@ KINDS = {
     "sorted_halves": 18,
     "bank_pileup": 19,
     "frame": 20,
+    "r1_back_sorted": 21,
+    "r1_back_shuffled": 22,
+    "r2_oc_hold": 23,
+    "r5_likelihood_8": 24,
+    "r5_feedback": 25,
 }
 
 HEADER_WORDS = 8
@@ -59,6 +67,9 @@ TILE_WORDS = 4
 WRITE_REGISTERS = 1
 
 NOISE_OFF = PREDICT_RESET & ~(1 << 16)
+FIELDS_BUT_WEIGHT = (1 << 48) - 1
+FEEDBACK_PREDICT = 0x0001_4380
+FEEDBACK_FRAMES = 12
 
 
 # DETERMINISTIC RANDOM SOURCE
@@ -229,7 +240,11 @@ def conflict_free_order(block, likelihoods, particles):
 # INDEPENDENT CHECK
 
 def walked_comb(block_before, likelihoods, particles, result):
-    """Systematic resampling by walking the comb over the sorted tile."""
+    """Systematic resampling by walking the comb over the sorted tile.
+
+    The slots come back without their weight field. The testbench holds the
+    packer's weight against W on every tile, so it is left out here.
+    """
     block = copy.deepcopy(block_before)
     arrivals = []
     for index, particle in enumerate(particles):
@@ -248,8 +263,41 @@ def walked_comb(block_before, likelihoods, particles, result):
             position += 1
             upper += order[position].weight
         word = order[position].word
-        slots.append((word & ((1 << 48) - 1)) | (total >> 10) << 48)
+        slots.append(word & FIELDS_BUT_WEIGHT)
     return slots
+
+
+def teeth(result):
+    """First tooth and number of teeth of every particle, in input order."""
+    total = result.total_weight
+    running = [0] * CELLS
+    for arrival in result.arrivals:
+        if arrival.cell is not None:
+            running[arrival.cell] += arrival.weight
+    before = 0
+    for cell in range(CELLS):
+        running[cell], before = before, before + running[cell]
+    found = []
+    for arrival in result.arrivals:
+        if arrival.cell is None or total == 0:
+            found.append((0, 0))
+            continue
+        running[arrival.cell] += arrival.weight
+        cumulative = running[arrival.cell]
+        first = ceilpos(1024 * (cumulative - arrival.weight) - result.offset, total)
+        after = ceilpos(1024 * cumulative - result.offset, total)
+        found.append((first, after - first))
+    return found
+
+
+def assert_back_pileup(result):
+    """Every particle of beats 192 to 255 holds four teeth starting at a multiple of 4."""
+    first_weighted = BACK_BEAT * LANES
+    for index, (first, count) in enumerate(teeth(result)):
+        if index < first_weighted:
+            assert count == 0
+        else:
+            assert count == 4 and first % LANES == 0
 
 
 # CASE WRITER
@@ -281,7 +329,9 @@ class Case:
         for beat in result.rs_beats:
             for lane in range(LANES):
                 beats.append((beat >> (64 * lane)) & ((1 << 64) - 1))
-        assert beats == walked_comb(before, likelihoods, particles, result)
+        assert [beat & FIELDS_BUT_WEIGHT for beat in beats] \
+            == walked_comb(before, likelihoods, particles, result)
+        assert len({beat >> 48 for beat in beats}) == 1
 
         segment = self.segments[-1]
         segment["tiles"] += 1
@@ -416,6 +466,41 @@ def early_weight(rng):
     light = [0x8000 if cell < 4 else 0x0100 for cell in range(CELLS)]
     particles = [random_particle(rng, rng.between(1000, 2000), speed=8, outside=0.0)
                  for _ in range(SLOTS)]
+    return light, particles
+
+
+def back_heavy_sorted(rng, predict, weight):
+    """Sorted tile whose weight is all in beats 192 to 255, with equal weights.
+
+    W is then 256 w, so weighted particle i holds teeth 4 i to 4 i + 3 whatever
+    the comb offset, and all four particles of a beat start in bank 0.
+    """
+    particles = []
+    for index in range(SLOTS):
+        cell = index * CELLS // SLOTS
+        particles.append(moving_particle_in_cell(
+            rng, cell, weight if index >= BACK_BEAT * LANES else 0, predict))
+    return [0x1000] * CELLS, particles
+
+
+def back_heavy_shuffled(rng, predict, target):
+    """Beats of one cell each in no cell order, weight in beats 192 to 255.
+
+    Input weights differ from cell to cell and the likelihoods bring every
+    updated weight to the target, so each weighted particle again starts on
+    tooth 4 k, where k is its rank in sorted order.
+    """
+    scales = (0x0800, 0x1000, 0x2000, 0x4000)
+    light = [scales[rng.below(len(scales))] for _ in range(CELLS)]
+    beat_cells = [cell for cell in range(CELLS) for _ in range(PARTICLE_BEATS // CELLS)]
+    for index in range(len(beat_cells) - 1, 0, -1):
+        other = rng.below(index + 1)
+        beat_cells[index], beat_cells[other] = beat_cells[other], beat_cells[index]
+    particles = []
+    for beat, cell in enumerate(beat_cells):
+        weight = weight_for(target, light[cell]) if beat >= BACK_BEAT else 0
+        for _ in range(LANES):
+            particles.append(moving_particle_in_cell(rng, cell, weight, predict))
     return light, particles
 
 
@@ -582,7 +667,49 @@ def build_edge():
     result = case.tile([0x1000] * CELLS, particles, "single_particle")
     assert result.total_weight == 1
 
+    particles = [still(rng.below(CELLS), 1000) for _ in range(SLOTS)]
+    result = case.tile([0x8000] * CELLS, particles, "r5_likelihood_8")
+    assert result.total_weight == 8000 * SLOTS
+
     case.tile(*plain_tile(rng), "random")
+
+    # Each resampled tile is the next frame's input, unchanged. Noise and
+    # motion take a few particles out of the tile every frame.
+    case.segment(FEEDBACK_PREDICT, 0x0000_0FEE)
+    particles = [random_particle(rng, 6, speed=48, outside=0.0) for _ in range(SLOTS)]
+    for _ in range(FEEDBACK_FRAMES):
+        result = case.tile([0x1000] * CELLS, particles, "r5_feedback")
+        particles = resampled_particles(result)
+    return case
+
+
+def build_sorted():
+    case = Case("sorted", "R1 sorted tiles with the weight in beats 192 to 255")
+    rng = Rand(0x534F5254)
+    case.segment(NOISE_OFF, 0x0000_5EED)
+    for weight in (1000, 3000, 64, 2500, 1000, 17, 4000, 700, 1200, 255):
+        result = case.tile(*back_heavy_sorted(rng, NOISE_OFF, weight), "r1_back_sorted")
+        assert_back_pileup(result)
+
+    case.segment(NOISE_OFF, 0x0000_A11E)
+    for target in (2000, 1000, 4096, 512, 3000, 2000, 1500, 808):
+        result = case.tile(*back_heavy_shuffled(rng, NOISE_OFF, target), "r1_back_shuffled")
+        assert_back_pileup(result)
+    return case
+
+
+def build_stall():
+    """Tiles at full rate whose occupancy is held until about the next snapshot.
+
+    The next tile's last beat comes 258 cycles after this one's, and its
+    snapshot some cycles later, so the hold ends on both sides of it.
+    """
+    case = Case("stall", "R2 occupancy held across the next snapshot")
+    rng = Rand(0x5354414C)
+    case.segment(PREDICT_RESET, 0x0000_0B0B)
+    for hold_end in (300, None, 264, 268, 272, 276, 280, 290, 540, None):
+        flags = OC_HOLD | hold_end << HOLD_END_SHIFT if hold_end else 0
+        case.tile(*plain_tile(rng), "r2_oc_hold" if flags else "random", flags)
     return case
 
 
@@ -595,7 +722,8 @@ def build_basic():
     return case
 
 
-BUILDERS = [build_workload, build_latency, build_weights, build_random, build_edge, build_basic]
+BUILDERS = [build_workload, build_latency, build_weights, build_random, build_edge, build_basic,
+            build_sorted, build_stall]
 
 
 def main():
