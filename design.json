@@ -80,7 +80,9 @@
       "+test=tap",
       "+test=mbist_ahb",
       "+test=mbist_tap",
-      "+test=resets"
+      "+test=resets",
+      "+test=sorted",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,6 +14,10 @@ module dogpf_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int LATENCY_LIMIT = 320;
   localparam int TILE_PERIOD = 256 + HEADER_BEATS;
+  localparam int RESET_CYCLES = 3;
+  localparam int OC_HOLD_FIRST = 8;
+  localparam int OC_HOLD_LAST = 300;
+  localparam int HOLD_END_SHIFT = 16;
   localparam real TCK_PERIOD = 20.0;
 
   // REGISTER MAP
@@ -51,6 +55,7 @@ module dogpf_tb;
   localparam int RS_BOUNDARY = 8;
   localparam int IN_BOUNDARY = 16;
   localparam int PARTICLE_GAP = 32;
+  localparam int OC_HOLD = 64;
   localparam int WRITE_REGISTERS = 1;
 
   // DUT PORTS
@@ -155,15 +160,57 @@ module dogpf_tb;
       @(negedge clk);
   endtask
 
+  // RESET SYNCHRONIZER REFERENCE
+  // rst_n is taken through two clk stages, so the internal reset asserts and
+  // releases at the second rising edge that sees the change. The bench never
+  // moves rst_n in the time step of a rising edge.
+  logic reset_stage1 = 1'b0;
+  logic reset_stage2 = 1'b0;
+
+  always @(posedge clk) begin
+    reset_stage1 <= rst_n;
+    reset_stage2 <= reset_stage1;
+  end
+
+  // at a sample point: asserted in this cycle, or from the coming edge on
+  function automatic bit internal_reset_now();
+    return reset_stage2 !== 1'b1;
+  endfunction
+
+  function automatic bit internal_reset_ahead();
+    return reset_stage1 !== 1'b1;
+  endfunction
+
   // BOOKKEEPING
   int  errors = 0;
   bit  judging = 1'b0;
   string test_name;
 
+  int printed = 0;
+
   function automatic void fail(string message);
     errors++;
-    if (errors <= 24)
+    printed++;
+    if (printed <= 40)
       $display("ERROR at %0t ps, cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  // failures of the test's own steps, without the monitors that judge every tile and cycle
+  int weight_checks = 0;
+  int weight_misses = 0;
+  int between_edge_misses = 0;
+
+  function automatic int test_errors();
+    return errors - weight_misses - between_edge_misses;
+  endfunction
+
+  // the first few misses of a monitor are printed, the rest only counted
+  function automatic void monitor_miss(inout int misses, input string message);
+    misses++;
+    if (misses <= 4)
+      fail(message);
+    else
+      errors++;
   endfunction
 
   int rs_compared = 0;
@@ -172,6 +219,9 @@ module dogpf_tb;
   task automatic finish_bench();
     $display("%0d cycles, %0d rs beats and %0d oc beats compared with the model", cycle,
              rs_compared, oc_compared);
+    $display("R5 output weight checked on %0d tiles, %0d wrong", weight_checks, weight_misses);
+    if (between_edge_misses != 0)
+      $display("R3 clk-domain outputs changed between edges in %0d cycles", between_edge_misses);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -247,18 +297,26 @@ module dogpf_tb;
       18: return "sorted halves with conflicts";
       19: return "bank pile-up";
       20: return "workload frame";
+      21: return "sorted, weight in beats 192 to 255";
+      22: return "beats in no cell order, weight in beats 192 to 255";
+      23: return "oc_ready held across the next snapshot";
+      24: return "w 1000 and L 0x8000";
+      25: return "fed-back frame";
       default: return "unknown";
     endcase
   endfunction
 
-  function automatic int kind_review(int kind);
+  function automatic string kind_review(int kind);
     case (kind)
-      1, 2, 3, 4:            return 1;
-      5, 6:                  return 2;
-      7:                     return 3;
-      8:                     return 4;
-      9, 10, 11, 12, 13, 14, 15: return 5;
-      default:               return 0;
+      1, 2, 3, 4:                return "DR1";
+      5, 6:                      return "DR2";
+      7:                         return "DR3";
+      8:                         return "DR4";
+      9, 10, 11, 12, 13, 14, 15: return "DR5";
+      21, 22:                    return "R1";
+      23:                        return "R2";
+      24, 25:                    return "R5";
+      default:                   return "";
     endcase
   endfunction
 
@@ -284,7 +342,6 @@ module dogpf_tb;
   int in_next = 0;
   int in_end = 0;
   bit in_random = 1'b0;
-  bit in_rewind = 1'b0;
 
   int gapped_beat = -1;
 
@@ -318,10 +375,9 @@ module dogpf_tb;
       beat++;
       last_progress = cycle;
     end
-    if (in_rewind) begin
+    // the internal reset discards the tile in flight, so every stream starts again
+    if (internal_reset_now())
       beat = 0;
-      in_rewind = 1'b0;
-    end
     in_next = beat;
     if (beat < in_end && !in_gap(beat)) begin
       in_valid = 1'b1;
@@ -334,18 +390,50 @@ module dogpf_tb;
     in_moves = in_valid === 1'b1 && in_ready === 1'b1;
   end
 
+  // OUTPUT WEIGHT
+  // Every particle of a tile carries (W + 512) >> 10, or 1 where that is 0 and
+  // W > 0. W is summed from the masses on the tile's own occupancy beats, so
+  // the check does not rest on the model.
+  logic [15:0] rs_weight       [MAX_TILES];
+  bit          rs_weight_mixed [MAX_TILES];
+  bit          rs_tile_done    [MAX_TILES];
+  longint      oc_mass         [MAX_TILES];
+  bit          oc_tile_done    [MAX_TILES];
+  bit          weight_checked  [MAX_TILES];
+
+  function automatic logic [15:0] output_weight(longint total);
+    longint rounded = (total + 512) >> 10;
+    if (total == 0)
+      return 16'd0;
+    return rounded == 0 ? 16'd1 : 16'(rounded);
+  endfunction
+
+  function automatic void check_output_weight(int tile);
+    if (!rs_tile_done[tile] || !oc_tile_done[tile] || weight_checked[tile])
+      return;
+    weight_checked[tile] = 1'b1;
+    weight_checks++;
+    if (rs_weight_mixed[tile])
+      monitor_miss(weight_misses, $sformatf("R5 tile %0d: the particles carry different weights",
+                                            tile));
+    else if (rs_weight[tile] !== output_weight(oc_mass[tile]))
+      monitor_miss(weight_misses, $sformatf("R5 tile %0d: output weight %0d, expected %0d for W %0d",
+                                            tile, rs_weight[tile], output_weight(oc_mass[tile]),
+                                            oc_mass[tile]));
+  endfunction
+
   // RESAMPLED PARTICLE SINK
   int rs_next = 0;
   int rs_end = 0;
   bit rs_random = 1'b0;
-  bit rs_rewind = 1'b0;
+  bit rs_hold = 1'b0;
   bit rs_toggle = 1'b0;
-  bit rs_was_held = 1'b0;
-  logic [255:0] rs_held_data;
 
   function automatic bit rs_ready_next(int beat);
     int flags = tile_flags(beat / ROWS);
     int position = beat % ROWS;
+    if (rs_hold)
+      return 1'b0;
     if (rs_random || (flags & RS_STALLS) != 0)
       return $urandom_range(99) >= 30;
     if ((flags & RS_BOUNDARY) != 0 && (position < 16 || position >= ROWS - 16))
@@ -359,8 +447,6 @@ module dogpf_tb;
     rs_ready = rs_ready_next(beat);
     rs_toggle = ~rs_toggle;
     settle();
-    if (judging && rst_n === 1'b1 && rs_was_held && (rs_valid !== 1'b1 || rs_data !== rs_held_data))
-      fail($sformatf("rs beat %0d changed or was withdrawn before it was taken", beat));
     if (rs_valid === 1'b1 && rs_ready === 1'b1) begin
       if (beat >= rs_end) begin
         fail($sformatf("rs beat %0d was not expected", beat));
@@ -372,36 +458,62 @@ module dogpf_tb;
           rs_first_cycle[tile] = cycle;
         if (beat % ROWS == ROWS - 1)
           rs_last_cycle[tile] = cycle;
-        for (int lane = 0; lane < 4; lane++)
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [15:0] weight;
+          weight = rs_data[64*lane+48 +: 16];
+          if (beat % ROWS == 0 && lane == 0)
+            rs_weight[tile] = weight;
+          else if (weight !== rs_weight[tile])
+            rs_weight_mixed[tile] = 1'b1;
           if (rs_data[64*lane +: 64] !== rs_mem[beat][64*lane +: 64]) begin
             tile_errors[tile]++;
             fail($sformatf("rs tile %0d beat %0d particle %0d: expected %016h, got %016h",
                            tile, beat % ROWS, lane, rs_mem[beat][64*lane +: 64],
                            rs_data[64*lane +: 64]));
           end
+        end
+        if (beat % ROWS == ROWS - 1) begin
+          rs_tile_done[tile] = 1'b1;
+          check_output_weight(tile);
+        end
       end
       beat++;
       last_progress = cycle;
     end
-    if (rs_rewind) begin
+    // a beat taken at the edge that asserts the internal reset is an ordinary transfer
+    if (internal_reset_ahead()) begin
       beat = 0;
-      rs_rewind = 1'b0;
+      for (int tile = 0; tile < MAX_TILES; tile++) begin
+        rs_tile_done[tile] = 1'b0;
+        rs_weight_mixed[tile] = 1'b0;
+        weight_checked[tile] = 1'b0;
+      end
     end
     rs_next = beat;
-    rs_was_held = rs_valid === 1'b1 && rs_ready !== 1'b1 && rst_n === 1'b1;
-    rs_held_data = rs_data;
   end
 
   // OCCUPANCY SINK
   int oc_next = 0;
   int oc_end = 0;
   bit oc_random = 1'b0;
-  bit oc_rewind = 1'b0;
-  bit oc_was_held = 1'b0;
-  logic [63:0] oc_held_data;
+  bit oc_hold = 1'b0;
 
+  function automatic int hold_end(int tile);
+    int end_cycle = tile_flags(tile) >>> HOLD_END_SHIFT;
+    return end_cycle == 0 ? OC_HOLD_LAST : end_cycle;
+  endfunction
+
+  // A tile flagged OC_HOLD holds oc_ready low from edge 8 after its last input
+  // beat to its hold end, whatever the occupancy stream is sending then.
   function automatic bit oc_ready_next(int beat);
     int flags = tile_flags(beat / CELLS);
+    if (oc_hold)
+      return 1'b0;
+    for (int tile = 0; tile < tile_count; tile++)
+      if ((tile_flags(tile) & OC_HOLD) != 0 && in_last_cycle[tile] >= 0
+          && cycle - in_last_cycle[tile] >= OC_HOLD_FIRST - 1
+          && cycle - in_last_cycle[tile] <= hold_end(tile) - 1)
+        return 1'b0;
     if (oc_random || (flags & OC_STALLS) != 0)
       return $urandom_range(99) >= 40;
     return 1'b1;
@@ -412,13 +524,16 @@ module dogpf_tb;
     beat = oc_next;
     oc_ready = oc_ready_next(beat);
     settle();
-    if (judging && rst_n === 1'b1 && oc_was_held && (oc_valid !== 1'b1 || oc_data !== oc_held_data))
-      fail($sformatf("oc beat %0d changed or was withdrawn before it was taken", beat));
     if (oc_valid === 1'b1 && oc_ready === 1'b1) begin
       if (beat >= oc_end) begin
         fail($sformatf("oc beat %0d was not expected", beat));
       end else begin
         oc_compared++;
+        oc_mass[beat / CELLS] += longint'(oc_data[25:0]);
+        if (beat % CELLS == CELLS - 1) begin
+          oc_tile_done[beat / CELLS] = 1'b1;
+          check_output_weight(beat / CELLS);
+        end
         if (oc_data !== oc_mem[beat]) begin
           tile_errors[beat / CELLS]++;
           fail($sformatf("oc tile %0d cell %0d: expected mass %0d count %0d cell %0d tile %0d, got mass %0d count %0d cell %0d tile %0d (%016h)",
@@ -430,13 +545,14 @@ module dogpf_tb;
       beat++;
       last_progress = cycle;
     end
-    if (oc_rewind) begin
+    if (internal_reset_ahead()) begin
       beat = 0;
-      oc_rewind = 1'b0;
+      for (int tile = 0; tile < MAX_TILES; tile++) begin
+        oc_mass[tile] = 0;
+        oc_tile_done[tile] = 1'b0;
+      end
     end
     oc_next = beat;
-    oc_was_held = oc_valid === 1'b1 && oc_ready !== 1'b1 && rst_n === 1'b1;
-    oc_held_data = oc_data;
   end
 
   // RESET AND PROTOCOL MONITORS
@@ -449,19 +565,103 @@ module dogpf_tb;
       edges_since_release <= edges_since_release + 1;
   end
 
-  // the internal reset is asserted at once and lasts two edges after rst_n rises
   always @(negedge clk) begin
     settle();
-    if (judging && (rst_n !== 1'b1 || edges_since_release < 2)) begin
+    if (judging && internal_reset_now()) begin
       if (in_ready !== 1'b0)
-        fail($sformatf("in_ready is not low during reset (rst_n %b, %0d edges after its release)", rst_n, edges_since_release));
+        fail($sformatf("in_ready is not low during the internal reset (rst_n %b, %0d edges after its release)", rst_n, edges_since_release));
       if (rs_valid !== 1'b0)
-        fail($sformatf("rs_valid is not low during reset (rst_n %b, %0d edges after its release)", rst_n, edges_since_release));
+        fail($sformatf("rs_valid is not low during the internal reset (rst_n %b, %0d edges after its release)", rst_n, edges_since_release));
       if (oc_valid !== 1'b0)
-        fail($sformatf("oc_valid is not low during reset (rst_n %b, %0d edges after its release)", rst_n, edges_since_release));
+        fail($sformatf("oc_valid is not low during the internal reset (rst_n %b, %0d edges after its release)", rst_n, edges_since_release));
     end
     if (judging && ahb_hresp !== 1'b0)
       fail("ahb_hresp is not OKAY");
+  end
+
+  // OUTPUT STREAM PROTOCOL
+  // A beat offered and not taken stays, unchanged, until it moves. Only a reset
+  // may withdraw it.
+  bit           rs_held = 1'b0;
+  logic [255:0] rs_held_data;
+  bit           oc_held = 1'b0;
+  logic [63:0]  oc_held_data;
+
+  always @(negedge clk) begin
+    bit in_reset;
+    settle();
+    in_reset = rst_n !== 1'b1 || internal_reset_now();
+    if (judging && !in_reset && rs_held && (rs_valid !== 1'b1 || rs_data !== rs_held_data))
+      fail($sformatf("rs beat %0d %0s while rs_ready was low", rs_next,
+                     rs_valid !== 1'b1 ? "was withdrawn" : "changed"));
+    if (judging && !in_reset && oc_held && (oc_valid !== 1'b1 || oc_data !== oc_held_data))
+      fail($sformatf("oc beat %0d %0s while oc_ready was low", oc_next,
+                     oc_valid !== 1'b1 ? "was withdrawn" : "changed"));
+    rs_held = !in_reset && rs_valid === 1'b1 && rs_ready !== 1'b1;
+    rs_held_data = rs_data;
+    oc_held = !in_reset && oc_valid === 1'b1 && oc_ready !== 1'b1;
+    oc_held_data = oc_data;
+  end
+
+  // CLK-DOMAIN OUTPUTS BETWEEN EDGES
+  // Every clk-domain output may change just after a rising edge of clk and
+  // nowhere else, whatever rst_n does in between.
+  typedef struct packed {
+    logic         in_ready;
+    logic         rs_valid;
+    logic         oc_valid;
+    logic         hreadyout;
+    logic         hresp;
+    logic [31:0]  hrdata;
+    logic [63:0]  oc_data;
+    logic [255:0] rs_data;
+  } port_state_t;
+
+  function automatic port_state_t port_state();
+    port_state_t state;
+    state.in_ready = in_ready;
+    state.rs_valid = rs_valid;
+    state.oc_valid = oc_valid;
+    state.hreadyout = ahb_hreadyout;
+    state.hresp = ahb_hresp;
+    state.hrdata = ahb_hrdata;
+    state.oc_data = oc_data;
+    state.rs_data = rs_data;
+    return state;
+  endfunction
+
+  function automatic string port_changes(port_state_t first, port_state_t second);
+    string names = "";
+    if (first.in_ready !== second.in_ready)
+      names = {names, " in_ready"};
+    if (first.rs_valid !== second.rs_valid)
+      names = {names, " rs_valid"};
+    if (first.oc_valid !== second.oc_valid)
+      names = {names, " oc_valid"};
+    if (first.hreadyout !== second.hreadyout)
+      names = {names, " ahb_hreadyout"};
+    if (first.hresp !== second.hresp)
+      names = {names, " ahb_hresp"};
+    if (first.hrdata !== second.hrdata)
+      names = {names, " ahb_hrdata"};
+    if (first.oc_data !== second.oc_data)
+      names = {names, " oc_data"};
+    if (first.rs_data !== second.rs_data)
+      names = {names, " rs_data"};
+    return names;
+  endfunction
+
+  always @(posedge clk) begin
+    port_state_t early;
+    port_state_t late;
+    #(period_ns / 16.0);
+    early = port_state();
+    #(period_ns * 7.0 / 8.0);
+    late = port_state();
+    if (judging && early !== late)
+      monitor_miss(between_edge_misses,
+                   $sformatf("R3 clk-domain outputs changed between clk edges (rst_n %b):%s", rst_n,
+                             port_changes(early, late)));
   end
 
   // TDO changes on the falling edge of tck only
@@ -754,23 +954,25 @@ module dogpf_tb;
 
   // RESETS
   // Without keep, the streams stop until the test releases tiles again.
-  // The reset falls an eighth of a period after the falling clock edge, so it
-  // never shares a time step with a clock edge of the design.
+  // rst_n falls an eighth of a period after a falling clock edge and stays low
+  // for exactly the given number of periods.
+  realtime rst_fall_time = 0.0;
+  realtime rst_rise_time = 0.0;
+
   task automatic pulse_rst_n(int cycles, bit keep = 1'b0);
     @(negedge clk);
     #(period_ns / 8.0);
     rst_n = 1'b0;
-    in_rewind = 1'b1;
-    rs_rewind = 1'b1;
-    oc_rewind = 1'b1;
+    rst_fall_time = $realtime;
     if (!keep) begin
       in_end = 0;
       rs_end = 0;
       oc_end = 0;
       streaming = 1'b0;
     end
-    repeat (cycles) @(negedge clk);
+    #(cycles * period_ns);
     rst_n = 1'b1;
+    rst_rise_time = $realtime;
   endtask
 
   task automatic pulse_trst_n(real length_ns);
@@ -862,14 +1064,14 @@ module dogpf_tb;
 
   task automatic report_reviews();
     for (int tile = 0; tile < tile_count; tile++) begin
-      int review = kind_review(tile_kind(tile));
-      if (review == 0)
+      string review = kind_review(tile_kind(tile));
+      if (review == "")
         continue;
       if (tile_errors[tile] == 0 && rs_last_cycle[tile] >= 0)
-        $display("DR%0d check passed: tile %0d (%s, W %0d, %0d conflicts) matches the model",
+        $display("%s check passed: tile %0d (%s, W %0d, %0d conflicts) matches the model",
                  review, tile, kind_name(tile_kind(tile)), tile_word(tile, 2), tile_word(tile, 3));
       else
-        fail($sformatf("DR%0d check failed: tile %0d (%s)", review, tile, kind_name(tile_kind(tile))));
+        fail($sformatf("%s check failed: tile %0d (%s)", review, tile, kind_name(tile_kind(tile))));
     end
   endtask
 
@@ -913,7 +1115,7 @@ module dogpf_tb;
     // moves single first beats by a few cycles without slowing the stream.
     tile_period = in_period > rs_period ? in_period : rs_period;
     ahb_read(REG_CONFLICTS, conflicts);
-    if (errors == 0)
+    if (test_errors() == 0)
       $display("DR6 check passed: %0d frames with noise, motion and %0d conflicts match the model at %0d cycles a tile",
                tile_count, conflicts, tile_period);
     $display("FIGURE tile_cycles %0d", tile_period);
@@ -989,12 +1191,90 @@ module dogpf_tb;
   endtask
 
   task automatic run_edge();
+    int frame = 0;
     load_case("edge");
     power_up();
     run_case();
     for (int tile = 0; tile < tile_count; tile++)
       $display("tile %0d (%s, W %0d): first rs beat %0d cycles after the last input beat",
                tile, kind_name(tile_kind(tile)), tile_word(tile, 2), latency_of(tile));
+
+    // R5 tiles, judged from the ports alone
+    for (int tile = 0; tile < tile_count; tile++) begin
+      if (!rs_tile_done[tile] || !oc_tile_done[tile])
+        continue;
+      if (tile_kind(tile) == 24) begin
+        if (oc_mass[tile] != 64'd8_192_000 || rs_weight[tile] !== 16'd8000)
+          fail($sformatf("R5 tile %0d: w 1000 and L 0x8000 give W %0d and output weight %0d, expected 8192000 and 8000",
+                         tile, oc_mass[tile], rs_weight[tile]));
+        else
+          $display("R5 tile %0d: w 1000 and L 0x8000 give W 8192000 and output weight 8000", tile);
+      end
+      if (tile_kind(tile) == 25) begin
+        $display("R5 fed-back frame %0d: W %0d, output weight %0d", frame, oc_mass[tile], rs_weight[tile]);
+        if (oc_mass[tile] == 0)
+          fail($sformatf("R5 fed-back frame %0d (tile %0d): W has decayed to 0", frame, tile));
+        frame++;
+      end
+    end
+    if (frame != 12)
+      fail($sformatf("R5 feedback chain: %0d of 12 frames seen", frame));
+    report_reviews();
+  endtask
+
+  // RUN: SORTED
+  // Tile periods of each segment, counted from its third tile on, both per tile
+  // and as the workload run counts them.
+  task automatic run_sorted();
+    load_case("sorted");
+    power_up();
+    run_case();
+    for (int segment = 0; segment < segment_count; segment++) begin
+      int first = int'(segment_word(segment, 3));
+      int last = first + int'(segment_word(segment, 4)) - 1;
+      int settled = first + 2;
+      int in_period;
+      int rs_period;
+      int tile_period;
+      int slow_tiles = 0;
+      for (int tile = first; tile <= last; tile++) begin
+        longint in_step = tile > first ? in_first_cycle[tile] - in_first_cycle[tile-1] : 0;
+        longint rs_step = tile > first ? rs_first_cycle[tile] - rs_first_cycle[tile-1] : 0;
+        $display("R1 tile %0d (%s, W %0d): latency %0d, input period %0d, output period %0d",
+                 tile, kind_name(tile_kind(tile)), tile_word(tile, 2), latency_of(tile), in_step,
+                 rs_step);
+        if (tile >= settled && (in_step > TILE_PERIOD || rs_step > TILE_PERIOD)) begin
+          slow_tiles++;
+          fail($sformatf("R1 tile %0d: period %0d in, %0d out, limit %0d", tile, in_step, rs_step,
+                         TILE_PERIOD));
+        end
+      end
+      in_period = mean_period(in_first_cycle, settled, last);
+      rs_period = int'((2 * (rs_first_cycle[last] - rs_first_cycle[settled]) + last - settled)
+                       / (2 * (last - settled)));
+      tile_period = in_period > rs_period ? in_period : rs_period;
+      $display("R1 %s: %0d cycles a tile over tiles %0d to %0d (%0d in, %0d out), limit %0d",
+               kind_name(tile_kind(first)), tile_period, settled, last, in_period, rs_period,
+               TILE_PERIOD);
+      if (tile_period > TILE_PERIOD)
+        fail($sformatf("R1 %s: %0d cycles a tile, limit %0d", kind_name(tile_kind(first)),
+                       tile_period, TILE_PERIOD));
+    end
+    report_reviews();
+  endtask
+
+  // RUN: OCCUPANCY STALL
+  task automatic run_stall();
+    load_case("stall");
+    power_up();
+    run_case();
+    for (int tile = 0; tile < tile_count; tile++) begin
+      if ((tile_flags(tile) & OC_HOLD) == 0)
+        continue;
+      $display("R2 tile %0d: oc_ready low from %0d to %0d cycles after its last input beat; tile %0d took %0d cycles to arrive",
+               tile, OC_HOLD_FIRST, hold_end(tile), tile + 1,
+               tile + 1 < tile_count ? in_last_cycle[tile+1] - in_last_cycle[tile] : 0);
+    end
     report_reviews();
   endtask
 
@@ -1154,7 +1434,7 @@ module dogpf_tb;
       expect_register($sformatf("DR7 second write %0d cycles after rst_n rises", offset + 1),
                       REG_SEED, seed);
     end
-    if (errors == 0)
+    if (test_errors() == 0)
       $display("DR7 check passed: writes in each of the first four cycles after rst_n rises read back");
   endtask
 
@@ -1309,7 +1589,7 @@ module dogpf_tb;
     wait_streams_done();
     wait_not_in_flight();
     expect_register("tiles after the BIST", REG_TILES, tile_count);
-    if (errors == 0)
+    if (test_errors() == 0)
       $display("BIST through AHB-Lite: planted faults seen as fail bits 9 and 1 alone, tiles after the BIST match the model");
   endtask
 
@@ -1374,19 +1654,19 @@ module dogpf_tb;
       if (done >= 0)
         fail($sformatf("requests %0d cycles apart: a second run started", offset));
     end
-    if (errors == 0)
+    if (test_errors() == 0)
       $display("BIST through the TAP: pass, fault in u_ram_s0_0 seen as fail bit 4, near requests start one run");
   endtask
 
   // RUN: RESETS
   task automatic replay_basic(string what);
-    int errors_before = errors;
+    int errors_before = test_errors();
     release_tiles(0, tile_count);
     wait_streams_done();
     wait_not_in_flight();
     expect_register({what, ": TILES"}, REG_TILES, tile_count);
     expect_register({what, ": CONFLICTS"}, REG_CONFLICTS, segment_word(0, 5));
-    if (errors == errors_before)
+    if (test_errors() == errors_before)
       $display("%s: every tile after the reset matches the model", what);
   endtask
 
@@ -1406,6 +1686,173 @@ module dogpf_tb;
     streaming = 1'b0;
   endtask
 
+  // rst_n falls a fraction of a period after a rising edge, in mid-traffic, and
+  // rises three periods later at the same point. Both outputs are held first,
+  // so every offered beat must stay until the internal reset asserts.
+  int r3_held_trials = 0;
+
+  task automatic reset_between_edges(real fraction);
+    port_state_t at_change;
+    port_state_t before_edge;
+    bit rs_offered;
+    bit oc_offered;
+    int release_edges;
+    int errors_before = test_errors();
+    string what = $sformatf("R3 rst_n at %0.2f of a period", fraction);
+
+    pulse_rst_n(RESET_CYCLES);
+    wait_internal_reset();
+    release_tiles(0, tile_count);
+    while (oc_next < CELLS + 16)
+      @(posedge clk);
+    @(negedge clk);
+    rs_hold = 1'b1;
+    oc_hold = 1'b1;
+    for (int count = 0; count < 64 && !(rs_valid === 1'b1 && oc_valid === 1'b1); count++)
+      @(negedge clk);
+    @(posedge clk);
+
+    // assertion
+    #(fraction * period_ns);
+    at_change = port_state();
+    rs_offered = rs_valid === 1'b1;
+    oc_offered = oc_valid === 1'b1;
+    rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    #((15.0 / 16.0 - fraction) * period_ns);
+    before_edge = port_state();
+    if (before_edge !== at_change)
+      fail($sformatf("%s: outputs changed between rst_n falling and the next clk edge:%s", what,
+                     port_changes(at_change, before_edge)));
+    @(posedge clk);
+    #(period_ns * 15.0 / 16.0);
+    if (rs_offered && rs_valid !== 1'b1)
+      fail($sformatf("%s: rs beat withdrawn before the second edge with rst_n low", what));
+    if (oc_offered && oc_valid !== 1'b1)
+      fail($sformatf("%s: oc beat withdrawn before the second edge with rst_n low", what));
+    @(posedge clk);
+    #(period_ns / 4.0);
+    if (in_ready !== 1'b0 || rs_valid !== 1'b0 || oc_valid !== 1'b0)
+      fail($sformatf("%s: in_ready %b, rs_valid %b, oc_valid %b after the second edge with rst_n low",
+                     what, in_ready, rs_valid, oc_valid));
+    if (rs_offered && oc_offered)
+      r3_held_trials++;
+
+    // release after the minimum length
+    #((0.75 + fraction) * period_ns);
+    at_change = port_state();
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+    #((15.0 / 16.0 - fraction) * period_ns);
+    before_edge = port_state();
+    if (before_edge !== at_change)
+      fail($sformatf("%s: outputs changed between rst_n rising and the next clk edge:%s", what,
+                     port_changes(at_change, before_edge)));
+    @(posedge clk);
+    #(period_ns * 15.0 / 16.0);
+    if (in_ready !== 1'b0 || rs_valid !== 1'b0 || oc_valid !== 1'b0)
+      fail($sformatf("%s: in_ready %b, rs_valid %b, oc_valid %b before the second edge with rst_n high",
+                     what, in_ready, rs_valid, oc_valid));
+    release_edges = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      release_edges++;
+    end while (in_ready !== 1'b1 && release_edges < 8);
+    // One registered stage after the internal reset is allowed for in_ready.
+    if (release_edges > 2)
+      fail($sformatf("%s: in_ready rises %0d edges after the internal reset ends", what,
+                     release_edges - 1));
+
+    rs_hold = 1'b0;
+    oc_hold = 1'b0;
+    replay_basic(what);
+    if (test_errors() == errors_before)
+      $display("%s: check passed, outputs held to the second edge and released two edges after rst_n rose",
+               what);
+  endtask
+
+  // MBIST_STATUS holds one value and in_ready stays high in every cycle of a window
+  task automatic expect_no_bist(string what, int cycles, logic [31:0] status);
+    logic [31:0] samples[$];
+    longint found;
+    int ready_low = 0;
+    fork
+      ahb_watch(REG_MBIST_STATUS, cycles, 32'h0, 32'h1, 1'b0, samples, found);
+      repeat (cycles) begin
+        @(negedge clk);
+        settle();
+        if (in_ready !== 1'b1)
+          ready_low++;
+      end
+    join
+    foreach (samples[index])
+      if (samples[index] !== status) begin
+        fail($sformatf("%s: MBIST_STATUS reads %08h, expected %08h", what, samples[index], status));
+        break;
+      end
+    if (ready_low != 0)
+      fail($sformatf("%s: in_ready low in %0d of %0d cycles", what, ready_low, cycles));
+  endtask
+
+  // R4: tap_trst_n alone after completed runs, one and two, so that a toggling
+  // request would be caught in either phase
+  task automatic trst_after_bist();
+    logic [31:0] samples[$];
+    logic [31:0] status;
+    longint found;
+    int errors_before = test_errors();
+    for (int run = 0; run < 2; run++) begin
+      tap_request_mbist();
+      wait_mbist_run($sformatf("R4 run %0d before tap_trst_n", run), samples, found);
+      status = samples[$];
+      if (status !== MBIST_DONE)
+        fail($sformatf("R4 run %0d before tap_trst_n: MBIST_STATUS %08h", run, status));
+      repeat (int'(4.0 * TCK_PERIOD / period_ns)) @(posedge clk);
+      @(negedge tap_tck);
+      pulse_trst_n(TCK_PERIOD);
+      expect_no_bist($sformatf("R4 tap_trst_n after completed run %0d", run), 600, status);
+      tap_move(1'b0);
+    end
+    tap_request_mbist();
+    wait_mbist_run("R4 TAP request after tap_trst_n", samples, found);
+    if (test_errors() == errors_before)
+      $display("R4 check passed: tap_trst_n after a completed run starts nothing, and the next TAP request runs");
+  endtask
+
+  // R4: rst_n alone while the TAP request is high, from before Update-DR or
+  // from after the request has risen, and held past the point where the clk
+  // side would have acknowledged it
+  task automatic rst_during_tap_request();
+    int delays[5] = '{0, 0, 0, 14, 30};
+    int lengths[5] = '{16, 45, 120, 60, 60};
+    logic [31:0] samples[$];
+    longint found;
+    int errors_before = test_errors();
+    tap_instruction(IR_MBIST_CTRL);
+    foreach (delays[index]) begin
+      string what;
+      realtime update_time;
+      fork
+        tap_request_mbist(1'b0);
+        begin
+          @(tap_updated);
+          update_time = $realtime;
+          repeat (delays[index]) @(posedge clk);
+          pulse_rst_n(lengths[index]);
+        end
+      join
+      what = $sformatf("R4 rst_n from %0.1f to %0.1f ns after Update-DR", rst_fall_time - update_time,
+                       rst_rise_time - update_time);
+      wait_internal_reset();
+      expect_no_bist(what, 600, 32'h0);
+      tap_request_mbist(1'b0);
+      wait_mbist_run({what, ", next TAP request"}, samples, found);
+    end
+    if (test_errors() == errors_before)
+      $display("R4 check passed: rst_n alone while the TAP request is high starts no run, and the next request runs");
+  endtask
+
   task automatic run_resets();
     int reset_outcome[4] = '{0, 0, 0, 0};
     int trst_outcome[2] = '{0, 0};
@@ -1413,6 +1860,7 @@ module dogpf_tb;
     logic [31:0] data;
     longint found;
     int start_cycles;
+    real fractions[5] = '{0.1, 0.3, 0.45, 0.6, 0.85};
     load_case("basic");
     power_up();
 
@@ -1421,15 +1869,15 @@ module dogpf_tb;
     release_tiles(0, tile_count);
     while (rs_next < 100)
       @(posedge clk);
-    pulse_rst_n(2, 1'b1);
+    pulse_rst_n(RESET_CYCLES, 1'b1);
     replay_basic("rst_n alone in mid-traffic");
     tap_expect_bypass("TAP instruction after rst_n alone");
 
     // rst_n at its minimum length from idle clears the registers
     ahb_write(REG_PREDICT, 32'h0000_1234);
     ahb_write(REG_SEED, 32'h5555_AAAA);
-    pulse_rst_n(2);
-    expect_register_defaults("rst_n of 2 cycles");
+    pulse_rst_n(RESET_CYCLES);
+    expect_register_defaults($sformatf("rst_n of %0d cycles", RESET_CYCLES));
 
     // tap_trst_n alone in mid-traffic, with a TAP access in the first tck cycle after it
     tap_instruction(IR_IDCODE);
@@ -1448,14 +1896,14 @@ module dogpf_tb;
     wait_streams_done();
     wait_not_in_flight();
     expect_register("tap_trst_n alone in mid-traffic: TILES", REG_TILES, tile_count);
-    if (errors == 0)
+    if (test_errors() == 0)
       $display("tap_trst_n alone in mid-traffic: datapath unaffected, TAP back to IDCODE");
 
     // both resets at their minimum length, accesses in the first cycle after each
     ahb_write(REG_PREDICT, 32'h0000_4321);
     tap_instruction(IR_BYPASS);
     fork
-      pulse_rst_n(2);
+      pulse_rst_n(RESET_CYCLES);
       begin
         @(negedge tap_tck);
         pulse_trst_n(TCK_PERIOD);
@@ -1484,7 +1932,7 @@ module dogpf_tb;
     tap_move(1'b0);
     ahb_write(REG_MBIST_CTRL, 32'h1);
     repeat (300) @(posedge clk);
-    pulse_rst_n(2);
+    pulse_rst_n(RESET_CYCLES);
     ahb_watch(REG_MBIST_STATUS, 200, 32'hFFFF_FFFF, 32'h0, 1'b0, samples, found);
     foreach (samples[index])
       if (samples[index] !== 32'h0) begin
@@ -1511,7 +1959,7 @@ module dogpf_tb;
       end
       stop_traffic();
       fork
-        pulse_rst_n(2);
+        pulse_rst_n(RESET_CYCLES);
         if (trial != 1) begin
           @(negedge tap_tck);
           pulse_trst_n(TCK_PERIOD);
@@ -1534,33 +1982,31 @@ module dogpf_tb;
       finish_bench();
     end
     start_cycles = int'(found - tap_update_cycle);
-    pulse_rst_n(2);
+    pulse_rst_n(RESET_CYCLES);
     $display("TAP BIST request reaches busy %0d cycles after Update-DR", start_cycles);
-    // A reset that ends before the falling edge of tck in Update-DR comes before
-    // the request and must not lose it. One that starts after tck leaves
-    // Update-DR meets the request, which must not start a run after the reset.
-    // In between, either outcome is accepted.
+    // A reset whose internal reset has ended before the falling edge of tck in
+    // Update-DR comes before the request and must not lose it. The internal
+    // reset ends two edges after rst_n rises, so three periods are allowed. A
+    // reset that starts after tck leaves Update-DR meets the request, which must
+    // not start a run after the reset. In between, either outcome is accepted.
     for (int delay = 0; delay <= start_cycles + int'(4.0 * TCK_PERIOD / period_ns); delay++) begin
-      int errors_before = errors;
+      int errors_before = test_errors();
       realtime update_time;
-      realtime reset_time;
       fork
         tap_request_mbist(1'b0);
         begin
           @(tap_updated);
           update_time = $realtime;
           repeat (delay) @(posedge clk);
-          @(negedge clk);
-          reset_time = $realtime;
-          pulse_rst_n(2);
+          pulse_rst_n(RESET_CYCLES);
         end
       join
       ahb_watch(REG_MBIST_STATUS, start_cycles + 250, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
-      if (reset_time + 2.0 * period_ns < update_time + TCK_PERIOD / 2.0) begin
+      if (rst_rise_time + 3.0 * period_ns < update_time + TCK_PERIOD / 2.0) begin
         reset_outcome[0]++;
         if (found < 0)
           fail($sformatf("rst_n %0d cycles after Update-DR, before the request: no run", delay));
-      end else if (reset_time > update_time + TCK_PERIOD) begin
+      end else if (rst_fall_time > update_time + TCK_PERIOD) begin
         reset_outcome[1]++;
         if (found >= 0)
           fail($sformatf("rst_n %0d cycles after Update-DR: a run started after the reset", delay));
@@ -1568,16 +2014,16 @@ module dogpf_tb;
         reset_outcome[found >= 0 ? 2 : 3]++;
       end
       if (found >= 0)
-        pulse_rst_n(2);
+        pulse_rst_n(RESET_CYCLES);
       if (delay % 16 == 0) begin
         tap_request_mbist(1'b0);
         ahb_watch(REG_MBIST_STATUS, start_cycles + 100, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
         if (found < 0)
           fail($sformatf("rst_n %0d cycles after Update-DR: the next TAP request is lost", delay));
-        pulse_rst_n(2);
+        pulse_rst_n(RESET_CYCLES);
         ahb_watch(REG_MBIST_STATUS, 250, 32'hFFFF_FFFF, 32'h0, 1'b0, samples, found);
       end
-      if (errors != errors_before)
+      if (test_errors() != errors_before)
         break;
     end
     $display("rst_n in each cycle of a TAP BIST request: %0d resets before the request ran normally, %0d during it left no run, %0d near Update-DR gave a run and %0d none",
@@ -1585,7 +2031,7 @@ module dogpf_tb;
 
     // tap_trst_n in each phase of a TAP to clk BIST request
     for (int step = 0; step < 24; step++) begin
-      int errors_before = errors;
+      int errors_before = test_errors();
       int runs;
       fork
         tap_request_mbist(1'b0);
@@ -1604,21 +2050,33 @@ module dogpf_tb;
         fail($sformatf("tap_trst_n %0d cycles after Update-DR: %0d runs", step * 5, runs));
       else
         trst_outcome[runs]++;
-      pulse_rst_n(2);
+      pulse_rst_n(RESET_CYCLES);
       tap_move(1'b0);
       tap_request_mbist();
       ahb_watch(REG_MBIST_STATUS, start_cycles + 100, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
       if (found < 0)
         fail($sformatf("tap_trst_n %0d cycles after Update-DR: the next TAP request is lost", step * 5));
-      pulse_rst_n(2);
-      if (errors != errors_before)
+      pulse_rst_n(RESET_CYCLES);
+      if (test_errors() != errors_before)
         break;
     end
     $display("tap_trst_n in each phase of a TAP BIST request: %0d gave a run, %0d none, next request taken each time",
              trst_outcome[1], trst_outcome[0]);
 
+    // R4 TAP to clk request against a reset of one domain
+    pulse_rst_n(RESET_CYCLES);
+    trst_after_bist();
+    pulse_rst_n(RESET_CYCLES);
+    rst_during_tap_request();
+
+    // R3 rst_n between clk edges, in mid-traffic
+    foreach (fractions[index])
+      reset_between_edges(fractions[index]);
+    if (r3_held_trials == 0)
+      fail("R3: no trial had both output beats held at the reset");
+
     // the datapath after all of this
-    pulse_rst_n(2);
+    pulse_rst_n(RESET_CYCLES);
     replay_basic("after the reset sweeps");
   endtask
 
@@ -1647,6 +2105,8 @@ module dogpf_tb;
       "mbist_ahb": run_mbist_ahb();
       "mbist_tap": run_mbist_tap();
       "resets":    run_resets();
+      "sorted":    run_sorted();
+      "stall":     run_stall();
       default:     fail({"unknown test ", test_name});
     endcase
     finish_bench();
