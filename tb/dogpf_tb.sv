@@ -342,6 +342,7 @@ module dogpf_tb;
   int in_next = 0;
   int in_end = 0;
   bit in_random = 1'b0;
+  bit stop_at_reset = 1'b0;
 
   int gapped_beat = -1;
 
@@ -686,6 +687,17 @@ module dogpf_tb;
   // stream watchdog
   bit streaming = 1'b0;
 
+  // Beats up to the edge that asserts the internal reset are ordinary beats, so
+  // a stop asked for with rst_n waits for that edge.
+  always @(negedge clk)
+    if (stop_at_reset && internal_reset_now()) begin
+      in_end = 0;
+      rs_end = 0;
+      oc_end = 0;
+      streaming = 1'b0;
+      stop_at_reset = 1'b0;
+    end
+
   always @(posedge clk) begin
     if (streaming && (in_next < in_end || rs_next < rs_end || oc_next < oc_end)
         && cycle - last_progress > STALL_LIMIT) begin
@@ -964,12 +976,7 @@ module dogpf_tb;
     #(period_ns / 8.0);
     rst_n = 1'b0;
     rst_fall_time = $realtime;
-    if (!keep) begin
-      in_end = 0;
-      rs_end = 0;
-      oc_end = 0;
-      streaming = 1'b0;
-    end
+    stop_at_reset = !keep;
     #(cycles * period_ns);
     rst_n = 1'b1;
     rst_rise_time = $realtime;
@@ -1016,6 +1023,7 @@ module dogpf_tb;
 
   // STREAMING OF CASE SEGMENTS
   task automatic release_tiles(int first, int count);
+    stop_at_reset = 1'b0;
     in_end = (first + count) * TILE_BEATS;
     rs_end = (first + count) * ROWS;
     oc_end = (first + count) * CELLS;
@@ -1822,10 +1830,12 @@ module dogpf_tb;
 
   // R4: rst_n alone while the TAP request is high, from before Update-DR or
   // from after the request has risen, and held past the point where the clk
-  // side would have acknowledged it
+  // side would have acknowledged it. Every reset ends after the rising edge of
+  // tck that leaves Update-DR, so the request is high at its end whichever
+  // edge of Update-DR raises it.
   task automatic rst_during_tap_request();
     int delays[5] = '{0, 0, 0, 14, 30};
-    int lengths[5] = '{16, 45, 120, 60, 60};
+    int lengths[5] = '{27, 45, 120, 60, 60};
     logic [31:0] samples[$];
     longint found;
     int errors_before = test_errors();
@@ -1851,6 +1861,54 @@ module dogpf_tb;
     end
     if (test_errors() == errors_before)
       $display("R4 check passed: rst_n alone while the TAP request is high starts no run, and the next request runs");
+  endtask
+
+  // R4: tap_trst_n alone in each phase of a TAP request. A run may start or
+  // not, but the next TAP request must run with no rst_n in between.
+  task automatic trst_during_tap_request();
+    logic [31:0] samples[$];
+    longint found;
+    int outcome[2] = '{0, 0};
+    int errors_before = test_errors();
+    for (int step = 0; step < 12; step++) begin
+      int runs;
+      string what = $sformatf("R4 tap_trst_n %0d cycles after Update-DR", step * 10);
+      tap_instruction(IR_MBIST_CTRL);
+      fork
+        tap_request_mbist(1'b0);
+        begin
+          @(tap_updated);
+          repeat (step * 10) @(posedge clk);
+          pulse_trst_n(TCK_PERIOD);
+        end
+        begin
+          @(tap_updated);
+          ahb_watch(REG_MBIST_STATUS, 400, MBIST_BUSY, MBIST_BUSY, 1'b0, samples, found);
+        end
+      join
+      runs = rising_count(samples, MBIST_BUSY);
+      if (runs > 1) begin
+        fail($sformatf("%s: %0d runs", what, runs));
+        break;
+      end
+      outcome[runs]++;
+      if ((samples[$] & MBIST_BUSY) != 0) begin
+        ahb_watch(REG_MBIST_STATUS, 4000, MBIST_BUSY, 32'h0, 1'b1, samples, found);
+        if (found < 0)
+          fail($sformatf("%s: the run does not end", what));
+      end
+      tap_move(1'b0);
+      tap_request_mbist();
+      ahb_watch(REG_MBIST_STATUS, 400, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
+      if (found < 0)
+        fail($sformatf("%s: the next TAP request is lost", what));
+      pulse_rst_n(RESET_CYCLES);
+      if (test_errors() != errors_before)
+        break;
+    end
+    if (test_errors() == errors_before)
+      $display("R4 check passed: tap_trst_n alone in each phase of a request gave %0d runs and %0d none, and the next request ran each time",
+               outcome[1], outcome[0]);
   endtask
 
   task automatic run_resets();
@@ -2066,6 +2124,7 @@ module dogpf_tb;
     // R4 TAP to clk request against a reset of one domain
     pulse_rst_n(RESET_CYCLES);
     trst_after_bist();
+    trst_during_tap_request();
     pulse_rst_n(RESET_CYCLES);
     rst_during_tap_request();
 
