@@ -59,6 +59,8 @@ KINDS = {
     "r2_oc_hold": 23,
     "r5_likelihood_8": 24,
     "r5_feedback": 25,
+    "spread_pileup": 26,
+    "r5_truncation": 27,
 }
 
 HEADER_WORDS = 8
@@ -504,6 +506,39 @@ def back_heavy_shuffled(rng, predict, target):
     return light, particles
 
 
+def spread_pileup(rng, unit):
+    """Sorted tile that leaves bank 0 two writes a beat even with bank spreading.
+
+    With W = 1024 unit, particles of 4, 1, 4 and 3 units start on teeth 0, 4,
+    5 and 9 of every 12, so the particle of one tooth has no bank to move to.
+    The first 85 beats build a backlog that the queues must hold.
+    """
+    pattern = (4, 1, 4, 3)
+    weights = [unit * pattern[index % LANES] for index in range(85 * LANES)]
+    weights += [4 * unit] + [0] * (SLOTS - len(weights) - 1)
+    particles = [still_particle_in_cell(rng, index * CELLS // SLOTS, weight, margin=40)
+                 for index, weight in enumerate(weights)]
+    return [0x1000] * CELLS, particles
+
+
+def truncation_edge(rng, still):
+    """Weights whose product with the cell's likelihood is at most 7 above a multiple of 4096.
+
+    Any bit lost from a partial product then borrows from the integer part, so
+    a rounding or multiplier fault changes w'. No product saturates.
+    """
+    light = [rng.between(0x0400, 0xFFFF) for _ in range(CELLS)]
+    choices = []
+    for likelihood in light:
+        choices.append([weight for weight in range(1, 65536)
+                        if (weight * likelihood) % 4096 < 8 and weight * likelihood < 1 << 28])
+    particles = []
+    for _ in range(SLOTS):
+        cell = rng.below(CELLS)
+        particles.append(still(cell, choices[cell][rng.below(len(choices[cell]))]))
+    return light, particles
+
+
 def scene_likelihoods(rng, objects):
     light = []
     for cell in range(CELLS):
@@ -601,6 +636,10 @@ def build_random():
     assert result.conflicts >= 48
     case.tile(*plain_tile(rng), "dr2_full_rate")
     case.tile(*plain_tile(rng), "dr2_full_rate")
+    result = case.tile(*spread_pileup(rng, 300), "spread_pileup")
+    starts = [first for first, count in teeth(result) if count > 0]
+    assert starts[:8] == [0, 4, 5, 9, 12, 16, 17, 21] and len(starts) == 341
+    case.tile(*plain_tile(rng), "dr2_full_rate")
 
     case.segment(0x0000_2180, 0xFEDCBA98)
     result = case.tile(*forced_conflicts(rng, 256), "bank_pileup", RS_STALLS)
@@ -666,6 +705,8 @@ def build_edge():
     particles[rng.below(SLOTS)].w = 1
     result = case.tile([0x1000] * CELLS, particles, "single_particle")
     assert result.total_weight == 1
+
+    case.tile(*truncation_edge(rng, still), "r5_truncation")
 
     particles = [still(rng.below(CELLS), 1000) for _ in range(SLOTS)]
     result = case.tile([0x8000] * CELLS, particles, "r5_likelihood_8")

@@ -302,6 +302,8 @@ module dogpf_tb;
       23: return "oc_ready held across the next snapshot";
       24: return "w 1000 and L 0x8000";
       25: return "fed-back frame";
+      26: return "pile-up left by bank spreading";
+      27: return "w * L just above a multiple of 4096";
       default: return "unknown";
     endcase
   endfunction
@@ -309,13 +311,13 @@ module dogpf_tb;
   function automatic string kind_review(int kind);
     case (kind)
       1, 2, 3, 4:                return "DR1";
-      5, 6:                      return "DR2";
+      5, 6, 26:                  return "DR2";
       7:                         return "DR3";
       8:                         return "DR4";
       9, 10, 11, 12, 13, 14, 15: return "DR5";
       21, 22:                    return "R1";
       23:                        return "R2";
-      24, 25:                    return "R5";
+      24, 25, 27:                return "R5";
       default:                   return "";
     endcase
   endfunction
