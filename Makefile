@@ -29,7 +29,7 @@ CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route final gds signoff signoff-run final-chains final-shift layout-figures \
-	clock-tree ci-flow check-flow check-floorplan early ir-estimate \
+	clock-tree views ci-flow check-flow check-floorplan early ir-estimate \
 	scan-chains scan-chains-fault scan-shift scan-shift-fault function xcheck cases ci picture FORCE
 
 synth: $(RESULTS)/1_synth.odb
@@ -160,6 +160,21 @@ scan-shift-fault: scan-shift
 	! $(SHIFT_DIR)/obj/Vscan_shift_tb +chains=$(SHIFT_DIR)/fault.chains > $(SHIFT_DIR)/shift_fault.log
 	cat $(SHIFT_DIR)/shift_fault.log
 	grep -q "^SCAN SHIFT FAILED" $(SHIFT_DIR)/shift_fault.log
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, because with both corners loaded the fast
+# view takes the slow corner's clock-to-output and hides hold misses at the next level.
+VIEWS := $(CURDIR)/build/views
+
+views: $(RESULTS)/6_final.gds final-chains
+	$(LAYOUT_ORFS) do-generate_abstract CORNERS=fast
+	$(LAYOUT_ORFS) do-generate_abstract CORNERS=slow
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dogpf.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/dogpf.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/dogpf.spef
+	cp $(RESULTS)/dogpf.lef $(RESULTS)/dogpf_fast.lib $(RESULTS)/dogpf_slow.lib $(VIEWS)/
+	cp constraints/dogpf_*.sdc build/scan/dogpf.chains $(VIEWS)/
 
 ir-estimate: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=ir_estimate
