@@ -26,8 +26,8 @@ proc net_driver_pin {net} {
 }
 
 # MACRO CLOCK PINS
-# Each RAM is hung on the branch of its own driving flops that arrives about 50 ps before them, so its
-# inputs see no added hold need. The 50 ps come out of their setup budget.
+# Each RAM is hung on the ungated branch above its own driving flops that arrives about 50 ps before
+# them, so its inputs see no added hold need. The 50 ps come out of their setup budget.
 set block [ord::get_db_block]
 set macro_lead 50.0
 set distance_weight 0.5   ;# ps per um of wire to the RAM's pin
@@ -44,25 +44,41 @@ dict for {name original} $::macro_clock_nets {
     if {[regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} { lappend flops $cell }
   }
 
-  # candidate branches from each flop's leaf net up to the root, with their distance to the RAM's pin
+  # Candidate branches run from each flop's leaf net up to the root. Only nets above every clock
+  # gate qualify, because a lane gate is closed during BIST and the RAMs must keep their clock.
   set clock_pin_box [[$inst findITerm clk] getBBox]
   set candidates {}
   set arrivals {}
   foreach cell $flops {
     set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
     lappend arrivals [clock_arrival $clock_pin]
+    set path {}
     set net [$clock_pin getNet]
-    while {$net ne "NULL" && ![dict exists $candidates [$net getName]]} {
+    while {$net ne "NULL"} {
       set driver [net_driver_pin $net]
       if {$driver eq ""} break
-      set location [[$driver getInst] getLocation]
-      set distance [expr {(abs([lindex $location 0] - [$clock_pin_box xMin]) + abs([lindex $location 1] - [$clock_pin_box yMin])) / double([$block getDbUnitsPerMicron])}]
-      dict set candidates [$net getName] [list [clock_arrival $driver] $distance]
       set driver_inst [$driver getInst]
+      set gate [string match ICG* [[$driver_inst getMaster] getName]]
+      lappend path [list $net $driver $gate]
       set input [$driver_inst findITerm A]
       if {$input eq "NULL"} { set input [$driver_inst findITerm CLK] }
       if {$input eq "NULL"} break
       set net [$input getNet]
+    }
+    set above_gate 1
+    foreach step $path {
+      if {[lindex $step 2]} { set above_gate 0 }
+    }
+    foreach step $path {
+      lassign $step net driver gate
+      if {$gate} {
+        set above_gate 1
+        continue
+      }
+      if {!$above_gate || [dict exists $candidates [$net getName]]} continue
+      set location [[$driver getInst] getLocation]
+      set distance [expr {(abs([lindex $location 0] - [$clock_pin_box xMin]) + abs([lindex $location 1] - [$clock_pin_box yMin])) / double([$block getDbUnitsPerMicron])}]
+      dict set candidates [$net getName] [list [clock_arrival $driver] $distance]
     }
   }
   if {[llength $arrivals] == 0} {

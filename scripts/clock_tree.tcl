@@ -110,8 +110,9 @@ foreach scene {slow fast} {
   puts [format "INFO  insertion delay %s: %.1f ps latest, %.1f ps mean" $scene $latest $::mean($scene)]
 }
 
-# RAM CLOCK LEAD
-# Each RAM is clocked 20 to 80 ps ahead of the mean of its driving flops at the slow corner.
+# RAM CLOCKS
+# Each RAM hangs on the ungated tree, because the lane gates are closed during BIST, and is clocked
+# 20 to 80 ps ahead of the mean of its driving flops at the slow corner.
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
@@ -126,6 +127,8 @@ foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} continue
     lappend flop_arrivals [clock_arrival [[sta::sta_to_db_inst $cell] findITerm CLK] slow]
   }
+  set group [clock_group [$inst findITerm clk]]
+  verdict "RAM clock $name" [expr {$group ne "root"}] "clocked from the [expr {$group eq "root" ? "ungated tree" : "branch below $group"}]"
   set ram_arrival [clock_arrival [$inst findITerm clk] slow]
   set lead [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals] - $ram_arrival}]
   verdict "RAM lead $name" [expr {$lead < 20.0 || $lead > 80.0}] [format "%.1f ps ahead of its %d driving flops" $lead [llength $flop_arrivals]]
