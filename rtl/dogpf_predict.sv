@@ -68,35 +68,39 @@ module dogpf_predict #(
   end
 
   // DRIFT AND NOISE
-  logic signed [20:0] product_x;
-  logic signed [20:0] product_y;
-  logic signed [13:0] drift_x;
-  logic signed [13:0] drift_y;
+  // dt is copied next to the multipliers, since the register file sits at the
+  // far edge of the block. Software changes PREDICT only while idle.
+  logic [7:0]         dt_copy;
+  logic signed [16:0] product_low_x;
+  logic signed [16:0] product_high_x;
+  logic signed [16:0] product_low_y;
+  logic signed [16:0] product_high_y;
   logic [11:0]        x1;
   logic [11:0]        y1;
   logic [11:0]        vx1;
   logic [11:0]        vy1;
   logic [15:0]        w1;
-  logic signed [13:0] dx1;
-  logic signed [13:0] dy1;
   logic signed [7:0]  nx1;
   logic signed [7:0]  ny1;
   logic signed [7:0]  nvx1;
   logic signed [7:0]  nvy1;
 
-  assign product_x = $signed(particle[35:24]) * $signed({1'b0, dt});
-  assign product_y = $signed(particle[47:36]) * $signed({1'b0, dt});
-  assign drift_x = 14'(product_x >>> 7);
-  assign drift_y = 14'(product_y >>> 7);
+  always_ff @(posedge clk) begin
+    dt_copy <= dt;
+  end
 
+  // The product vx * dt is split at the nibble of dt and summed in the next
+  // stage.
   always_ff @(posedge clk) begin
     x1 <= particle[11:0];
     y1 <= particle[23:12];
     vx1 <= particle[35:24];
     vy1 <= particle[47:36];
     w1 <= particle[63:48];
-    dx1 <= drift_x;
-    dy1 <= drift_y;
+    product_low_x <= $signed(particle[35:24]) * $signed({1'b0, dt_copy[3:0]});
+    product_high_x <= $signed(particle[35:24]) * $signed({1'b0, dt_copy[7:4]});
+    product_low_y <= $signed(particle[47:36]) * $signed({1'b0, dt_copy[3:0]});
+    product_high_y <= $signed(particle[47:36]) * $signed({1'b0, dt_copy[7:4]});
     nx1 <= scale(noise_next[7:0], pos_shift, noise_en);
     ny1 <= scale(noise_next[15:8], pos_shift, noise_en);
     nvx1 <= scale(noise_next[23:16], vel_shift, noise_en);
@@ -104,13 +108,21 @@ module dogpf_predict #(
   end
 
   // NEW STATE
+  // Position and noise are scaled by 128 and added to the product, so the
+  // floor of the drift is taken once on the whole sum.
+  logic signed [21:0] x_scaled;
+  logic signed [21:0] y_scaled;
   logic signed [14:0] x_new;
   logic signed [14:0] y_new;
   logic               x_inside;
   logic               y_inside;
 
-  assign x_new = $signed({3'b000, x1}) + $signed({dx1[13], dx1}) + $signed({{7{nx1[7]}}, nx1});
-  assign y_new = $signed({3'b000, y1}) + $signed({dy1[13], dy1}) + $signed({{7{ny1[7]}}, ny1});
+  assign x_scaled = $signed({3'b000, x1, 7'd0}) + $signed({{7{nx1[7]}}, nx1, 7'd0})
+                  + 22'(product_low_x) + $signed({product_high_x, 4'd0});
+  assign y_scaled = $signed({3'b000, y1, 7'd0}) + $signed({{7{ny1[7]}}, ny1, 7'd0})
+                  + 22'(product_low_y) + $signed({product_high_y, 4'd0});
+  assign x_new = 15'(x_scaled >>> 7);
+  assign y_new = 15'(y_scaled >>> 7);
   assign x_inside = x_new[14:8 + XB] == '0;
   assign y_inside = y_new[14:8 + YB] == '0;
 

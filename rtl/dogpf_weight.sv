@@ -37,15 +37,16 @@ module dogpf_weight #(
   end
 
   // PARTIAL PRODUCTS
-  logic [47:0] fields4;
-  logic [23:0] product_low;
-  logic [23:0] product_high;
-  logic        inside4;
+  // Four 16 x 4 products, one for each nibble of the likelihood, summed with
+  // the saturation in the next stage.
+  logic [47:0]      fields4;
+  logic [3:0][19:0] partial;
+  logic             inside4;
 
   always_ff @(posedge clk) begin
     fields4 <= fields3;
-    product_low <= w3 * likelihood3[7:0];
-    product_high <= w3 * likelihood3[15:8];
+    for (int nibble = 0; nibble < 4; nibble++)
+      partial[nibble] <= w3 * likelihood3[4 * nibble +: 4];
     inside4 <= inside3;
   end
 
@@ -53,7 +54,7 @@ module dogpf_weight #(
   logic [19:0] scaled;
   logic [15:0] w_new;
 
-  assign scaled = 20'(({8'd0, product_low} + {product_high, 8'd0}) >> 12);
+  assign scaled = 20'((32'(partial[0]) + {8'd0, partial[1], 4'd0} + {4'd0, partial[2], 8'd0} + {partial[3], 12'd0}) >> 12);
   assign w_new = (scaled[19:16] != 4'd0) ? 16'hFFFF : scaled[15:0];
 
   always_ff @(posedge clk) begin
