@@ -18,7 +18,8 @@ module dogpf_occupancy #(
 
   // CELL WALK
   // The snapshot holds inclusive prefix sums, so the mass of a cell is its
-  // prefix less the one before it.
+  // prefix less the one before it. The difference is registered before the
+  // output queue, which stands at the far edge of the block.
   logic          walking;
   logic [CB-1:0] pointer;
   logic          held;
@@ -27,8 +28,14 @@ module dogpf_occupancy #(
   logic [10:0]   held_count;
   logic [CB-1:0] held_cell;
   logic          held_last;
+  logic          ready;
+  logic [25:0]   ready_mass;
+  logic [10:0]   ready_count;
+  logic [CB-1:0] ready_cell;
+  logic          ready_last;
   logic          out_free;
   logic          move;
+  logic          advance;
   logic          fetch;
   logic [1:0][63:0] entry_data;       // output queue
   logic [1:0]       entry_last;
@@ -38,14 +45,16 @@ module dogpf_occupancy #(
   logic             take;
 
   assign out_free = (queued != 2'd2);
-  assign move = held & out_free;
-  assign fetch = walking & (~held | move);
+  assign move = ready & out_free;
+  assign advance = held & (~ready | move);
+  assign fetch = walking & (~held | advance);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walking <= 1'b0;
       pointer <= '0;
       held <= 1'b0;
+      ready <= 1'b0;
     end else begin
       if (start) begin
         walking <= 1'b1;
@@ -57,8 +66,12 @@ module dogpf_occupancy #(
       end
       if (fetch)
         held <= 1'b1;
-      else if (move)
+      else if (advance)
         held <= 1'b0;
+      if (advance)
+        ready <= 1'b1;
+      else if (move)
+        ready <= 1'b0;
     end
   end
 
@@ -69,6 +82,15 @@ module dogpf_occupancy #(
       held_count <= snap_count[pointer];
       held_cell <= pointer;
       held_last <= pointer == CB'(CELLS - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      ready_mass <= held_prefix - held_before;
+      ready_count <= held_count;
+      ready_cell <= held_cell;
+      ready_last <= held_last;
     end
   end
 
@@ -95,8 +117,8 @@ module dogpf_occupancy #(
 
   always_ff @(posedge clk) begin
     if (move) begin
-      entry_data[write_slot] <= {tile_number, 8'(held_cell), 3'd0, held_count, held_prefix - held_before};
-      entry_last[write_slot] <= held_last;
+      entry_data[write_slot] <= {tile_number, 8'(ready_cell), 3'd0, ready_count, ready_mass};
+      entry_last[write_slot] <= ready_last;
     end
   end
 
