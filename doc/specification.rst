@@ -311,22 +311,24 @@ Cycle 0 is the cycle in which the last beat of tile N is taken.
 
    * - cycles
      - step
-   * - 1 to 6
-     - predict, weight update and cell-table accumulation drain
-   * - 7 to 12
-     - snapshot, prefix, W and ``u``
-   * - 12 to 267
-     - scatter reads the arrival buffers, four particles a cycle, while tile N+1 arrives
-   * - about 285
+   * - 1 to 7
+     - predict, weight update and cell-table accumulation drain, and the last carry of the accumulators settles
+   * - 8
+     - snapshot of the counts and masses
+   * - 9 to 17
+     - prefix over the cells at two cycles a level, W and ``u``
+   * - 17 to 272
+     - scatter takes the tile from the arrival buffers, four particles a cycle, while tile N+1 arrives
+   * - about 292
      - last bank write, after the dividers and the router
-   * - 286 onwards
+   * - 292 onwards
      - the resampler reads the 256 rows of tile N's bank set
-   * - at most 320
+   * - 295
      - first resampled beat of tile N on ``rs_data``
 
 Every step has a fixed length, so with no conflicts and ``rs_ready`` high the
 latency from the last input beat to the first resampled beat is the same for
-every tile, and at most 320 cycles.
+every tile. It is 295 cycles, which leaves 25 cycles of the 320-cycle limit.
 
 The sustained rate is one tile per ``256 + CELLS/16`` cycles, 258 at 32 cells,
 while the outputs are ready. The arrival buffers are single-port. Each takes
@@ -449,4 +451,24 @@ setup there, so about 770 ps are left for logic and wire. Flops and clock
 buffers are LVT, logic is RVT and LVT, and SLVT is kept for the paths that
 need it, within 25% of instances. The loops that cannot be pipelined are the
 running cumulative-weight update of the cell table (four particles a cycle),
-the resampler's carry from row to row and the router's queue control.
+the accumulation of counts and masses, the resampler's carry from row to row
+and the router's queue control.
+
+We keep the rate of these loops and change the form of their sums instead.
+Logic mapping turns a wide adder into a carry chain of about one gate a bit,
+so a 26-bit sum alone takes most of the cycle. Every mass and running weight
+in the cell table is held as two 13-bit halves with the carry between them
+registered, and each half adds in carry selects of at most seven bits. The
+value is the two halves plus the pending carry, so a read of a running weight
+adds that carry, and the snapshot waits one cycle after the last accumulate
+until no carry is pending. The results are the same as those of the full-width
+sums.
+
+Other paths are pipelined where the tile schedule has room:
+
+- the prefix scan registers the partner of every cell before the add, so a
+  level takes two cycles
+- the head of the prefetch queue is registered before the scatter merge
+- the occupancy mass is registered before the output queue
+- the drift and weight products are split into nibble products and summed in
+  the next stage, with ``dt`` copied into each lane

@@ -23,6 +23,7 @@ module dogpf_arrival (
   input  logic         queue_shift,
   input  logic         head_half,
   input  logic         take,
+  input  logic         advance,
   output logic [63:0]  head_particle,
   output logic [63:0]  staged_particle
 );
@@ -68,9 +69,15 @@ module dogpf_arrival (
 
   assign head_particle = head_half ? entry[0][127:64] : entry[0][63:0];
 
+  // The taken beat waits one stage for the merge, then stands beside the
+  // running weights.
+  logic [63:0] taken_particle;
+
   always_ff @(posedge clk) begin
     if (take)
-      staged_particle <= head_particle;
+      taken_particle <= head_particle;
+    if (advance)
+      staged_particle <= taken_particle;
   end
 
 endmodule

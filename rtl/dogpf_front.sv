@@ -239,6 +239,7 @@ module dogpf_front #(
       .queue_shift     (queue_shift),
       .head_half       (head_half),
       .take            (take),
+      .advance         (advance),
       .head_particle   (head_particle[lane]),
       .staged_particle (staged_particle[lane])
     );
@@ -294,7 +295,8 @@ module dogpf_front #(
 
   // TILE CONTROL
   logic                       snapshot;
-  logic [$clog2(CELLS)-1:0]   scan_shift;
+  logic [$clog2(CELLS)-1:1]   scan_select;
+  logic                       scan_add;
   logic                       scan_done;
   logic                       report_start;
   logic [15:0]                tile_number;
@@ -313,7 +315,8 @@ module dogpf_front #(
     .accumulate_last     (accumulate_last),
     .first_particle_open (first_particle_open),
     .snapshot            (snapshot),
-    .scan_shift          (scan_shift),
+    .scan_select         (scan_select),
+    .scan_add            (scan_add),
     .scan_done           (scan_done),
     .report_start        (report_start),
     .tile_number         (tile_number),
@@ -346,7 +349,8 @@ module dogpf_front #(
     .merge_valid      (merge_valid),
     .merge_same       (merge_same),
     .snapshot         (snapshot),
-    .scan_shift       (scan_shift),
+    .scan_select      (scan_select),
+    .scan_add         (scan_add),
     .total_weight     (total_weight),
     .prefix_mass      (prefix_mass),
     .snap_count       (snap_count),

@@ -32,9 +32,10 @@ module dogpf_scatter_control (
   output logic             tile_scattered
 );
 
-  // Stages: 0 merge, 1 running weight, 2 numerators, 3 to 12 division steps,
-  // 13 slot.
-  localparam int STAGES = 14;
+  // Stages: 0 head, 1 merge, 2 running weight, 3 numerators, 4 to 13
+  // division steps, 14 slot.
+  localparam int STAGES = 15;
+  localparam int RUNNING = 2;
   localparam int OUT = STAGES - 1;
 
   logic [STAGES-1:0] valid;
@@ -44,17 +45,33 @@ module dogpf_scatter_control (
 
   // FREEZE
   // The whole pipeline holds while the back end asks for it, and while the
-  // first beat of a tile waits for its bank set to be free.
+  // first beat of a tile waits for its bank set to be free. The first beat
+  // and its set are copied into two registers of their own a cycle ahead, so
+  // the stall sees only them, set_free and sc_hold, and none of the pipeline
+  // tags that also drive the router.
+  logic wait_armed;
+  logic wait_set;
   logic set_wait;
+  logic take_open;
 
-  assign set_wait = valid[OUT] & first[OUT] & ~set_free[tag[OUT]];
+  assign set_wait = wait_armed & ~set_free[wait_set];
   assign advance = ~sc_hold & ~set_wait;
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      wait_armed <= 1'b0;
+    else if (advance)
+      wait_armed <= valid[OUT-1] & first[OUT-1];
+    if (advance & valid[OUT-1])
+      wait_set <= tag[OUT-1];
+  end
+
   // The first beat of a tile enters only behind a bubble, because it loads
-  // the running weights in the cycle in which the beat ahead would add to
-  // them.
-  assign take = advance & head_valid & ~(head_first & (valid[0] | ~scan_done));
-  assign weight_load = take & head_first;
+  // the running weights as it enters the merge, in the cycle in which the
+  // beat ahead would add to them.
+  assign take_open = head_valid & ~(head_first & (valid[0] | ~scan_done));
+  assign take = advance & take_open;
+  assign weight_load = advance & valid[0] & first[0];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -82,15 +99,15 @@ module dogpf_scatter_control (
 
   always_ff @(posedge core_clk) begin
     if (weight_load) begin
-      set_weight[head_parity] <= total_weight;
-      set_offset[head_parity] <= comb_offset;
-      set_zero[head_parity] <= total_weight == 26'd0;
+      set_weight[tag[0]] <= total_weight;
+      set_offset[tag[0]] <= comb_offset;
+      set_zero[tag[0]] <= total_weight == 26'd0;
     end
   end
 
-  assign offset = set_offset[tag[1]];
+  assign offset = set_offset[tag[RUNNING]];
   for (genvar step = 0; step < 10; step++) begin : g_divisor
-    assign divisor[step] = set_weight[tag[step + 2]];
+    assign divisor[step] = set_weight[tag[RUNNING + 1 + step]];
   end
   assign slot_enable = valid[OUT-1] & ~set_zero[tag[OUT-1]];
 

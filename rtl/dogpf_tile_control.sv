@@ -14,7 +14,8 @@ module dogpf_tile_control #(
 
   // SNAPSHOT AND PREFIX
   output logic                     snapshot,
-  output logic [$clog2(CELLS)-1:0] scan_shift,
+  output logic [$clog2(CELLS)-1:1] scan_select,
+  output logic                     scan_add,
   output logic                     scan_done,
   output logic                     report_start,
   output logic [15:0]              tile_number,
@@ -31,14 +32,12 @@ module dogpf_tile_control #(
 );
 
   localparam int LEVELS = $clog2(CELLS);
-  localparam int LB = $clog2(LEVELS + 2);
-  // Reading starts five cycles before the first beat loads the running
-  // weights, so the read latency overlaps the last scan levels.
-  localparam int GO_LEVEL = (LEVELS > 5) ? LEVELS - 4 : 1;
+  localparam int STEPS = 2 * LEVELS - 1;
 
   // CELL TABLE OWNERSHIP
   logic [1:0] pending;
   logic       accumulated;
+  logic       settling;
   logic       snap_reporting;
   logic       snap_loading;
   logic       started;
@@ -52,13 +51,17 @@ module dogpf_tile_control #(
     if (rst) begin
       pending <= '0;
       accumulated <= 1'b0;
+      settling <= 1'b0;
       snap_reporting <= 1'b0;
       snap_loading <= 1'b0;
       started <= 1'b0;
       tile_number <= 16'hFFFF;
     end else begin
       pending <= pending + 2'(particle_begin) - 2'(snapshot);
-      if (accumulate_last)
+      // The last carry of the split accumulators settles in the cycle after
+      // the last beat.
+      settling <= accumulate_last;
+      if (settling)
         accumulated <= 1'b1;
       else if (snapshot)
         accumulated <= 1'b0;
@@ -79,33 +82,54 @@ module dogpf_tile_control #(
   end
 
   // PREFIX SCAN
-  // Level n adds the cell at distance 2^(n-1), one level a cycle after the
-  // snapshot.
-  logic [LB-1:0] scan_level;
+  // Step 2n-1 adds level n-1 and step 2n selects the partners of level n.
+  // The snapshot selects level 0.
+  logic [STEPS:1] scan_phase;
+  logic           scanned;
+  logic           scan_last;
+  logic           add_next;
 
   always_ff @(posedge clk) begin
     if (rst)
-      scan_level <= '0;
+      scan_phase <= '0;
     else if (snapshot)
-      scan_level <= LB'(1);
-    else if (scan_level != '0 && scan_level != LB'(LEVELS + 1))
-      scan_level <= scan_level + LB'(1);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      scan_shift <= '0;
-    else if (snapshot)
-      scan_shift <= LEVELS'(1);
+      scan_phase <= STEPS'(1);
     else
-      scan_shift <= scan_shift << 1;
+      scan_phase <= scan_phase << 1;
   end
 
-  assign scan_done = scan_level == LB'(LEVELS + 1);
-  assign report_start = scan_level == LB'(LEVELS);
+  for (genvar level = 1; level < LEVELS; level++) begin : g_select
+    assign scan_select[level] = scan_phase[2 * level];
+  end
+
+  always_comb begin
+    add_next = snapshot;
+    for (int level = 1; level < LEVELS; level++)
+      add_next = add_next | scan_phase[2 * level];
+  end
+
+  assign scan_last = scan_phase[STEPS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_add <= 1'b0;
+      scanned <= 1'b0;
+    end else begin
+      scan_add <= add_next;
+      if (snapshot)
+        scanned <= 1'b0;
+      else if (scan_last)
+        scanned <= 1'b1;
+    end
+  end
+
+  // The first beat loads the running weights a cycle after it is taken, so
+  // it may be taken in the cycle of the last add.
+  assign scan_done = scan_last | scanned;
+  assign report_start = scan_last;
 
   // SCATTER START
-  assign go = snap_loading & ~started & (scan_level >= LB'(GO_LEVEL)) & ~read_active;
+  assign go = snap_loading & ~started & (scan_phase != '0 | scanned) & ~read_active;
   assign go_parity = tile_number[0];
 
   // BUSY
