@@ -14,8 +14,10 @@ module dogpf_cell_table #(
 
   // SNAPSHOT AND PREFIX
   input  logic                          snapshot,
-  input  logic [$clog2(CELLS)-1:1]      scan_select,
-  input  logic                          scan_add,
+  input  logic [$clog2(CELLS)-1:1]      select_low,
+  input  logic [$clog2(CELLS)-1:1]      select_high,
+  input  logic                          add_low,
+  input  logic                          add_high,
   output logic [25:0]                   total_weight,
   output logic [CELLS-1:0][25:0]        prefix_mass,
   output logic [CELLS-1:0][10:0]        snap_count,
@@ -45,16 +47,6 @@ module dogpf_cell_table #(
     high = {1'b0, a[12:7]} + {1'b0, b[12:7]};
     high_carry = {1'b0, a[12:7]} + {1'b0, b[12:7]} + 7'd1;
     add13 = {low[7] ? high_carry : high, low[6:0]};
-  endfunction
-
-  function automatic logic [25:0] add26(input logic [25:0] a, input logic [25:0] b);
-    logic [13:0] low;
-    logic [12:0] high;
-    logic [12:0] high_carry;
-    low = add13(a[12:0], b[12:0], 1'b0);
-    high = 13'(add13(a[25:13], b[25:13], 1'b0));
-    high_carry = 13'(add13(a[25:13], b[25:13], 1'b1));
-    add26 = {low[13] ? high_carry : high, low[12:0]};
   endfunction
 
   // ARRIVAL MERGE
@@ -180,41 +172,70 @@ module dogpf_cell_table #(
   end
 
   // SNAPSHOT AND SCAN
-  // Each scan level takes two cycles: the partner of every cell is selected
-  // and registered, then added. The snapshot itself selects the first level.
+  // The prefix is held in halves like the masses. A level adds its lower
+  // halves in one cycle and its upper halves with their carry in the next,
+  // and the partners of every half are selected and registered the cycle
+  // before their add. The snapshot selects the first level.
+  logic [CELLS-1:0][12:0] prefix_low;
+  logic [CELLS-1:0][12:0] prefix_high;
+  logic [CELLS-1:0]       prefix_carry;
+
   always_ff @(posedge clk) begin
     if (snapshot)
       total_weight <= {total_high, total_low};
   end
 
   for (genvar c = 0; c < CELLS; c++) begin : g_snap
-    logic [25:0] partner;
+    logic [12:0] partner_low;
+    logic [12:0] partner_high;
 
     if (c == 0) begin : g_first
-      assign partner = '0;
+      assign partner_low = '0;
+      assign partner_high = '0;
     end else begin : g_rest
-      logic [25:0] selected;
+      logic [12:0] selected_low;
+      logic [12:0] selected_high;
 
       always_comb begin
-        selected = '0;
+        selected_low = '0;
+        selected_high = '0;
         for (int level = 1; level < LEVELS; level++)
-          if (c >= (1 << level) && scan_select[level])
-            selected = selected | prefix_mass[(c - (1 << level)) % CELLS];
+          if (c >= (1 << level)) begin
+            if (select_low[level])
+              selected_low = selected_low | prefix_low[(c - (1 << level)) % CELLS];
+            if (select_high[level])
+              selected_high = selected_high | prefix_high[(c - (1 << level)) % CELLS];
+          end
       end
 
       always_ff @(posedge clk) begin
-        partner <= snapshot ? {acc_high[c - 1], acc_low[c - 1]} : selected;
+        if (snapshot) begin
+          partner_low <= acc_low[c - 1];
+          partner_high <= acc_high[c - 1];
+        end else begin
+          if (select_low != '0)
+            partner_low <= selected_low;
+          if (select_high != '0)
+            partner_high <= selected_high;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (snapshot) begin
-        prefix_mass[c] <= {acc_high[c], acc_low[c]};
+        prefix_low[c] <= acc_low[c];
+        prefix_high[c] <= acc_high[c];
+        prefix_carry[c] <= 1'b0;
         snap_count[c] <= acc_count[c];
-      end else if (scan_add) begin
-        prefix_mass[c] <= add26(prefix_mass[c], partner);
+      end else begin
+        if (add_low)
+          {prefix_carry[c], prefix_low[c]} <= add13(prefix_low[c], partner_low, 1'b0);
+        if (add_high)
+          prefix_high[c] <= 13'(add13(prefix_high[c], partner_high, prefix_carry[c]));
       end
     end
+
+    assign prefix_mass[c] = {prefix_high[c], prefix_low[c]};
   end
 
   // SCATTER HEAD
@@ -222,8 +243,23 @@ module dogpf_cell_table #(
   // starts next to the cell table.
   logic                          taken;
   logic [3:0][$clog2(CELLS)-1:0] taken_cell;
-  logic [5:0]                    taken_same;
-  logic [3:0][15:0]              taken_weight;
+  logic [3:0][3:0]               taken_lower;    // a lower lane in the same cell
+  logic [3:0][3:0][15:0]         masked;
+  logic [3:0][3:0]               same;
+  logic [3:0][3:0][15:0]         head_masked;
+
+  always_comb begin
+    same = '0;
+    for (int lane = 0; lane < 4; lane++)
+      same[lane][lane] = 1'b1;
+    {same[2][3], same[1][3], same[1][2], same[0][3], same[0][2], same[0][1]} = head_same;
+    for (int lane = 0; lane < 4; lane++)
+      for (int other = 0; other < lane; other++)
+        same[lane][other] = same[other][lane];
+    for (int lane = 0; lane < 4; lane++)
+      for (int other = 0; other < 4; other++)
+        head_masked[lane][other] = same[lane][other] ? head_weight[other] : 16'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -235,16 +271,16 @@ module dogpf_cell_table #(
   always_ff @(posedge clk) begin
     if (advance) begin
       taken_cell <= head_cell;
-      taken_same <= head_same;
-      taken_weight <= head_weight;
+      taken_lower <= same;
+      masked <= head_masked;
     end
   end
 
   // SCATTER MERGE
   // The same-cell flags of a beat were formed when its word entered the
-  // prefetch queue, so this stage only adds. The sums below and through a
-  // lane are formed side by side to keep them one adder deep.
-  logic [3:0][3:0]       same;
+  // prefetch queue, and the weights were masked by them in the head stage,
+  // so this stage only adds. Each sum is one expression, which maps to a
+  // carry-save tree with a single adder.
   logic [3:0]            head_lead;
   logic [3:0][17:0]      head_total;
   logic [3:0][17:0]      head_below;
@@ -254,40 +290,27 @@ module dogpf_cell_table #(
   logic [3:0][17:0]      below0;
   logic [3:0][17:0]      through0;
 
-  // Each sum is one expression of masked weights, so it maps to a
-  // carry-save tree with a single adder.
-  logic [3:0][3:0][17:0] masked;
-
   always_comb begin
-    same = '0;
-    for (int lane = 0; lane < 4; lane++)
-      same[lane][lane] = 1'b1;
-    {same[2][3], same[1][3], same[1][2], same[0][3], same[0][2], same[0][1]} = taken_same;
-    for (int lane = 0; lane < 4; lane++)
-      for (int other = 0; other < lane; other++)
-        same[lane][other] = same[other][lane];
     for (int lane = 0; lane < 4; lane++) begin
       head_lead[lane] = taken;
       for (int other = 0; other < lane; other++)
-        if (same[lane][other])
+        if (taken_lower[lane][other])
           head_lead[lane] = 1'b0;
-      for (int other = 0; other < 4; other++)
-        masked[lane][other] = same[lane][other] ? 18'(taken_weight[other]) : 18'd0;
     end
   end
 
   assign head_below[0] = '0;
-  assign head_below[1] = masked[1][0];
-  assign head_below[2] = masked[2][0] + masked[2][1];
-  assign head_below[3] = masked[3][0] + masked[3][1] + masked[3][2];
-  assign head_through[0] = masked[0][0];
-  assign head_through[1] = masked[1][0] + masked[1][1];
-  assign head_through[2] = masked[2][0] + masked[2][1] + masked[2][2];
-  assign head_through[3] = masked[3][0] + masked[3][1] + masked[3][2] + masked[3][3];
-  assign head_total[0] = masked[0][0] + masked[0][1] + masked[0][2] + masked[0][3];
-  assign head_total[1] = masked[1][1] + masked[1][2] + masked[1][3];
-  assign head_total[2] = masked[2][2] + masked[2][3];
-  assign head_total[3] = masked[3][3];
+  assign head_below[1] = 18'(masked[1][0]);
+  assign head_below[2] = 18'(masked[2][0]) + 18'(masked[2][1]);
+  assign head_below[3] = 18'(masked[3][0]) + 18'(masked[3][1]) + 18'(masked[3][2]);
+  assign head_through[0] = 18'(masked[0][0]);
+  assign head_through[1] = 18'(masked[1][0]) + 18'(masked[1][1]);
+  assign head_through[2] = 18'(masked[2][0]) + 18'(masked[2][1]) + 18'(masked[2][2]);
+  assign head_through[3] = 18'(masked[3][0]) + 18'(masked[3][1]) + 18'(masked[3][2]) + 18'(masked[3][3]);
+  assign head_total[0] = 18'(masked[0][0]) + 18'(masked[0][1]) + 18'(masked[0][2]) + 18'(masked[0][3]);
+  assign head_total[1] = 18'(masked[1][1]) + 18'(masked[1][2]) + 18'(masked[1][3]);
+  assign head_total[2] = 18'(masked[2][2]) + 18'(masked[2][3]);
+  assign head_total[3] = 18'(masked[3][3]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -295,8 +295,10 @@ module dogpf_front #(
 
   // TILE CONTROL
   logic                       snapshot;
-  logic [$clog2(CELLS)-1:1]   scan_select;
-  logic                       scan_add;
+  logic [$clog2(CELLS)-1:1]   select_low;
+  logic [$clog2(CELLS)-1:1]   select_high;
+  logic                       add_low;
+  logic                       add_high;
   logic                       scan_done;
   logic                       report_start;
   logic [15:0]                tile_number;
@@ -315,8 +317,10 @@ module dogpf_front #(
     .accumulate_last     (accumulate_last),
     .first_particle_open (first_particle_open),
     .snapshot            (snapshot),
-    .scan_select         (scan_select),
-    .scan_add            (scan_add),
+    .select_low          (select_low),
+    .select_high         (select_high),
+    .add_low             (add_low),
+    .add_high            (add_high),
     .scan_done           (scan_done),
     .report_start        (report_start),
     .tile_number         (tile_number),
@@ -349,8 +353,10 @@ module dogpf_front #(
     .merge_valid      (merge_valid),
     .merge_same       (merge_same),
     .snapshot         (snapshot),
-    .scan_select      (scan_select),
-    .scan_add         (scan_add),
+    .select_low       (select_low),
+    .select_high      (select_high),
+    .add_low          (add_low),
+    .add_high         (add_high),
     .total_weight     (total_weight),
     .prefix_mass      (prefix_mass),
     .snap_count       (snap_count),

@@ -105,9 +105,15 @@ module dogpf_scatter_control (
     end
   end
 
-  assign offset = set_offset[tag[RUNNING]];
-  for (genvar step = 0; step < 10; step++) begin : g_divisor
-    assign divisor[step] = set_weight[tag[RUNNING + 1 + step]];
+  // u and W travel with the beat in registers of their own, because the
+  // division steps of all lanes share them.
+  always_ff @(posedge core_clk) begin
+    if (advance) begin
+      offset <= set_offset[tag[RUNNING - 1]];
+      divisor[0] <= set_weight[tag[RUNNING]];
+      for (int step = 1; step < 10; step++)
+        divisor[step] <= divisor[step - 1];
+    end
   end
   assign slot_enable = valid[OUT-1] & ~set_zero[tag[OUT-1]];
 

@@ -14,8 +14,10 @@ module dogpf_tile_control #(
 
   // SNAPSHOT AND PREFIX
   output logic                     snapshot,
-  output logic [$clog2(CELLS)-1:1] scan_select,
-  output logic                     scan_add,
+  output logic [$clog2(CELLS)-1:1] select_low,
+  output logic [$clog2(CELLS)-1:1] select_high,
+  output logic                     add_low,
+  output logic                     add_high,
   output logic                     scan_done,
   output logic                     report_start,
   output logic [15:0]              tile_number,
@@ -32,7 +34,7 @@ module dogpf_tile_control #(
 );
 
   localparam int LEVELS = $clog2(CELLS);
-  localparam int STEPS = 2 * LEVELS - 1;
+  localparam int STEPS = 2 * LEVELS;
 
   // CELL TABLE OWNERSHIP
   logic [1:0] pending;
@@ -82,12 +84,14 @@ module dogpf_tile_control #(
   end
 
   // PREFIX SCAN
-  // Step 2n-1 adds level n-1 and step 2n selects the partners of level n.
-  // The snapshot selects level 0.
+  // Level n adds its lower halves in step 2n+1 and its upper halves in step
+  // 2n+2. The lower partners of level n are selected in step 2n and the
+  // upper ones in step 2n+1. The snapshot selects level 0.
   logic [STEPS:1] scan_phase;
   logic           scanned;
   logic           scan_last;
-  logic           add_next;
+  logic           low_next;
+  logic           high_next;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -99,23 +103,30 @@ module dogpf_tile_control #(
   end
 
   for (genvar level = 1; level < LEVELS; level++) begin : g_select
-    assign scan_select[level] = scan_phase[2 * level];
+    assign select_low[level] = scan_phase[2 * level];
+    assign select_high[level] = scan_phase[2 * level + 1];
   end
 
   always_comb begin
-    add_next = snapshot;
-    for (int level = 1; level < LEVELS; level++)
-      add_next = add_next | scan_phase[2 * level];
+    low_next = snapshot;
+    high_next = 1'b0;
+    for (int level = 0; level < LEVELS; level++) begin
+      if (level > 0)
+        low_next = low_next | scan_phase[2 * level];
+      high_next = high_next | scan_phase[2 * level + 1];
+    end
   end
 
   assign scan_last = scan_phase[STEPS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_add <= 1'b0;
+      add_low <= 1'b0;
+      add_high <= 1'b0;
       scanned <= 1'b0;
     end else begin
-      scan_add <= add_next;
+      add_low <= low_next;
+      add_high <= high_next;
       if (snapshot)
         scanned <= 1'b0;
       else if (scan_last)
