@@ -199,6 +199,12 @@ Occupancy
 ---------
 
 After the snapshot the occupancy stream sends ``CELLS`` beats, cell 0 first.
+``oc_data`` and ``oc_valid`` hold while ``oc_valid`` is high and ``oc_ready``
+is low. The beats are read from the snapshot, so the cell table takes the
+next tile's snapshot only after the last occupancy beat of the tile before
+has been accepted, and until then ``in_ready`` stops the next tile's first
+particle beat (see Tile schedule). Every occupancy beat of every tile leaves
+once and in order.
 
 .. list-table:: Occupancy beat
    :header-rows: 1
@@ -315,20 +321,20 @@ Cycle 0 is the cycle in which the last beat of tile N is taken.
      - predict, weight update and cell-table accumulation drain, and the last carry of the accumulators settles
    * - 8
      - snapshot of the counts and masses
-   * - 9 to 17
+   * - 9 to 18
      - prefix over the cells at two cycles a level, W and ``u``
    * - 17 to 272
      - scatter takes the tile from the arrival buffers, four particles a cycle, while tile N+1 arrives
-   * - about 292
+   * - about 293
      - last bank write, after the dividers and the router
-   * - 292 onwards
+   * - 293 onwards
      - the resampler reads the 256 rows of tile N's bank set
-   * - 295
+   * - 296
      - first resampled beat of tile N on ``rs_data``
 
 Every step has a fixed length, so with no conflicts and ``rs_ready`` high the
 latency from the last input beat to the first resampled beat is the same for
-every tile. It is 295 cycles, which leaves 25 cycles of the 320-cycle limit.
+every tile. It is 296 cycles, which leaves 24 cycles of the 320-cycle limit.
 
 The sustained rate is one tile per ``256 + CELLS/16`` cycles, 258 at 32 cells,
 while the outputs are ready. The arrival buffers are single-port. Each takes
@@ -468,7 +474,10 @@ Other paths are pipelined where the tile schedule has room:
 
 - the prefix scan registers the partner of every cell before the add, so a
   level takes two cycles
-- the head of the prefetch queue is registered before the scatter merge
+- the head of the prefetch queue is registered with its masked weights,
+  and the scatter merge sums lanes 0 and 1 and lanes 2 and 3 in a stage of
+  their own, so the first beat of a tile is taken two cycles before it loads
+  the running weights
 - the occupancy mass is registered before the output queue
 - the drift and weight products are split into nibble products and summed in
   the next stage, with ``dt`` copied into each lane

@@ -69,15 +69,18 @@ module dogpf_arrival (
 
   assign head_particle = head_half ? entry[0][127:64] : entry[0][63:0];
 
-  // The taken beat waits one stage for the merge, then stands beside the
+  // The taken beat waits two stages for the merge, then stands beside the
   // running weights.
   logic [63:0] taken_particle;
+  logic [63:0] paired_particle;
 
   always_ff @(posedge clk) begin
     if (take)
       taken_particle <= head_particle;
-    if (advance)
-      staged_particle <= taken_particle;
+    if (advance) begin
+      paired_particle <= taken_particle;
+      staged_particle <= paired_particle;
+    end
   end
 
 endmodule

@@ -276,56 +276,81 @@ module dogpf_cell_table #(
     end
   end
 
+  // SCATTER PAIRS
+  // Lanes 0 and 1 and lanes 2 and 3 are summed first, for every lane's view
+  // of which lanes share its cell.
+  logic                          paired;
+  logic [3:0][$clog2(CELLS)-1:0] paired_cell;
+  logic [3:0]                    paired_lead;
+  logic [3:0][16:0]              pair_low;     // lanes 0 and 1
+  logic [3:0][16:0]              pair_high;    // lanes 2 and 3
+  logic [3:0][15:0]              own;
+  logic [15:0]                   low_1;
+  logic [15:0]                   low_3;
+  logic [3:0]                    lead;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lead[lane] = taken;
+      for (int other = 0; other < lane; other++)
+        if (taken_lower[lane][other])
+          lead[lane] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      paired <= 1'b0;
+    else if (advance)
+      paired <= taken;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      paired_cell <= taken_cell;
+      paired_lead <= lead;
+      for (int lane = 0; lane < 4; lane++) begin
+        pair_low[lane] <= 17'(masked[lane][0]) + 17'(masked[lane][1]);
+        pair_high[lane] <= 17'(masked[lane][2]) + 17'(masked[lane][3]);
+      end
+      for (int lane = 0; lane < 4; lane++)
+        own[lane] <= masked[lane][lane];
+      low_1 <= masked[1][0];
+      low_3 <= masked[3][2];
+    end
+  end
+
   // SCATTER MERGE
-  // The same-cell flags of a beat were formed when its word entered the
-  // prefetch queue, and the weights were masked by them in the head stage,
-  // so this stage only adds. Each sum is one expression, which maps to a
-  // carry-save tree with a single adder.
-  logic [3:0]            head_lead;
-  logic [3:0][17:0]      head_total;
-  logic [3:0][17:0]      head_below;
-  logic [3:0][17:0]      head_through;
+  // Every lane's sums below it, through it and from it upwards are now at
+  // most two terms each.
   logic [3:0][CELLS-1:0] hit0;
   logic [3:0][17:0]      total0;
   logic [3:0][17:0]      below0;
   logic [3:0][17:0]      through0;
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      head_lead[lane] = taken;
-      for (int other = 0; other < lane; other++)
-        if (taken_lower[lane][other])
-          head_lead[lane] = 1'b0;
-    end
-  end
-
-  assign head_below[0] = '0;
-  assign head_below[1] = 18'(masked[1][0]);
-  assign head_below[2] = 18'(masked[2][0]) + 18'(masked[2][1]);
-  assign head_below[3] = 18'(masked[3][0]) + 18'(masked[3][1]) + 18'(masked[3][2]);
-  assign head_through[0] = 18'(masked[0][0]);
-  assign head_through[1] = 18'(masked[1][0]) + 18'(masked[1][1]);
-  assign head_through[2] = 18'(masked[2][0]) + 18'(masked[2][1]) + 18'(masked[2][2]);
-  assign head_through[3] = 18'(masked[3][0]) + 18'(masked[3][1]) + 18'(masked[3][2]) + 18'(masked[3][3]);
-  assign head_total[0] = 18'(masked[0][0]) + 18'(masked[0][1]) + 18'(masked[0][2]) + 18'(masked[0][3]);
-  assign head_total[1] = 18'(masked[1][1]) + 18'(masked[1][2]) + 18'(masked[1][3]);
-  assign head_total[2] = 18'(masked[2][2]) + 18'(masked[2][3]);
-  assign head_total[3] = 18'(masked[3][3]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hit0 <= '0;
     end else if (advance) begin
       for (int lane = 0; lane < 4; lane++)
-        hit0[lane] <= head_lead[lane] ? CELLS'(1) << taken_cell[lane] : '0;
+        hit0[lane] <= (paired & paired_lead[lane]) ? CELLS'(1) << paired_cell[lane] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      total0 <= head_total;
-      below0 <= head_below;
-      through0 <= head_through;
+      below0[0] <= '0;
+      below0[1] <= 18'(low_1);
+      below0[2] <= 18'(pair_low[2]);
+      below0[3] <= 18'(pair_low[3]) + 18'(low_3);
+      through0[0] <= 18'(own[0]);
+      through0[1] <= 18'(pair_low[1]);
+      through0[2] <= 18'(pair_low[2]) + 18'(own[2]);
+      through0[3] <= 18'(pair_low[3]) + 18'(pair_high[3]);
+      total0[0] <= 18'(pair_low[0]) + 18'(pair_high[0]);
+      total0[1] <= 18'(own[1]) + 18'(pair_high[1]);
+      total0[2] <= 18'(pair_high[2]);
+      total0[3] <= 18'(own[3]);
     end
   end
 

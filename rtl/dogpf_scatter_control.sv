@@ -32,10 +32,10 @@ module dogpf_scatter_control (
   output logic             tile_scattered
 );
 
-  // Stages: 0 head, 1 merge, 2 running weight, 3 numerators, 4 to 13
-  // division steps, 14 slot.
-  localparam int STAGES = 15;
-  localparam int RUNNING = 2;
+  // Stages: 0 head, 1 pairs, 2 merge, 3 running weight, 4 numerators, 5 to
+  // 14 division steps, 15 slot.
+  localparam int STAGES = 16;
+  localparam int RUNNING = 3;
   localparam int OUT = STAGES - 1;
 
   logic [STAGES-1:0] valid;
@@ -71,7 +71,7 @@ module dogpf_scatter_control (
   // beat ahead would add to them.
   assign take_open = head_valid & ~(head_first & (valid[0] | ~scan_done));
   assign take = advance & take_open;
-  assign weight_load = advance & valid[0] & first[0];
+  assign weight_load = advance & valid[1] & first[1];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -99,9 +99,9 @@ module dogpf_scatter_control (
 
   always_ff @(posedge core_clk) begin
     if (weight_load) begin
-      set_weight[tag[0]] <= total_weight;
-      set_offset[tag[0]] <= comb_offset;
-      set_zero[tag[0]] <= total_weight == 26'd0;
+      set_weight[tag[1]] <= total_weight;
+      set_offset[tag[1]] <= comb_offset;
+      set_zero[tag[1]] <= total_weight == 26'd0;
     end
   end
 

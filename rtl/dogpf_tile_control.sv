@@ -134,9 +134,9 @@ module dogpf_tile_control #(
     end
   end
 
-  // The first beat loads the running weights a cycle after it is taken, so
-  // it may be taken in the cycle of the last add.
-  assign scan_done = scan_last | scanned;
+  // The first beat loads the running weights two cycles after it is taken,
+  // so it may be taken in the cycle before the last add.
+  assign scan_done = scan_phase[STEPS - 1] | scan_last | scanned;
   assign report_start = scan_last;
 
   // SCATTER START
