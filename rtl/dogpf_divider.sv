@@ -18,6 +18,8 @@ module dogpf_divider #(
   logic [STEPS-1:0][STEPS-1:0] digits;
   logic [STEPS-1:0]            negative;
 
+  localparam int HALF = (WIDTH + 1) / 2;
+
   for (genvar step = 0; step < STEPS; step++) begin : g_step
     logic [WIDTH-1:0] remainder_in;
     logic [STEPS-1:0] digits_in;
@@ -36,8 +38,17 @@ module dogpf_divider #(
       assign negative_in = negative[step-1];
     end
 
+    // The trial subtraction is a carry select at half the width, since it
+    // decides the whole step.
+    logic [HALF:0]          low;
+    logic [WIDTH+1-HALF:0]  high;
+    logic [WIDTH+1-HALF:0]  high_borrow;
+
     assign trial = {remainder_in, digits_in[STEPS-1]};
-    assign difference = {1'b0, trial} - {2'b00, divisor[step]};
+    assign low = {1'b0, trial[HALF-1:0]} - {1'b0, divisor[step][HALF-1:0]};
+    assign high = {1'b0, trial[WIDTH:HALF]} - {2'b00, divisor[step][WIDTH-1:HALF]};
+    assign high_borrow = {1'b0, trial[WIDTH:HALF]} - {2'b00, divisor[step][WIDTH-1:HALF]} - 1'b1;
+    assign difference = {low[HALF] ? high_borrow : high, low[HALF-1:0]};
     assign fits = ~difference[WIDTH+1];
 
     always_ff @(posedge clk) begin

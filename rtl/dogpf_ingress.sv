@@ -51,7 +51,6 @@ module dogpf_ingress #(
   assign at_last = beat_count == 9'(BEATS - 1);
   assign count_taken = at_last ? 9'd0 : beat_count + 9'd1;
   assign tile_taken = at_last ? arrival_tile + 2'd1 : arrival_tile;
-  assign tile_begin = take & (beat_count == 9'd0);
   assign particle_begin = take & (beat_count == 9'(HEADERS));
 
   // A particle beat is taken only when its arrival word has been read by the
@@ -105,13 +104,17 @@ module dogpf_ingress #(
     header_index <= HB'(beat_count);
   end
 
+  // The first beat of a tile is registered before it reaches the busy
+  // count, because in_valid arrives late in the cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_particle <= 1'b0;
       header_valid <= 1'b0;
+      tile_begin <= 1'b0;
     end else begin
       beat_particle <= take & (beat_count >= 9'(HEADERS));
       header_valid <= take & (beat_count < 9'(HEADERS));
+      tile_begin <= take & (beat_count == 9'd0);
     end
   end
 

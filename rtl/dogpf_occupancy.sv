@@ -122,6 +122,12 @@ module dogpf_occupancy #(
     end
   end
 
-  assign finished = take & entry_last[read_slot];
+  // The end of the tile is registered, so oc_ready reaches only the queue.
+  always_ff @(posedge clk) begin
+    if (rst)
+      finished <= 1'b0;
+    else
+      finished <= take & entry_last[read_slot];
+  end
 
 endmodule

@@ -160,7 +160,7 @@ module dogpf_tile_control #(
     end
   end
 
-  assign front_busy = (tiles_begun != tiles_scattered) | (tiles_begun != tiles_reported);
+  assign front_busy = tile_begin | (tiles_begun != tiles_scattered) | (tiles_begun != tiles_reported);
 
   // CHECKS
   // DR2: the counts and masses of a complete tile stay untouched until the
