@@ -470,7 +470,7 @@ adds that carry, and the snapshot waits one cycle after the last accumulate
 until no carry is pending. The results are the same as those of the full-width
 sums.
 
-Other paths are pipelined where the tile schedule has room:
+Other long paths are registered or split where the tile schedule has room:
 
 - the prefix scan registers the partner of every cell before the add, so a
   level takes two cycles
@@ -481,3 +481,9 @@ Other paths are pipelined where the tile schedule has room:
 - the occupancy mass is registered before the output queue
 - the drift and weight products are split into nibble products and summed in
   the next stage, with ``dt`` copied into each lane
+- W and ``u`` move along the scatter pipeline in registers of their own, and
+  the trial subtraction of every division step is a carry select at half the
+  width
+- the first and last beats of a tile are registered before they reach the
+  busy count, because ``in_valid`` and ``oc_ready`` arrive 470 ps into the
+  cycle
