@@ -14,7 +14,10 @@ module dogpf_cell_table #(
 
   // SNAPSHOT AND PREFIX
   input  logic                          snapshot,
-  input  logic [$clog2(CELLS)-1:0]      scan_shift,
+  input  logic [$clog2(CELLS)-1:1]      select_low,
+  input  logic [$clog2(CELLS)-1:1]      select_high,
+  input  logic                          add_low,
+  input  logic                          add_high,
   output logic [25:0]                   total_weight,
   output logic [CELLS-1:0][25:0]        prefix_mass,
   output logic [CELLS-1:0][10:0]        snap_count,
@@ -33,6 +36,18 @@ module dogpf_cell_table #(
 );
 
   localparam int LEVELS = $clog2(CELLS);
+
+  // Every sum below sits in a one-cycle loop, so it is written as carry
+  // selects of at most seven bits. add13 returns the carry above the sum.
+  function automatic logic [13:0] add13(input logic [12:0] a, input logic [12:0] b, input logic carry);
+    logic [7:0] low;
+    logic [6:0] high;
+    logic [6:0] high_carry;
+    low = {1'b0, a[6:0]} + {1'b0, b[6:0]} + 8'(carry);
+    high = {1'b0, a[12:7]} + {1'b0, b[12:7]};
+    high_carry = {1'b0, a[12:7]} + {1'b0, b[12:7]} + 7'd1;
+    add13 = {low[7] ? high_carry : high, low[6:0]};
+  endfunction
 
   // ARRIVAL MERGE
   // Particles of one beat in the same cell are summed first, so each cell
@@ -61,25 +76,31 @@ module dogpf_cell_table #(
         arrival_same[lane][other] = arrival_same[other][lane];
   end
 
+  logic [3:0][3:0][17:0] arrival_masked;
+
   always_comb begin
-    merge_total = '0;
     for (int lane = 0; lane < 4; lane++) begin
       merge_lead[lane] = merge_valid & arrival_inside[lane];
-      merge_mass[lane] = '0;
       merge_count[lane] = '0;
       for (int other = 0; other < 4; other++) begin
+        arrival_masked[lane][other] = '0;
         if (arrival_same[lane][other]) begin
-          if (other < lane)
+          if (other < lane) begin
             merge_lead[lane] = 1'b0;
-          else begin
-            merge_mass[lane] = merge_mass[lane] + 18'(arrival_weight[other]);
+          end else begin
+            arrival_masked[lane][other] = 18'(arrival_weight[other]);
             merge_count[lane] = merge_count[lane] + 3'd1;
           end
         end
       end
-      merge_total = merge_total + 18'(arrival_weight[lane]);
     end
   end
+
+  assign merge_mass[0] = arrival_masked[0][0] + arrival_masked[0][1] + arrival_masked[0][2] + arrival_masked[0][3];
+  assign merge_mass[1] = arrival_masked[1][1] + arrival_masked[1][2] + arrival_masked[1][3];
+  assign merge_mass[2] = arrival_masked[2][2] + arrival_masked[2][3];
+  assign merge_mass[3] = arrival_masked[3][3];
+  assign merge_total = 18'(arrival_weight[0]) + 18'(arrival_weight[1]) + 18'(arrival_weight[2]) + 18'(arrival_weight[3]);
 
   // The cell of each leading lane is decoded here, so the accumulate stage
   // starts from one-hot hits.
@@ -97,9 +118,17 @@ module dogpf_cell_table #(
   end
 
   // ACCUMULATE
-  logic [CELLS-1:0][25:0] acc_mass;
+  // Masses are kept as two 13-bit halves with the carry between them
+  // registered, so the loop holds only a 13-bit adder. The carry of the last
+  // beat reaches the upper half in the cycle after it, and the snapshot comes
+  // one cycle later (see the tile control).
+  logic [CELLS-1:0][12:0] acc_low;
+  logic [CELLS-1:0][12:0] acc_high;
+  logic [CELLS-1:0]       acc_carry;
   logic [CELLS-1:0][10:0] acc_count;
-  logic [25:0]            acc_total;
+  logic [12:0]            total_low;
+  logic [12:0]            total_high;
+  logic                   total_carry;
 
   for (genvar c = 0; c < CELLS; c++) begin : g_acc
     logic [17:0] add_mass;
@@ -119,65 +148,105 @@ module dogpf_cell_table #(
     // follow the adder.
     always_ff @(posedge clk) begin
       if (rst || snapshot) begin
-        acc_mass[c] <= '0;
+        acc_low[c] <= '0;
+        acc_high[c] <= '0;
+        acc_carry[c] <= 1'b0;
         acc_count[c] <= '0;
       end else begin
-        acc_mass[c] <= acc_mass[c] + 26'(add_mass);
+        {acc_carry[c], acc_low[c]} <= add13(acc_low[c], add_mass[12:0], 1'b0);
+        acc_high[c] <= 13'(add13(acc_high[c], 13'(add_mass[17:13]), acc_carry[c]));
         acc_count[c] <= acc_count[c] + 11'(add_count);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || snapshot)
-      acc_total <= '0;
-    else
-      acc_total <= acc_total + 26'(total6);
+    if (rst || snapshot) begin
+      total_low <= '0;
+      total_high <= '0;
+      total_carry <= 1'b0;
+    end else begin
+      {total_carry, total_low} <= add13(total_low, total6[12:0], 1'b0);
+      total_high <= 13'(add13(total_high, 13'(total6[17:13]), total_carry));
+    end
   end
 
   // SNAPSHOT AND SCAN
+  // The prefix is held in halves like the masses. A level adds its lower
+  // halves in one cycle and its upper halves with their carry in the next,
+  // and the partners of every half are selected and registered the cycle
+  // before their add. The snapshot selects the first level.
+  logic [CELLS-1:0][12:0] prefix_low;
+  logic [CELLS-1:0][12:0] prefix_high;
+  logic [CELLS-1:0]       prefix_carry;
+
   always_ff @(posedge clk) begin
     if (snapshot)
-      total_weight <= acc_total;
+      total_weight <= {total_high, total_low};
   end
 
   for (genvar c = 0; c < CELLS; c++) begin : g_snap
-    logic [25:0] partner;
+    logic [12:0] partner_low;
+    logic [12:0] partner_high;
 
     if (c == 0) begin : g_first
-      assign partner = '0;
+      assign partner_low = '0;
+      assign partner_high = '0;
     end else begin : g_rest
+      logic [12:0] selected_low;
+      logic [12:0] selected_high;
+
       always_comb begin
-        partner = '0;
-        for (int level = 0; level < LEVELS; level++)
-          if (c >= (1 << level) && scan_shift[level])
-            partner = partner | prefix_mass[(c - (1 << level)) % CELLS];
+        selected_low = '0;
+        selected_high = '0;
+        for (int level = 1; level < LEVELS; level++)
+          if (c >= (1 << level)) begin
+            if (select_low[level])
+              selected_low = selected_low | prefix_low[(c - (1 << level)) % CELLS];
+            if (select_high[level])
+              selected_high = selected_high | prefix_high[(c - (1 << level)) % CELLS];
+          end
+      end
+
+      always_ff @(posedge clk) begin
+        if (snapshot) begin
+          partner_low <= acc_low[c - 1];
+          partner_high <= acc_high[c - 1];
+        end else begin
+          if (select_low != '0)
+            partner_low <= selected_low;
+          if (select_high != '0)
+            partner_high <= selected_high;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (snapshot) begin
-        prefix_mass[c] <= acc_mass[c];
+        prefix_low[c] <= acc_low[c];
+        prefix_high[c] <= acc_high[c];
+        prefix_carry[c] <= 1'b0;
         snap_count[c] <= acc_count[c];
-      end else if (scan_shift != '0) begin
-        prefix_mass[c] <= prefix_mass[c] + partner;
+      end else begin
+        if (add_low)
+          {prefix_carry[c], prefix_low[c]} <= add13(prefix_low[c], partner_low, 1'b0);
+        if (add_high)
+          prefix_high[c] <= 13'(add13(prefix_high[c], partner_high, prefix_carry[c]));
       end
     end
+
+    assign prefix_mass[c] = {prefix_high[c], prefix_low[c]};
   end
 
-  // SCATTER MERGE
-  // The same-cell flags of a beat were formed when its word entered the
-  // prefetch queue, so this stage only adds. The sums below and through a
-  // lane are formed side by side to keep them one adder deep.
-  logic [3:0][3:0]       same;
-  logic [3:0]            head_lead;
-  logic [3:0][17:0]      head_total;
-  logic [3:0][17:0]      head_below;
-  logic [3:0][17:0]      head_through;
-  logic [3:0][CELLS-1:0] hit0;
-  logic [3:0][17:0]      total0;
-  logic [3:0][17:0]      below0;
-  logic [3:0][17:0]      through0;
+  // SCATTER HEAD
+  // The head of the prefetch queue is registered first, so the merge below
+  // starts next to the cell table.
+  logic                          taken;
+  logic [3:0][$clog2(CELLS)-1:0] taken_cell;
+  logic [3:0][3:0]               taken_lower;    // a lower lane in the same cell
+  logic [3:0][3:0][15:0]         masked;
+  logic [3:0][3:0]               same;
+  logic [3:0][3:0][15:0]         head_masked;
 
   always_comb begin
     same = '0;
@@ -187,51 +256,115 @@ module dogpf_cell_table #(
     for (int lane = 0; lane < 4; lane++)
       for (int other = 0; other < lane; other++)
         same[lane][other] = same[other][lane];
-    for (int lane = 0; lane < 4; lane++) begin
-      head_lead[lane] = take;
-      head_total[lane] = '0;
-      head_below[lane] = '0;
-      head_through[lane] = '0;
-      for (int other = 0; other < 4; other++) begin
-        if (same[lane][other]) begin
-          if (other < lane)
-            head_lead[lane] = 1'b0;
-          if (other < lane)
-            head_below[lane] = head_below[lane] + 18'(head_weight[other]);
-          if (other <= lane)
-            head_through[lane] = head_through[lane] + 18'(head_weight[other]);
-          if (other >= lane)
-            head_total[lane] = head_total[lane] + 18'(head_weight[other]);
-        end
-      end
+    for (int lane = 0; lane < 4; lane++)
+      for (int other = 0; other < 4; other++)
+        head_masked[lane][other] = same[lane][other] ? head_weight[other] : 16'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      taken <= 1'b0;
+    else if (advance)
+      taken <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      taken_cell <= head_cell;
+      taken_lower <= same;
+      masked <= head_masked;
     end
   end
+
+  // SCATTER PAIRS
+  // Lanes 0 and 1 and lanes 2 and 3 are summed first, for every lane's view
+  // of which lanes share its cell.
+  logic                          paired;
+  logic [3:0][$clog2(CELLS)-1:0] paired_cell;
+  logic [3:0]                    paired_lead;
+  logic [3:0][16:0]              pair_low;     // lanes 0 and 1
+  logic [3:0][16:0]              pair_high;    // lanes 2 and 3
+  logic [3:0][15:0]              own;
+  logic [15:0]                   low_1;
+  logic [15:0]                   low_3;
+  logic [3:0]                    lead;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lead[lane] = taken;
+      for (int other = 0; other < lane; other++)
+        if (taken_lower[lane][other])
+          lead[lane] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      paired <= 1'b0;
+    else if (advance)
+      paired <= taken;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      paired_cell <= taken_cell;
+      paired_lead <= lead;
+      for (int lane = 0; lane < 4; lane++) begin
+        pair_low[lane] <= 17'(masked[lane][0]) + 17'(masked[lane][1]);
+        pair_high[lane] <= 17'(masked[lane][2]) + 17'(masked[lane][3]);
+      end
+      for (int lane = 0; lane < 4; lane++)
+        own[lane] <= masked[lane][lane];
+      low_1 <= masked[1][0];
+      low_3 <= masked[3][2];
+    end
+  end
+
+  // SCATTER MERGE
+  // Every lane's sums below it, through it and from it upwards are now at
+  // most two terms each.
+  logic [3:0][CELLS-1:0] hit0;
+  logic [3:0][17:0]      total0;
+  logic [3:0][17:0]      below0;
+  logic [3:0][17:0]      through0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hit0 <= '0;
     end else if (advance) begin
       for (int lane = 0; lane < 4; lane++)
-        hit0[lane] <= head_lead[lane] ? CELLS'(1) << head_cell[lane] : '0;
+        hit0[lane] <= (paired & paired_lead[lane]) ? CELLS'(1) << paired_cell[lane] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      total0 <= head_total;
-      below0 <= head_below;
-      through0 <= head_through;
+      below0[0] <= '0;
+      below0[1] <= 18'(low_1);
+      below0[2] <= 18'(pair_low[2]);
+      below0[3] <= 18'(pair_low[3]) + 18'(low_3);
+      through0[0] <= 18'(own[0]);
+      through0[1] <= 18'(pair_low[1]);
+      through0[2] <= 18'(pair_low[2]) + 18'(own[2]);
+      through0[3] <= 18'(pair_low[3]) + 18'(pair_high[3]);
+      total0[0] <= 18'(pair_low[0]) + 18'(pair_high[0]);
+      total0[1] <= 18'(own[1]) + 18'(pair_high[1]);
+      total0[2] <= 18'(pair_high[2]);
+      total0[3] <= 18'(own[3]);
     end
   end
 
   // RUNNING WEIGHTS
   // The running weight of a cell is read for the beat and advanced by that
-  // beat's weights in the same cycle. This is the loop that cannot be
-  // pipelined, so the beat's weights are merged per cell one stage earlier.
-  logic [CELLS-1:0][25:0] running;
+  // beat's weights in the same cycle. This loop cannot be pipelined, so it is
+  // split like the masses, and the read adds the pending carry.
+  logic [CELLS-1:0][12:0] running_low;
+  logic [CELLS-1:0][12:0] running_high;
+  logic [CELLS-1:0]       running_carry;
 
   for (genvar c = 0; c < CELLS; c++) begin : g_running
     logic [17:0] add_weight;
+    logic [25:0] start_weight;
 
     always_comb begin
       add_weight = '0;
@@ -240,21 +373,33 @@ module dogpf_cell_table #(
           add_weight = add_weight | total0[lane];
     end
 
+    assign start_weight = (c == 0) ? 26'd0 : prefix_mass[(c + CELLS - 1) % CELLS];
+
     always_ff @(posedge clk) begin
-      if (weight_load)
-        running[c] <= (c == 0) ? 26'd0 : prefix_mass[(c + CELLS - 1) % CELLS];
-      else if (advance)
-        running[c] <= running[c] + 26'(add_weight);
+      if (weight_load) begin
+        running_low[c] <= start_weight[12:0];
+        running_high[c] <= start_weight[25:13];
+        running_carry[c] <= 1'b0;
+      end else if (advance) begin
+        {running_carry[c], running_low[c]} <= add13(running_low[c], add_weight[12:0], 1'b0);
+        running_high[c] <= 13'(add13(running_high[c], 13'(add_weight[17:13]), running_carry[c]));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int lane = 0; lane < 4; lane++)
-        base_weight[lane] <= running[staged_cell[lane]];
+        base_weight[lane] <= {running_high[staged_cell[lane]] + 13'(running_carry[staged_cell[lane]]),
+                              running_low[staged_cell[lane]]};
       below_weight <= below0;
       through_weight <= through0;
     end
   end
+
+  // CHECKS
+  // The snapshot is taken a cycle after the last accumulate, when no carry is
+  // pending.
+  assert property (@(posedge clk) disable iff (rst) !(snapshot && (acc_carry != '0 || total_carry)));
 
 endmodule

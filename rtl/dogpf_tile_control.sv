@@ -14,7 +14,10 @@ module dogpf_tile_control #(
 
   // SNAPSHOT AND PREFIX
   output logic                     snapshot,
-  output logic [$clog2(CELLS)-1:0] scan_shift,
+  output logic [$clog2(CELLS)-1:1] select_low,
+  output logic [$clog2(CELLS)-1:1] select_high,
+  output logic                     add_low,
+  output logic                     add_high,
   output logic                     scan_done,
   output logic                     report_start,
   output logic [15:0]              tile_number,
@@ -31,14 +34,12 @@ module dogpf_tile_control #(
 );
 
   localparam int LEVELS = $clog2(CELLS);
-  localparam int LB = $clog2(LEVELS + 2);
-  // Reading starts five cycles before the first beat loads the running
-  // weights, so the read latency overlaps the last scan levels.
-  localparam int GO_LEVEL = (LEVELS > 5) ? LEVELS - 4 : 1;
+  localparam int STEPS = 2 * LEVELS;
 
   // CELL TABLE OWNERSHIP
   logic [1:0] pending;
   logic       accumulated;
+  logic       settling;
   logic       snap_reporting;
   logic       snap_loading;
   logic       started;
@@ -52,13 +53,17 @@ module dogpf_tile_control #(
     if (rst) begin
       pending <= '0;
       accumulated <= 1'b0;
+      settling <= 1'b0;
       snap_reporting <= 1'b0;
       snap_loading <= 1'b0;
       started <= 1'b0;
       tile_number <= 16'hFFFF;
     end else begin
       pending <= pending + 2'(particle_begin) - 2'(snapshot);
-      if (accumulate_last)
+      // The last carry of the split accumulators settles in the cycle after
+      // the last beat.
+      settling <= accumulate_last;
+      if (settling)
         accumulated <= 1'b1;
       else if (snapshot)
         accumulated <= 1'b0;
@@ -79,33 +84,63 @@ module dogpf_tile_control #(
   end
 
   // PREFIX SCAN
-  // Level n adds the cell at distance 2^(n-1), one level a cycle after the
-  // snapshot.
-  logic [LB-1:0] scan_level;
+  // Level n adds its lower halves in step 2n+1 and its upper halves in step
+  // 2n+2. The lower partners of level n are selected in step 2n and the
+  // upper ones in step 2n+1. The snapshot selects level 0.
+  logic [STEPS:1] scan_phase;
+  logic           scanned;
+  logic           scan_last;
+  logic           low_next;
+  logic           high_next;
 
   always_ff @(posedge clk) begin
     if (rst)
-      scan_level <= '0;
+      scan_phase <= '0;
     else if (snapshot)
-      scan_level <= LB'(1);
-    else if (scan_level != '0 && scan_level != LB'(LEVELS + 1))
-      scan_level <= scan_level + LB'(1);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      scan_shift <= '0;
-    else if (snapshot)
-      scan_shift <= LEVELS'(1);
+      scan_phase <= STEPS'(1);
     else
-      scan_shift <= scan_shift << 1;
+      scan_phase <= scan_phase << 1;
   end
 
-  assign scan_done = scan_level == LB'(LEVELS + 1);
-  assign report_start = scan_level == LB'(LEVELS);
+  for (genvar level = 1; level < LEVELS; level++) begin : g_select
+    assign select_low[level] = scan_phase[2 * level];
+    assign select_high[level] = scan_phase[2 * level + 1];
+  end
+
+  always_comb begin
+    low_next = snapshot;
+    high_next = 1'b0;
+    for (int level = 0; level < LEVELS; level++) begin
+      if (level > 0)
+        low_next = low_next | scan_phase[2 * level];
+      high_next = high_next | scan_phase[2 * level + 1];
+    end
+  end
+
+  assign scan_last = scan_phase[STEPS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      add_low <= 1'b0;
+      add_high <= 1'b0;
+      scanned <= 1'b0;
+    end else begin
+      add_low <= low_next;
+      add_high <= high_next;
+      if (snapshot)
+        scanned <= 1'b0;
+      else if (scan_last)
+        scanned <= 1'b1;
+    end
+  end
+
+  // The first beat loads the running weights two cycles after it is taken,
+  // so it may be taken in the cycle before the last add.
+  assign scan_done = scan_phase[STEPS - 1] | scan_last | scanned;
+  assign report_start = scan_last;
 
   // SCATTER START
-  assign go = snap_loading & ~started & (scan_level >= LB'(GO_LEVEL)) & ~read_active;
+  assign go = snap_loading & ~started & (scan_phase != '0 | scanned) & ~read_active;
   assign go_parity = tile_number[0];
 
   // BUSY
@@ -125,7 +160,7 @@ module dogpf_tile_control #(
     end
   end
 
-  assign front_busy = (tiles_begun != tiles_scattered) | (tiles_begun != tiles_reported);
+  assign front_busy = tile_begin | (tiles_begun != tiles_scattered) | (tiles_begun != tiles_reported);
 
   // CHECKS
   // DR2: the counts and masses of a complete tile stay untouched until the
