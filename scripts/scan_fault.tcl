@@ -1,12 +1,11 @@
 # SCAN FAULT
-# Writes a copy of a stitched database with one stitching fault, for the chain check to reject:
-# swap exchanges the SI nets of two scan flops in different places of the chains, and lockup
-# bypasses the first lockup latch.
+# A copy of a stitched database with one stitching fault, which the chain check must reject.
 read_db $::env(CHAIN_ODB)
 set block [ord::get_db_block]
 
 switch $::env(CHAIN_FAULT) {
   swap {
+    # SI nets of two flops far apart in name order
     set flops {}
     foreach inst [$block getInsts] {
       if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops [$inst getName] }
@@ -23,6 +22,7 @@ switch $::env(CHAIN_FAULT) {
     puts "Swapped the SI nets of [$first getName] and [$second getName]"
   }
   lockup {
+    # First lockup latch bypassed
     set latches {}
     foreach inst [$block getInsts] {
       if {[string match DLL* [[$inst getMaster] getName]]} { lappend latches [$inst getName] }
