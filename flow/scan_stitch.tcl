@@ -423,24 +423,70 @@ proc scan_repair {order} {
 # END REACH
 # Where the end of a chain is beyond reach of its pin, the end flops are drawn towards the pin one
 # after another until every hop is within reach. The placement leaves no flops near the north edge
-# above some strips, and the hop limit counts the pins.
+# above some strips, and the hop limit counts the pins. The flop to draw is chosen among the next
+# flops of the chain for the least growth of its own D and QN nets, because a drawn flop on a
+# critical path lost up to 50 ps.
+proc scan_net_growth {inst x y} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set growth 0.0
+  foreach pin {D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] eq [$inst getName]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    }
+    if {![llength $xs]} continue
+    set box [$inst getBBox]
+    set old_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set old_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    set before [expr {max($right, $old_x) - min($left, $old_x) + max($top, $old_y) - min($bottom, $old_y)}]
+    set after [expr {max($right, $x) - min($left, $x) + max($top, $y) - min($bottom, $y)}]
+    set growth [expr {$growth + $after - $before}]
+  }
+  return $growth
+}
+
 proc scan_reach {order pin} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set previous $pin
   set moves {}
-  for {set index 0} {$index < [llength $order]} {incr index} {
-    set record [lindex $order $index]
-    set distance [scan_distance $previous [lrange $record 1 2]]
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    if {[scan_distance $previous [lrange [lindex $order $index] 1 2]] <= $::scan_pin_reach} break
+
+    # Choice of the flop
+    # A later flop may take this place if the hop that closes its own place stays within the target.
+    set chosen ""
+    set last [expr {min($index + 40, [llength $order] - 2)}]
+    for {set candidate $index} {$candidate <= $last} {incr candidate} {
+      if {$candidate > $index && [scan_distance [lrange [lindex $order $candidate-1] 1 2] [lrange [lindex $order $candidate+1] 1 2]] > $::scan_hop_target} continue
+      set record [lindex $order $candidate]
+      set distance [scan_distance $previous [lrange $record 1 2]]
+      set fraction [expr {min(1.0, $::scan_pin_reach / $distance)}]
+      set x [expr {[lindex $previous 0] + ([lindex $record 1] - [lindex $previous 0]) * $fraction}]
+      set y [expr {[lindex $previous 1] + ([lindex $record 2] - [lindex $previous 1]) * $fraction}]
+      set growth [scan_net_growth [$block findInst [lindex $record 0]] $x $y]
+      if {$chosen eq "" || $growth < [lindex $chosen 1]} { set chosen [list $candidate $growth $x $y $distance] }
+    }
+    lassign $chosen candidate growth x y distance
+    set record [lindex $order $candidate]
+    set order [linsert [lreplace $order $candidate $candidate] $index $record]
     if {$distance <= $::scan_pin_reach} break
-    set fraction [expr {$::scan_pin_reach / $distance}]
-    set x [expr {[lindex $previous 0] + ([lindex $record 1] - [lindex $previous 0]) * $fraction}]
-    set y [expr {[lindex $previous 1] + ([lindex $record 2] - [lindex $previous 1]) * $fraction}]
+
     set inst [$block findInst [lindex $record 0]]
     set master [$inst getMaster]
     $inst setLocation [expr {round($x * $micron - [$master getWidth] / 2.0)}] [expr {round($y * $micron - [$master getHeight] / 2.0)}]
     $inst setPlacementStatus PLACED
-    lappend moves [format "%s %.1f um" [lindex $record 0] [expr {$distance - $::scan_pin_reach}]]
+    lappend moves [format "%s %.1f um, nets %.1f um longer" [lindex $record 0] [expr {$distance - $::scan_pin_reach}] $growth]
     lset order $index 1 $x
     lset order $index 2 $y
     set previous [list $x $y]

@@ -30,14 +30,15 @@ before the stitch is the CI run itself.
      - 25,141
      - 182,251
 
-After detailed placement the stitched design read -284.4 ps and -353 ns. The
-stitch itself takes 3 s. ``make scan-chains`` and ``make scan-shift`` on the
+After detailed placement the stitched design read -284.4 ps and -353 ns
+(4,493 endpoints), and -283.5 ps and -347 ns (4,350) once the drawn flops were
+chosen as below. The stitch itself takes 3 s. ``make scan-chains`` and ``make scan-shift`` on the
 result gave::
 
     PASS  chains: 16 chains from scan_in to scan_out of the same index
     PASS  coverage: 26921 scan flops, 0 on no chain , 0 on two
     PASS  balance: lengths 1682 to 1683, limit 2.0% of the shortest
-    PASS  hops: worst 21.6 um, 0 over 25 um
+    PASS  hops: worst 21.7 um, 0 over 25 um
     PASS  lockups: 1274 latches, 0 inside one clock group, ...
     SCAN CHAIN CHECK PASSED
     SCAN SHIFT PASSED
@@ -60,7 +61,10 @@ Findings and what followed:
   and five whose worst path had less than 21 ps ended at -1 to -52 ps.
 - We tried to choose the drawn flops by slack. Before placement repair the
   slacks read -4 to -20 ns, so the choice was meaningless and drew flops up to
-  67 um. That version was dropped.
+  67 um. That version was dropped. The stitch now takes, among the next 40
+  flops of the chain, the one whose D and QN nets grow least. That gained
+  6 ns of TNS, but the packer flops above the east strips have no cheaper
+  choice and still lose up to 59 ps.
 - The lane, core and root clock groups are mixed in every strip, so the
   chains change group 1,274 times, each with a lockup latch.
 
