@@ -18,7 +18,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk design.json
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl
-PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl
+PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan place ci-flow check-flow check-floorplan early ir-estimate \
 	scan-chains scan-chains-fault scan-shift scan-shift-fault function xcheck cases ci picture FORCE
