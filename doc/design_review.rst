@@ -34,8 +34,9 @@ first RTL, and their fixes are in the RTL and the layout flow.
      - serious
      - ``in_ready`` falls at tile N+2's first particle beat until tile N+1's
        counts are in the snapshot.
-     - bench ``test=random`` (forced conflicts, then two tiles at full rate);
-       RTL assertion on the accumulators
+     - bench ``test=random`` (single-tooth writes piled on one bank, which
+       bank spreading cannot clear, then two tiles at full rate); RTL
+       assertion on the accumulators
    * - DR3
      - Tile N+1's first header beat overwrote a likelihood that tile N's last
        particles still needed.
@@ -120,8 +121,9 @@ first RTL, and their fixes are in the RTL and the layout flow.
        overwrite the counts that tile N's remaining occupancy beats were read
        from.
      - serious
-     - The next snapshot waits until the last occupancy beat of the tile
-       before is taken or queued, and ``in_ready`` stops the input until then.
+     - None was needed. The cell table already took the next snapshot only
+       after the last occupancy beat was taken, with ``in_ready`` holding the
+       input. The specification now states the rule.
      - bench ``test=stall``, stream hold assertions on every run
    * - DR15
      - An asynchronous assertion of the internal reset changed ``in_ready``,
