@@ -20,20 +20,26 @@ Most cells lose their unit's name in flat synthesis and are drawn olive.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | bench `test=workload`, commit 0cbc6fa |
-| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 290, spread 0 | bench `test=latency`, commit 0cbc6fa |
-| memory BIST through the TAP | under 20,000 clk cycles | 2,590 | bench `test=mbist_tap`, commit 0cbc6fa |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, commit 0cbc6fa |
-| size | about 50,000 instances (estimate) | 167,387 synthesized at 32 cells | flow synthesis, see runs/trial-synthesis.rst |
-| utilization, aspect | 53%, 1.6:1 | 53.0% sized, 54.1% placed; 332.2 x 207.6 um, 1.600:1 | flow run, commit a14534b |
-| placed WNS at SS (flow constraints) | no worse than -47 ps | -272.8 ps, TNS -316 ns (missed) | flow run, commit a14534b |
+| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258, and 258 on sorted back-heavy tiles | bench `test=workload`, `test=sorted`, commit 980b13d |
+| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | bench `test=latency`, commit 980b13d |
+| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,590 | bench `test=mbist_tap`, commit 980b13d |
+| memory BIST through the TAP, netlist | all 12 macros pass | failed on the clock-tree database of run fullpass1 (RAM clocks below the lane gates; the hook is fixed) | runs/first-full-pass.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, commit 980b13d |
+| size | about 50,000 instances (estimate) | 181,404 synthesized at 32 cells | branch placement run place3, see runs/ |
+| utilization, aspect | 53%, 1.6:1 | 53.0% sized; 56.4% after global route; 332.2 x 207.6 um, 1.600:1 | run fullpass1 |
+| placed WNS at SS (flow constraints) | no worse than -47 ps | -90.6 ps, TNS -26.0 ns (missed) | run place3, RTL of the `timing` merge |
+| chain balance, hop length | 2%, 25 um | 1,682 to 1,683 flops, worst hop 21.7 um, 1,274 lockup latches (placed) | run scan1, runs/scan-stitch.rst |
+| scan shift simulation | all 16 chains | passes on the placed netlist; not run on a routed one | run scan1 |
+| SLVT share | at most 25% of instances | 9.2% | run fullpass1, global route |
+| hold buffers | at most 8% of cell area | 1.20% (4,330 buffers) | run fullpass1, global route |
+| clock skew (own target) | at most 75 ps | 151 ps slow, 109 ps fast (missed) | run fullpass1, global route |
 | setup and hold, all modes and corners | met | not run (no routed database) | |
-| chain balance, hop length | 2%, 25 um | not run (chains not stitched) | |
 | static IR drop | 2.4% of the supply at full-rate power | 1.33% VDD, 1.83% VSS (placed estimate) | `scripts/ir_estimate.tcl`, commit d671e40 |
 | constraints in every mode | `signoff run --early` passes | SIGNOFF PARTIAL, sdc, constrained, exceptions and taps pass | placed database, commit a14534b |
 
-The block is not signed off. Every open item stands in `signoff/pending` with
-its figure or reason.
+The block is not signed off, and no complete sign-off run has been made:
+detailed routing of the flat block did not finish on this machine (see
+below). Every open item stands in `signoff/pending` with its figure or reason.
 
 ## Using the repository
 
@@ -48,8 +54,13 @@ Icarus Verilog and Python 3.
 | `make function` | `signoff run signoff/dogpf.toml --only lock,design,bench,mutants` |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset, and the same check failing on a copy with one reset removed |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when its inputs' content changes |
-| `make ci-flow` | placement plus `scripts/check_flow.tcl` and `scripts/check_floorplan.tcl` |
+| `make ci-flow` | placement plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
 | `make early` | `signoff run --early` on the placed database, all five modes |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`) |
+| `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
+| `make layout-figures`, `make clock-tree` | SLVT share, hold-buffer area and outline; skew, insertion delay and RAM clocks |
+| `make -k signoff` | everything to GDS, then `signoff run` and every own check |
+| `make views` | hand-off GDS, netlist, SPEF, LEF, Liberty per corner, SDCs and chain definition |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 `build/` is the output folder and is not committed.
@@ -71,12 +82,18 @@ Icarus Verilog and Python 3.
 
 ## Open work
 
-- The size is about three times the estimate. The cell table and the dividers
+- The size is about 3.6 times the estimate. The cell table and the dividers
   dominate (runs/trial-synthesis.rst).
-- Placed timing misses the clock in the cell table's prefix scan and running
-  weights, and on the scan-enable tree (runs/).
-- Scan chains are not stitched yet, and the flow stops at placement: clock tree,
-  routing, GDS and the complete sign-off run are still to come.
+- Placed timing misses the clock by about 90 ps, in the shared divisor
+  registers of the dividers, AHB-Lite read data and the scatter stall.
+- Detailed routing of the flat block needs more than the 48 GB of this
+  machine: 46.7 GB at 60% of the first iteration, when the kernel ended it
+  (runs/first-full-pass.rst). The routed database, GDS, the complete sign-off
+  run, the routed shift and BIST simulations and the hand-off views therefore
+  do not exist yet. `make signoff` and `make views` are written but have not
+  run to the end.
+- Clock skew is about twice the project's own target of 75 ps.
+- Coverage has not been measured, so RTL freeze is not declared.
 
 ## Known weaknesses
 
@@ -85,15 +102,25 @@ Icarus Verilog and Python 3.
   `ahb_hreadyout` would complete after reset.
 - The clk-side synchronizer of the TAP's BIST request has no reset, so a
   four-state simulation that never pulses `tap_trst_n` sees it unknown.
+- The TAP's BIST request rises at the rising tck edge that leaves Update-DR,
+  not in Update-DR itself.
 - The four-state reset check elaborates the RTL with Yosys first, because
   Icarus Verilog does not read the RTL's packed-array parameters and
   concurrent assertions.
 - The scan-enable tree is built at the scan swap in name order, not by
   placement, and its buffers are not counted when the die is sized.
 - Scan flops are kept out of resizing, because resizing them stalled placement.
+- Several strips have no flop within 25 um of their scan pins, so the stitch
+  draws up to three end flops of such a chain towards its pins (25 flops, up
+  to about 34 um), which costs some of them up to 59 ps of slack.
+- 1,274 lockup latches (4.7% of the scan flops), because the lane, core and
+  root clock groups are mixed in every strip.
+- Synthesis merges identical registers, so per-lane copies of the scatter
+  stall and the divisors cannot be written in flat RTL.
 - The kit's fast-corner SIMPLE RVT library names itself with another date
   (STA-1111), so a few fast-corner arcs do not match the slow-corner cells.
-- Mutant survivors: an adder enable in the prefix scan that a proof would show
-  equivalent, and the lane-2 clock gate held open (power only, not proved).
-- `make ci` takes about an hour at this size, over the 20-minute aim.
+- Mutant survivors: the core and lane-2 clock-gate enables held open (power
+  only), a weight product bit and an early running-weight load, and a lost
+  reset of the occupancy output register.
+- `make ci` takes about 45 minutes at this size, over the 20-minute aim.
 - The two SRAM wrappers repeat each other apart from their width.
