@@ -40,6 +40,42 @@ not measured before the clock tree and routing.
      - 180,990 instances
      - placement-32-cells.rst
 
+   * - place3
+     - 2cec3a5
+     - detailed placement, 4 threads
+     - -90.6
+     - -26.0
+     - not run
+     - not read
+     - not run
+     - 34,863 (synthesized), 181,404 cells
+     - this table
+   * - scan1
+     - 5ac2d53
+     - stitch and detailed placement
+     - -283.5
+     - -347
+     - not run
+     - not read
+     - not run
+     - 25,141
+     - scan-stitch.rst
+   * - fullpass1
+     - 6edecde netlist, flow 585f23a
+     - detailed route stopped in iteration 1
+     - -289.1 (global route)
+     - -767
+     - +10.0 ps at the margin, 4,330 buffers
+     - 0 (global route)
+     - 58,224 after iteration 0
+     - 26,354
+     - first-full-pass.rst
+
+Run place3 is the ``timing`` branch alone, before the other RTL changes were
+merged. Its worst groups were the dividers' shared divisor registers
+(-90.6 ps), AHB-Lite read data (-79.9 ps) and the scatter stall from
+``wait_set`` (-64.5 ps).
+
 In run ``ci`` the flow check failed on 19,328 buffers of placement repair
 without supply connections. The next commit (d671e40) connects supplies after
 placement, and a repeated detailed placement then passed the check with
