@@ -192,7 +192,7 @@ cases:
 	python3 model/gen_cases.py
 
 function:
-	signoff run signoff/dogpf.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/dogpf.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 
 xcheck:
 	bash tb/xcheck/run.sh check

@@ -25,6 +25,7 @@ Most cells lose their unit's name in flat synthesis and are drawn olive.
 | memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,590 | bench `test=mbist_tap`, commit 980b13d |
 | memory BIST through the TAP, netlist | all 12 macros pass | failed on the clock-tree database of run fullpass1 (RAM clocks below the lane gates; the hook is fixed) | runs/first-full-pass.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, commit 980b13d |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, commit 980b13d |
 | size | about 50,000 instances (estimate) | 181,404 synthesized at 32 cells | branch placement run place3, see runs/ |
 | utilization, aspect | 53%, 1.6:1 | 53.0% sized; 56.4% after global route; 332.2 x 207.6 um, 1.600:1 | run fullpass1 |
 | placed WNS at SS (flow constraints) | no worse than -47 ps | -90.6 ps, TNS -26.0 ns (missed) | run place3, RTL of the `timing` merge |
@@ -51,7 +52,7 @@ Icarus Verilog and Python 3.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench and mutants through `signoff`, the four-state reset simulation, the flow through placement with its checks, and `signoff run --early` on the placed database |
-| `make function` | `signoff run signoff/dogpf.toml --only lock,design,bench,mutants` |
+| `make function` | `signoff run signoff/dogpf.toml --only lock,design,bench,mutants,coverage` |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset, and the same check failing on a copy with one reset removed |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when its inputs' content changes |
 | `make ci-flow` | placement plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
@@ -93,7 +94,7 @@ Icarus Verilog and Python 3.
   do not exist yet. `make signoff` and `make views` are written but have not
   run to the end.
 - Clock skew is about twice the project's own target of 75 ps.
-- Coverage has not been measured, so RTL freeze is not declared.
+- RTL freeze is not declared, because placed timing and size still call for RTL changes.
 
 ## Known weaknesses
 
