@@ -51,7 +51,7 @@ Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the four-state reset simulation, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the four-state reset simulation, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make function` | `signoff run signoff/dogpf.toml --only lock,design,bench,mutants,coverage` |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset, and the same check failing on a copy with one reset removed |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when its inputs' content changes |
