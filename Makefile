@@ -30,7 +30,8 @@ FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route final gds signoff signoff-run final-chains final-shift layout-figures \
 	clock-tree views ci-flow check-flow check-floorplan early ir-estimate \
-	scan-chains scan-chains-fault scan-shift scan-shift-fault function xcheck cases ci picture FORCE
+	scan-chains scan-chains-fault scan-shift scan-shift-fault final-mbist mbist-tap mbist-tap-fault \
+	function xcheck cases ci picture FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -130,7 +131,7 @@ clock-tree: $(RESULTS)/6_final.odb
 # SIGN-OFF
 # Rebuilds the layout as far as needed, then runs sign-off and every own check. Run it with -k, so
 # that one failing check leaves the others to run.
-signoff: signoff-run final-chains final-shift layout-figures clock-tree xcheck
+signoff: signoff-run final-chains final-shift final-mbist layout-figures clock-tree xcheck
 
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/dogpf.toml --out build/signoff
@@ -140,6 +141,9 @@ final-chains: $(RESULTS)/6_final.odb
 
 final-shift: $(RESULTS)/6_final.odb
 	$(MAKE) scan-shift CHAIN_ODB=$< CHAIN_FILE=$(CURDIR)/build/scan/dogpf.chains
+
+final-mbist: $(RESULTS)/6_final.odb
+	$(MAKE) mbist-tap-fault MBIST_ODB=$<
 
 # SHIFT SIMULATION
 # scan-shift writes the netlist of CHAIN_ODB with cell models from the Liberty and shifts a stream
@@ -160,6 +164,33 @@ scan-shift-fault: scan-shift
 	! $(SHIFT_DIR)/obj/Vscan_shift_tb +chains=$(SHIFT_DIR)/fault.chains > $(SHIFT_DIR)/shift_fault.log
 	cat $(SHIFT_DIR)/shift_fault.log
 	grep -q "^SCAN SHIFT FAILED" $(SHIFT_DIR)/shift_fault.log
+
+# MEMORY BIST SIMULATION
+# mbist-tap writes the netlist of MBIST_ODB with the behavioural RAM models, starts March C- with
+# an Update-DR of MBIST_CTRL and polls MBIST_STATUS through the TAP until done. mbist-tap-fault
+# runs it again with a stuck-at bit planted in MBIST_FAULT, and passes only if that macro alone fails.
+MBIST_ODB   ?= $(RESULTS)/6_final.odb
+MBIST_DIR   ?= $(CURDIR)/build/mbist
+MBIST_FAULT ?= u_ram_s0_0
+MBIST_TB    := tb/dogpf_tb_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+	tb/mbist/mbist_cells.sv tb/mbist/mbist_tap_tb.sv
+
+# The simulation starts from random flop and latch contents, so that only the two resets bring the
+# block to a known state.
+mbist-tap: $(MBIST_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_netlist.tcl CHAIN_ODB=$(abspath $<) SHIFT_DIR=$(MBIST_DIR) RUN_LOG_NAME_STEM=mbist_netlist
+	verilator --binary --timing --timescale 1ns/1ps -j $(NUM_CORES) -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module mbist_tap_tb -Mdir $(MBIST_DIR)/obj $(MBIST_TB) $(MBIST_DIR)/cells.v $(MBIST_DIR)/dogpf.v \
+		> $(MBIST_DIR)/verilator.log
+	$(MBIST_DIR)/obj/Vmbist_tap_tb +verilator+rand+reset+2 | tee $(MBIST_DIR)/mbist.log
+	grep -q "^MBIST TAP PASSED" $(MBIST_DIR)/mbist.log
+
+mbist-tap-fault: mbist-tap
+	! $(MBIST_DIR)/obj/Vmbist_tap_tb +verilator+rand+reset+2 +fault=$(MBIST_FAULT) > $(MBIST_DIR)/mbist_fault.log
+	cat $(MBIST_DIR)/mbist_fault.log
+	grep -q "^MBIST TAP FAILED" $(MBIST_DIR)/mbist_fault.log
+	test "$$(grep -c '^FAIL' $(MBIST_DIR)/mbist_fault.log)" = 1
+	grep -q "^FAIL macro $(MBIST_FAULT) " $(MBIST_DIR)/mbist_fault.log
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, because with both corners loaded the fast
