@@ -96,9 +96,10 @@ module mbist_tap_tb;
     if (failures == 0) begin
       $display("MBIST TAP PASSED");
       $finish;
+    end else begin
+      $display("MBIST TAP FAILED: %0d checks", failures);
+      $fatal(1);
     end
-    $display("MBIST TAP FAILED: %0d checks", failures);
-    $fatal(1);
   endtask
 
   initial begin
