@@ -23,7 +23,7 @@ Most cells lose their unit's name in flat synthesis and are drawn olive.
 | sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258, and 258 on sorted back-heavy tiles | bench `test=workload`, `test=sorted`, commit 980b13d |
 | latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | bench `test=latency`, commit 980b13d |
 | memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,590 | bench `test=mbist_tap`, commit 980b13d |
-| memory BIST through the TAP, netlist | all 12 macros pass | failed on the clock-tree database of run fullpass1 (RAM clocks below the lane gates; the hook is fixed) | runs/first-full-pass.rst |
+| memory BIST through the TAP, netlist | all 12 macros pass, under 20,000 clk cycles | failed on the clock-tree netlist of run fullpass1 (RAM clocks below the lane gates; the hook is fixed); 2,857 cycles with all macros passing on a copy with the RAM clocks on `clk` | runs/mbist-tap-cts.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, commit 980b13d |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, commit 980b13d |
 | size | about 50,000 instances (estimate) | 181,404 synthesized at 32 cells | branch placement run place3, see runs/ |
@@ -58,6 +58,7 @@ Icarus Verilog and Python 3.
 | `make ci-flow` | placement plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
 | `make early` | `signoff run --early` on the placed database, all five modes |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`) |
+| `make mbist-tap`, `make mbist-tap-fault` | memory BIST through the TAP on a netlist, and the same run rejecting a planted RAM fault |
 | `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
 | `make layout-figures`, `make clock-tree` | SLVT share, hold-buffer area and outline; skew, insertion delay and RAM clocks |
 | `make -k signoff` | everything to GDS, then `signoff run` and every own check |
