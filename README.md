@@ -10,11 +10,12 @@ memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
 
 ![Placed layout](runs/layout-place.png)
 
-The picture is the placed database of the flow run at commit a14534b
-(`scripts/layout_picture.py`). Macros are dark grey along the south edge, with
-the arrival buffers west and the sorted banks east. Red is the cell table,
-orange the scatter and dividers, purple and pink the router and resampler.
-Most cells lose their unit's name in flat synthesis and are drawn olive.
+The picture is the placed database of the flow at commit 980b13d, with the
+scan chains stitched (`scripts/layout_picture.py`). Macros are dark grey along
+the south edge, with the arrival buffers west and the sorted banks east,
+mirrored pairs standing back to back. Red is the cell table, orange the scatter
+and dividers, purple and pink the router and resampler. Most cells lose their
+unit's name in flat synthesis and are drawn olive.
 
 ## Targets and results
 
@@ -26,9 +27,9 @@ Most cells lose their unit's name in flat synthesis and are drawn olive.
 | memory BIST through the TAP, netlist | all 12 macros pass, under 20,000 clk cycles | failed on the clock-tree netlist of run fullpass1 (RAM clocks below the lane gates; the hook is fixed); 2,857 cycles with all macros passing on a copy with the RAM clocks on `clk` | runs/mbist-tap-cts.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, commit 980b13d |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, commit 980b13d |
-| size | about 50,000 instances (estimate) | 181,404 synthesized at 32 cells | branch placement run place3, see runs/ |
+| size | about 50,000 instances (estimate) | 181,404 synthesized at 32 cells | run place3, see runs/runs.rst |
 | utilization, aspect | 53%, 1.6:1 | 53.0% sized; 56.4% after global route; 332.2 x 207.6 um, 1.600:1 | run fullpass1 |
-| placed WNS at SS (flow constraints) | no worse than -47 ps | -90.6 ps, TNS -26.0 ns (missed) | run place3, RTL of the `timing` merge |
+| placed WNS at SS (flow constraints) | no worse than -47 ps | -74.9 ps, TNS -28.4 ns (missed) | run main980, commit 980b13d |
 | chain balance, hop length | 2%, 25 um | 1,682 to 1,683 flops, worst hop 21.7 um, 1,274 lockup latches (placed) | run scan1, runs/scan-stitch.rst |
 | scan shift simulation | all 16 chains | passes on the placed netlist; not run on a routed one | run scan1 |
 | SLVT share | at most 25% of instances | 9.2% | run fullpass1, global route |
