@@ -501,7 +501,7 @@ Every ``clk`` register is a scan flop, except the two stages of each
 synchronizer. The TAP registers stay out of the chains, because they hold the
 test mode. Each lane has its own clock gate with its test enable on
 ``scan_en``, and the common datapath has one more. There are 16 chains of
-equal length (within 2%), stitched in placement order after global placement,
+equal length (within 2%), stitched in placement order on the legal placement,
 each starting and ending at its pins on the north edge. A lockup latch goes
 wherever a chain passes from one clock gate or clock branch to another.
 

@@ -50,8 +50,7 @@ export MACRO_ROWS_HALO_Y     = 1.08
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
-export PRE_RESIZE_TCL        = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 export IO_PLACER_H       = M4 M6
 export IO_PLACER_V       = M5 M7
 
