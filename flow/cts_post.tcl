@@ -25,12 +25,37 @@ proc net_driver_pin {net} {
   return ""
 }
 
-# MACRO CLOCK PINS
-# Each RAM is hung on the ungated branch above its own driving flops that arrives about 50 ps before
-# them, so its inputs see no added hold need. The 50 ps come out of their setup budget.
+# UNGATED TREE
+# Every net of the register tree above the clock gates, with the arrival at its driver. The lane
+# gates are closed during BIST, so the RAMs must hang on one of these.
 set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set ungated {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [net_driver_pin $net]
+  if {$driver ne ""} {
+    dict set ungated [$net getName] [list [clock_arrival $driver] [$driver getInst]]
+  }
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set master [[$sink getInst] getMaster]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} continue
+    foreach output [[$sink getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+utl::report "Ungated clock tree: [dict size $ungated] nets"
+
+# MACRO CLOCK PINS
+# Each RAM is hung on the ungated branch nearest its clock pin whose arrival is about 50 ps ahead of
+# its own driving flops, so its inputs see no added hold need. The 50 ps come out of their setup
+# budget. Branches are taken from within 20 um of the pin, or from the nearest ones if none is.
 set macro_lead 50.0
-set distance_weight 0.5   ;# ps per um of wire to the RAM's pin
+set reach 20.0
 dict for {name original} $::macro_clock_nets {
   set inst [$block findInst $name]
   set inputs {}
@@ -39,47 +64,10 @@ dict for {name original} $::macro_clock_nets {
       lappend inputs [get_pins "$name/[[$iterm getMTerm] getName]"]
     }
   }
-  set flops {}
-  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
-    if {[regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} { lappend flops $cell }
-  }
-
-  # Candidate branches run from each flop's leaf net up to the root. Only nets above every clock
-  # gate qualify, because a lane gate is closed during BIST and the RAMs must keep their clock.
-  set clock_pin_box [[$inst findITerm clk] getBBox]
-  set candidates {}
   set arrivals {}
-  foreach cell $flops {
-    set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
-    lappend arrivals [clock_arrival $clock_pin]
-    set path {}
-    set net [$clock_pin getNet]
-    while {$net ne "NULL"} {
-      set driver [net_driver_pin $net]
-      if {$driver eq ""} break
-      set driver_inst [$driver getInst]
-      set gate [string match ICG* [[$driver_inst getMaster] getName]]
-      lappend path [list $net $driver $gate]
-      set input [$driver_inst findITerm A]
-      if {$input eq "NULL"} { set input [$driver_inst findITerm CLK] }
-      if {$input eq "NULL"} break
-      set net [$input getNet]
-    }
-    set above_gate 1
-    foreach step $path {
-      if {[lindex $step 2]} { set above_gate 0 }
-    }
-    foreach step $path {
-      lassign $step net driver gate
-      if {$gate} {
-        set above_gate 1
-        continue
-      }
-      if {!$above_gate || [dict exists $candidates [$net getName]]} continue
-      set location [[$driver getInst] getLocation]
-      set distance [expr {(abs([lindex $location 0] - [$clock_pin_box xMin]) + abs([lindex $location 1] - [$clock_pin_box yMin])) / double([$block getDbUnitsPerMicron])}]
-      dict set candidates [$net getName] [list [clock_arrival $driver] $distance]
-    }
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    if {![regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} continue
+    lappend arrivals [clock_arrival [[sta::sta_to_db_inst $cell] findITerm CLK]]
   }
   if {[llength $arrivals] == 0} {
     [$inst findITerm clk] connect [$block findNet $original]
@@ -87,17 +75,30 @@ dict for {name original} $::macro_clock_nets {
     continue
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
-  set best ""
-  set best_cost 1e9
-  dict for {net figures} $candidates {
-    lassign $figures arrival distance
-    set cost [expr {abs($arrival - $target) + $distance_weight * $distance}]
-    if {$cost < $best_cost} { set best $net; set best_cost $cost }
+
+  set box [[$inst findITerm clk] getBBox]
+  set near {}
+  set nearest_distance 1e9
+  dict for {net figures} $ungated {
+    lassign $figures arrival driver
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $micron}]
+    set nearest_distance [expr {min($nearest_distance, $distance)}]
+    lappend near [list $net $arrival $distance]
   }
-  [$inst findITerm clk] connect [$block findNet $best]
-  lassign [dict get $candidates $best] arrival distance
+  set limit [expr {max($reach, $nearest_distance + 5.0)}]
+  set best ""
+  set best_error 1e9
+  foreach candidate $near {
+    lassign $candidate net arrival distance
+    if {$distance > $limit} continue
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} { set best $candidate; set best_error $error }
+  }
+  lassign $best net arrival distance
+  [$inst findITerm clk] connect [$block findNet $net]
   utl::report [format "%s clocked from %s, %.0f ps against a target of %.0f ps, driver %.0f um away (%d driving flops)" \
-    $name $best $arrival $target $distance [llength $flops]]
+    $name $net $arrival $target $distance [llength $arrivals]]
 }
 
 # REPAIR

@@ -71,3 +71,20 @@ Findings and what followed:
 Not run: the clock tree, routing, shift-mode hold and the shift simulation on
 a routed netlist. Where the extra 11 ps of WNS comes from (scan loads on the
 functional QN nets or the drawn flops) was not separated.
+
+Stitch on the legal placement (scan2)
+=====================================
+
+On the merged RTL (commit 980b13d), the same hook left two hops of 37.9 and
+39.7 um in chain 11 near the banks after legalization, and the chain check in
+CI failed. We moved the stitch to ``POST_DETAIL_PLACE_TCL``, where the flops
+are legal, and legalize the lockup latches and drawn end flops afterwards.
+On the CI run's global placement of that RTL, 4 threads::
+
+    PASS  balance: lengths 1848 to 1849, limit 2.0% of the shortest
+    PASS  hops: worst 20.3 um, 0 over 25 um
+    PASS  lockups: 1338 latches, 0 inside one clock group, 0 clock-group changes without one , 0 on the wrong clock
+    SCAN CHAIN CHECK PASSED
+
+The scan nets now join after placement repair, so their slew and load are
+first repaired at the clock-tree stage.
