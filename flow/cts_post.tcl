@@ -51,11 +51,12 @@ while {[llength $pending]} {
 utl::report "Ungated clock tree: [dict size $ungated] nets"
 
 # MACRO CLOCK PINS
-# Each RAM is hung on the ungated branch nearest its clock pin whose arrival is about 50 ps ahead of
-# its own driving flops, so its inputs see no added hold need. The 50 ps come out of their setup
-# budget. Branches are taken from within 20 um of the pin, or from the nearest ones if none is.
+# Each RAM is hung on the ungated branch whose arrival is about 50 ps ahead of its own driving flops,
+# so its inputs see no added hold need. The 50 ps come out of their setup budget. A branch driven
+# from more than 20 um away pays 0.5 ps for every further micron.
 set macro_lead 50.0
 set reach 20.0
+set distance_weight 0.5
 dict for {name original} $::macro_clock_nets {
   set inst [$block findInst $name]
   set inputs {}
@@ -78,22 +79,18 @@ dict for {name original} $::macro_clock_nets {
 
   set box [[$inst findITerm clk] getBBox]
   set near {}
-  set nearest_distance 1e9
   dict for {net figures} $ungated {
     lassign $figures arrival driver
     lassign [$driver getLocation] x y
     set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $micron}]
-    set nearest_distance [expr {min($nearest_distance, $distance)}]
     lappend near [list $net $arrival $distance]
   }
-  set limit [expr {max($reach, $nearest_distance + 5.0)}]
   set best ""
-  set best_error 1e9
+  set best_cost 1e9
   foreach candidate $near {
     lassign $candidate net arrival distance
-    if {$distance > $limit} continue
-    set error [expr {abs($arrival - $target)}]
-    if {$error < $best_error} { set best $candidate; set best_error $error }
+    set cost [expr {abs($arrival - $target) + $distance_weight * max(0.0, $distance - $reach)}]
+    if {$cost < $best_cost} { set best $candidate; set best_cost $cost }
   }
   lassign $best net arrival distance
   [$inst findITerm clk] connect [$block findNet $net]
