@@ -30,14 +30,14 @@ unit's name in flat synthesis and are drawn olive.
 | size | about 50,000 instances (estimate) | 181,404 synthesized at 32 cells | run place3, see runs/runs.rst |
 | utilization, aspect | 53%, 1.6:1 | 53.0% sized; 56.4% after global route; 332.2 x 207.6 um, 1.600:1 | run fullpass1 |
 | placed WNS at SS (flow constraints) | no worse than -47 ps | -74.9 ps, TNS -28.4 ns (missed) | run main980, commit 980b13d |
-| chain balance, hop length | 2%, 25 um | 1,682 to 1,683 flops, worst hop 21.7 um, 1,274 lockup latches (placed) | run scan1, runs/scan-stitch.rst |
+| chain balance, hop length | 2%, 25 um | 1,848 to 1,849 flops, worst hop 20.3 um, 1,338 lockup latches (placed) | run scan2, runs/scan-stitch.rst |
 | scan shift simulation | all 16 chains | passes on the placed netlist; not run on a routed one | run scan1 |
 | SLVT share | at most 25% of instances | 9.2% | run fullpass1, global route |
 | hold buffers | at most 8% of cell area | 1.20% (4,330 buffers) | run fullpass1, global route |
 | clock skew (own target) | at most 75 ps | 151 ps slow, 109 ps fast (missed) | run fullpass1, global route |
 | setup and hold, all modes and corners | met | not run (no routed database) | |
 | static IR drop | 2.4% of the supply at full-rate power | 1.33% VDD, 1.83% VSS (placed estimate) | `scripts/ir_estimate.tcl`, commit d671e40 |
-| constraints in every mode | `signoff run --early` passes | SIGNOFF PARTIAL, sdc, constrained, exceptions and taps pass | placed database, commit a14534b |
+| constraints in every mode | `signoff run --early` passes | SIGNOFF PARTIAL, sdc, constrained, exceptions and taps pass | placed database of the stitch on the legal placement (run scan2) |
 
 The block is not signed off, and no complete sign-off run has been made:
 detailed routing of the flat block did not finish on this machine (see
@@ -87,7 +87,7 @@ Icarus Verilog and Python 3.
 
 - The size is about 3.6 times the estimate. The cell table and the dividers
   dominate (runs/trial-synthesis.rst).
-- Placed timing misses the clock by about 90 ps, in the shared divisor
+- Placed timing misses the clock by about 75 ps, in the shared divisor
   registers of the dividers, AHB-Lite read data and the scatter stall.
 - Detailed routing of the flat block needs more than the 48 GB of this
   machine: 46.7 GB at 60% of the first iteration, when the kernel ended it
