@@ -55,6 +55,7 @@ utl::report "Ungated clock tree: [dict size $ungated] nets"
 # so its inputs see no added hold need. The 50 ps come out of their setup budget. A branch driven
 # from more than 20 um away pays 0.5 ps for every further micron.
 set macro_lead 50.0
+set ::macro_targets {}
 set reach 20.0
 set distance_weight 0.5
 dict for {name original} $::macro_clock_nets {
@@ -76,6 +77,7 @@ dict for {name original} $::macro_clock_nets {
     continue
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
+  dict set ::macro_targets $name $target
 
   set box [[$inst findITerm clk] getBBox]
   set near {}
@@ -89,13 +91,35 @@ dict for {name original} $::macro_clock_nets {
   set best_cost 1e9
   foreach candidate $near {
     lassign $candidate net arrival distance
-    set cost [expr {abs($arrival - $target) + $distance_weight * max(0.0, $distance - $reach)}]
+    set late [expr {max(0.0, $arrival - $target)}]
+    set cost [expr {abs($arrival - $target) + 2.0 * $late + $distance_weight * max(0.0, $distance - $reach)}]
     if {$cost < $best_cost} { set best $candidate; set best_cost $cost }
   }
   lassign $best net arrival distance
   [$inst findITerm clk] connect [$block findNet $net]
   utl::report [format "%s clocked from %s, %.0f ps against a target of %.0f ps, driver %.0f um away (%d driving flops)" \
     $name $net $arrival $target $distance [llength $arrivals]]
+}
+
+# RAM CLOCK ARRIVAL
+# The branch's own arrival leaves out the wire to the RAM and the RAM's load, so a RAM that still
+# arrives after its target is moved one level up its branch, for at most three rounds.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {name target} $::macro_targets {
+    set pin [[$block findInst $name] findITerm clk]
+    set arrival [clock_arrival $pin]
+    if {$arrival <= $target + 5.0} continue
+    set driver [net_driver_pin [$pin getNet]]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || ![dict exists $ungated [[$input getNet] getName]]} continue
+    $pin disconnect
+    $pin connect [$input getNet]
+    incr moved
+    utl::report [format "%s arrives at %.0f ps against %.0f ps, moved up to %s" $name $arrival $target [[$input getNet] getName]]
+  }
+  if {$moved == 0} break
 }
 
 # REPAIR
