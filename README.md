@@ -31,7 +31,7 @@ unit's name in flat synthesis and are drawn olive.
 | utilization, aspect | 53%, 1.6:1 | 53.0% sized; 56.4% after global route; 332.2 x 207.6 um, 1.600:1 | run fullpass1 |
 | placed WNS at SS (flow constraints) | no worse than -47 ps | -74.9 ps, TNS -28.4 ns (missed) | run main980, commit 980b13d |
 | chain balance, hop length | 2%, 25 um | 1,848 to 1,849 flops, worst hop 20.3 um, 1,338 lockup latches (placed) | run scan2, runs/scan-stitch.rst |
-| scan shift simulation | all 16 chains | passes on the placed netlist; not run on a routed one | run scan1 |
+| scan shift simulation | all 16 chains | passes on the placed netlist; not run on a routed one | run scan2 |
 | SLVT share | at most 25% of instances | 9.2% | run fullpass1, global route |
 | hold buffers | at most 8% of cell area | 1.20% (4,330 buffers) | run fullpass1, global route |
 | clock skew (own target) | at most 75 ps | 151 ps slow, 109 ps fast (missed) | run fullpass1, global route |
