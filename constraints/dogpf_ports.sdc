@@ -50,8 +50,10 @@ set_output_delay {*}$tck_edge -min 0 [get_ports tap_tdo]
 # ASYNCHRONOUS RESETS
 # rst_n is sampled by the reset synchronizer and drives the synchronous resets directly in test mode. It is
 # asynchronous to clk, so its paths are held to one clk period and have no hold check. The input delay
-# only gives the port an arrival, so that the synchronizer's first stage is a constrained endpoint.
-set_input_delay {*}$clk_edge 0 [get_ports rst_n]
+# only gives the port an arrival, so that the synchronizer's first stage is a constrained endpoint. It
+# counts from the ideal edge, because an arrival at the tree's mean would add the tree's latency to
+# every bound counted from rst_n.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
