@@ -71,6 +71,27 @@ not measured before the clock tree and routing.
      - 26,354
      - first-full-pass.rst
 
+   * - main980
+     - 980b13d
+     - detailed placement
+     - -74.9
+     - -28.4
+     - not run
+     - not read
+     - not run
+     - 37,895 (design area)
+     - merged-rtl-layout.rst
+   * - cts2
+     - 980b13d, flow after it
+     - clock tree, failed in legalization
+     - -349 (before repair)
+     - not read
+     - 12,968 hold buffers, then DPL-0036
+     - not run
+     - not run
+     - not read
+     - merged-rtl-layout.rst
+
 Run place3 is the ``timing`` branch alone, before the other RTL changes were
 merged. Its worst groups were the dividers' shared divisor registers
 (-90.6 ps), AHB-Lite read data (-79.9 ps) and the scatter stall from

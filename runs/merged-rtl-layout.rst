@@ -1,0 +1,63 @@
+=================================================
+Merged RTL through placement and the clock tree
+=================================================
+
+The RTL with the timing, reset, handshake, output-weight and bank-spreading
+changes (commit 980b13d) went through the flow at 8 threads. Synthesis,
+floorplan and global placement came from the CI check run of that RTL. We then
+ran placement repair and detailed placement twice: once with the stitch after
+global placement (run main980) and once with the stitch on the legal placement
+(run scan2, 4 threads), which is the flow from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - result
+   * - main980
+     - detailed placement
+     - -74.9
+     - -28.4
+     - 54% utilization, die 341.7 x 213.6 um
+   * - scan2
+     - detailed placement and stitch
+     - not read
+     -
+     - chain check and shift simulation pass, ``signoff run --early`` passes
+   * - cts2
+     - clock tree
+     - -349 before repair
+     -
+     - detailed placement failed (DPL-0036) after 12,968 hold buffers
+
+The placed design misses the -47 ps target by about 28 ps. The worst groups
+of the same RTL on its own branch were the dividers' shared divisor registers,
+AHB-Lite read data and the scatter stall.
+
+In run cts2, hold repair after the tree found 3,419 failing endpoints, almost
+all at the arrival buffers' inputs::
+
+    [INFO RSZ-0046] Found 3419 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -183.585 | -99294.539 | u_ram_a3.u_macro/addr_in[0]
+    [INFO RSZ-0032] Inserted 12968 hold buffers.
+    [ERROR DPL-0036] Detailed placement failed.
+
+Of the endpoints the repair worked on, 441 were ``u_ram_a3`` write data. The
+RAM hook had chosen ungated branches whose drivers arrive about 50 ps before
+the flops, but the RAM pins themselves arrived 40 to 80 ps after their drivers
+because of the wire to the RAM and its load, so the RAMs were clocked late
+instead of early (the fault of DR18 again). The hook now moves a RAM that
+still arrives late one level up its branch, for up to three rounds. On the same
+tree that left the RAM pins between 419 and 468 ps against targets of 400 to
+428 ps, which is still late. A buffer of the RAMs' own, driven from the
+branch and sized for their load, is the next step.
+
+The flow's constraints also gave ``rst_n`` an input delay at the tree's mean
+arrival, which added the tree's latency to the one-period bound on ``rst_n``;
+after the tree the test-mode bypass to ``oc_valid`` read -331 ps. That delay
+now counts from the ideal edge.
+
+Not run: global and detailed routing of this RTL, and every check after them.
