@@ -100,5 +100,5 @@ merged. Its worst groups were the dividers' shared divisor registers
 In run ``ci`` the flow check failed on 19,328 buffers of placement repair
 without supply connections. The next commit (d671e40) connects supplies after
 placement, and a repeated detailed placement then passed the check with
-252,346 of 252,346 supply pins connected. A complete run of that commit from
-a clean checkout has not finished in this session.
+252,346 of 252,346 supply pins connected. CI later ran the flow of commit
+6edecde from a clean checkout, and its checks passed.
