@@ -96,6 +96,11 @@ Icarus Verilog and Python 3.
   do not exist yet. `make signoff` and `make views` are written but have not
   run to the end.
 - Clock skew is about twice the project's own target of 75 ps.
+- The RAM clock pins still arrive 20 to 70 ps after their target, 50 ps ahead
+  of their driving flops. On the merged RTL, hold repair at the arrival
+  buffers' inputs then added 12,968 buffers and legalization failed after the
+  clock tree (runs/merged-rtl-layout.rst). The RAMs need a clock buffer of
+  their own.
 - RTL freeze is not declared, because placed timing and size still call for RTL changes.
 
 ## Known weaknesses
