@@ -1,12 +1,4 @@
-set failures 0
-proc verdict {name failed detail} {
-  if {$failed} {
-    puts "FAIL  $name: $detail"
-    incr ::failures
-  } else {
-    puts "PASS  $name: $detail"
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

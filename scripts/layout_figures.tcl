@@ -1,16 +1,4 @@
-set failures 0
-proc verdict {name failed detail} {
-  if {$failed} {
-    puts "FAIL  $name: $detail"
-    incr ::failures
-  } else {
-    puts "PASS  $name: $detail"
-  }
-}
-
-proc microns {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
