@@ -32,6 +32,11 @@ global placement (run main980) and once with the stitch on the legal placement
      - -349 before repair
      -
      - detailed placement failed (DPL-0036) after 12,968 hold buffers
+   * - cts3
+     - clock tree, repair
+     - -74.4
+     - -106.6
+     - hold +10.0 ps after 5,603 hold buffers, legal, 14.5 min
 
 The placed design misses the -47 ps target by about 28 ps. The worst groups
 of the same RTL on its own branch were the dividers' shared divisor registers,
@@ -55,9 +60,20 @@ tree that left the RAM pins between 419 and 468 ps against targets of 400 to
 428 ps, which is still late. A buffer of the RAMs' own, driven from the
 branch and sized for their load, is the next step.
 
+Run cts3 repeated the tree with that hook and with the ``rst_n`` delay below
+counted from the ideal edge, and setup repair on the worst 10% of endpoints
+(``TNS_END_PERCENT=10 SKIP_LAST_GASP=1`` on the command line). Hold repair
+then needed 5,603 buffers, and the database stayed legal. Own checks on it
+(placement parasitics)::
+
+    PASS  slvt share: 13135 of 194040 instances SLVT, 6.8% against 25%
+    PASS  hold buffers: 5603 hold buffers, 408 of 28075 um2 cell area, 1.45% against 8%
+    INFO  utilization: 55.7% of the core (cells 28075 um2, RAMs 11236 um2); the floorplan was sized for 53%
+    PASS  aspect: 341.71 x 213.57 um, 1.600:1
+
 The flow's constraints also gave ``rst_n`` an input delay at the tree's mean
 arrival, which added the tree's latency to the one-period bound on ``rst_n``;
 after the tree the test-mode bypass to ``oc_valid`` read -331 ps. That delay
 now counts from the ideal edge.
 
-Not run: global and detailed routing of this RTL, and every check after them.
+Not run: detailed routing of this RTL, and every check after it.

@@ -92,6 +92,17 @@ not measured before the clock tree and routing.
      - not read
      - merged-rtl-layout.rst
 
+   * - cts3
+     - 980b13d, flow after it
+     - clock tree and repair
+     - -74.4
+     - -106.6
+     - +10.0 ps, 5,603 buffers (1.45% of cell area)
+     - not run
+     - not run
+     - 28,075
+     - merged-rtl-layout.rst
+
 Run place3 is the ``timing`` branch alone, before the other RTL changes were
 merged. Its worst groups were the dividers' shared divisor registers
 (-90.6 ps), AHB-Lite read data (-79.9 ps) and the scatter stall from
