@@ -28,12 +28,13 @@ unit's name in flat synthesis and are drawn olive.
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, commit 980b13d |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, commit 980b13d |
 | size | about 50,000 instances (estimate) | 181,404 synthesized at 32 cells | run place3, see runs/runs.rst |
-| utilization, aspect | 53%, 1.6:1 | 53.0% sized; 56.4% after global route; 332.2 x 207.6 um, 1.600:1 | run fullpass1 |
+| utilization, aspect | 53%, 1.6:1 | 53.7% placed, 55.7% after the clock tree; 341.7 x 213.6 um, 1.600:1 | runs scan2, cts3 |
 | placed WNS at SS (flow constraints) | no worse than -47 ps | -74.9 ps, TNS -28.4 ns (missed) | run main980, commit 980b13d |
 | chain balance, hop length | 2%, 25 um | 1,848 to 1,849 flops, worst hop 20.3 um, 1,338 lockup latches (placed) | run scan2, runs/scan-stitch.rst |
 | scan shift simulation | all 16 chains | passes on the placed netlist; not run on a routed one | run scan2 |
-| SLVT share | at most 25% of instances | 9.2% | run fullpass1, global route |
-| hold buffers | at most 8% of cell area | 1.20% (4,330 buffers) | run fullpass1, global route |
+| SLVT share | at most 25% of instances | 6.8% | run cts3, after the clock tree |
+| hold buffers | at most 8% of cell area | 1.45% (5,603 buffers) | run cts3, after the clock tree |
+| setup after the clock tree, flow constraints | met | -74.4 ps, TNS -106.6 ns, hold +10 ps at the margin | run cts3 |
 | clock skew (own target) | at most 75 ps | 151 ps slow, 109 ps fast (missed) | run fullpass1, global route |
 | setup and hold, all modes and corners | met | not run (no routed database) | |
 | static IR drop | 2.4% of the supply at full-rate power | 1.33% VDD, 1.83% VSS (placed estimate) | `scripts/ir_estimate.tcl`, commit d671e40 |
@@ -98,8 +99,9 @@ Icarus Verilog and Python 3.
 - Clock skew is about twice the project's own target of 75 ps.
 - The RAM clock pins still arrive 20 to 70 ps after their target, 50 ps ahead
   of their driving flops. On the merged RTL, hold repair at the arrival
-  buffers' inputs then added 12,968 buffers and legalization failed after the
-  clock tree (runs/merged-rtl-layout.rst). The RAMs need a clock buffer of
+  buffers' inputs once added 12,968 buffers and legalization failed after the
+  clock tree; with the RAMs moved up their branches it took 5,603 (runs
+  cts2 and cts3, runs/merged-rtl-layout.rst). The RAMs need a clock buffer of
   their own.
 - RTL freeze is not declared, because placed timing and size still call for RTL changes.
 
