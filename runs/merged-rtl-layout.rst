@@ -70,6 +70,14 @@ then needed 5,603 buffers, and the database stayed legal. Own checks on it
     PASS  hold buffers: 5603 hold buffers, 408 of 28075 um2 cell area, 1.45% against 8%
     INFO  utilization: 55.7% of the core (cells 28075 um2, RAMs 11236 um2); the floorplan was sized for 53%
     PASS  aspect: 341.71 x 213.57 um, 1.600:1
+    FAIL  skew slow: 30924 registers from 446.3 to 600.5 ps, skew 154.2 ps against 75
+    FAIL  skew fast: 30924 registers from 253.5 to 362.2 ps, skew 108.7 ps against 75
+    PASS  RAM clock u_ram_a0.u_macro: clocked from the ungated tree
+    FAIL  RAM lead u_ram_a2.u_macro: 98.3 ps ahead of its 150 driving flops
+    FAIL  RAM lead u_ram_s3_0.u_macro: 16.5 ps ahead of its 72 driving flops
+
+Every RAM now hangs on the ungated tree, but after repair the leads spread
+from 16.5 to 110.6 ps, and five of twelve lie outside 20 to 80 ps.
 
 The flow's constraints also gave ``rst_n`` an input delay at the tree's mean
 arrival, which added the tree's latency to the one-period bound on ``rst_n``;

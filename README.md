@@ -35,7 +35,8 @@ unit's name in flat synthesis and are drawn olive.
 | SLVT share | at most 25% of instances | 6.8% | run cts3, after the clock tree |
 | hold buffers | at most 8% of cell area | 1.45% (5,603 buffers) | run cts3, after the clock tree |
 | setup after the clock tree, flow constraints | met | -74.4 ps, TNS -106.6 ns, hold +10 ps at the margin | run cts3 |
-| clock skew (own target) | at most 75 ps | 151 ps slow, 109 ps fast (missed) | run fullpass1, global route |
+| clock skew (own target) | at most 75 ps | 154 ps slow, 109 ps fast (missed); insertion 600 ps slow | run cts3, after the clock tree |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 16.5 to 110.6 ps, 5 of 12 outside; every RAM on the ungated tree | run cts3 |
 | setup and hold, all modes and corners | met | not run (no routed database) | |
 | static IR drop | 2.4% of the supply at full-rate power | 1.33% VDD, 1.83% VSS (placed estimate) | `scripts/ir_estimate.tcl`, commit d671e40 |
 | constraints in every mode | `signoff run --early` passes | SIGNOFF PARTIAL, sdc, constrained, exceptions and taps pass | placed database of the stitch on the legal placement (run scan2) |
@@ -96,9 +97,9 @@ Icarus Verilog and Python 3.
   run, the routed shift and BIST simulations and the hand-off views therefore
   do not exist yet. `make signoff` and `make views` are written but have not
   run to the end.
-- Clock skew is about twice the project's own target of 75 ps.
-- The RAM clock pins still arrive 20 to 70 ps after their target, 50 ps ahead
-  of their driving flops. On the merged RTL, hold repair at the arrival
+- Clock skew is about twice the project's own target of 75 ps (154 ps at SS).
+- The RAM clock pins miss their lead of 50 ps ahead of their driving flops:
+  after the clock tree five of twelve lie outside 20 to 80 ps. On the merged RTL, hold repair at the arrival
   buffers' inputs once added 12,968 buffers and legalization failed after the
   clock tree; with the RAMs moved up their branches it took 5,603 (runs
   cts2 and cts3, runs/merged-rtl-layout.rst). The RAMs need a clock buffer of
