@@ -37,6 +37,11 @@ global placement (run main980) and once with the stitch on the legal placement
      - -74.4
      - -106.6
      - hold +10.0 ps after 5,603 hold buffers, legal, 14.5 min
+   * - grt3
+     - global route, repair not finished
+     - -86.9 (route parasitics)
+     - -32.2 (worst 10%)
+     - overflow 0, 1,506,933 um of wire, 21.4% of capacity, 8,830 failing endpoints
 
 The placed design misses the -47 ps target by about 28 ps. The worst groups
 of the same RTL on its own branch were the dividers' shared divisor registers,
@@ -84,4 +89,9 @@ arrival, which added the tree's latency to the one-period bound on ``rst_n``;
 after the tree the test-mode bypass to ``oc_valid`` read -331 ps. That delay
 now counts from the ideal edge.
 
-Not run: detailed routing of this RTL, and every check after it.
+Global routing of run cts3 (run grt3) had no overflow, and with global-route
+parasitics WNS read -86.9 ps over 8,830 endpoints. Its timing repair was still
+running when the session ended, so the stage wrote no database.
+
+Not run: the end of global routing, detailed routing of this RTL, and every
+check after them.

@@ -103,6 +103,17 @@ not measured before the clock tree and routing.
      - 28,075
      - merged-rtl-layout.rst
 
+   * - grt3
+     - 980b13d, flow after it
+     - global route, repair not finished
+     - -86.9 (route parasitics)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - merged-rtl-layout.rst
+
 Run place3 is the ``timing`` branch alone, before the other RTL changes were
 merged. Its worst groups were the dividers' shared divisor registers
 (-90.6 ps), AHB-Lite read data (-79.9 ps) and the scatter stall from
