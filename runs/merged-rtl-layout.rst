@@ -90,8 +90,8 @@ after the tree the test-mode bypass to ``oc_valid`` read -331 ps. That delay
 now counts from the ideal edge.
 
 Global routing of run cts3 (run grt3) had no overflow, and with global-route
-parasitics WNS read -86.9 ps over 8,830 endpoints. Its timing repair was still
-running when the session ended, so the stage wrote no database.
+parasitics WNS read -86.9 ps over 8,830 endpoints. Its timing repair was stopped
+unfinished at the end of the session, so the stage wrote no database.
 
 Not run: the end of global routing, detailed routing of this RTL, and every
 check after them.
