@@ -19,6 +19,14 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
+# Detailed routing's memory grows with its threads: at 8 threads the first iteration of this block
+# needed 46.7 GB of the machine's 48 GB before 60% of it was done (runs/first-full-pass.rst), about
+# 5 GB a thread over a 5 GB base. ROUTE_CORES pins the router's thread count.
+ROUTE_CORES ?= 6
+ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -73,7 +81,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(LAYOUT_ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish.sha
 	$(LAYOUT_ORFS) do-finish

@@ -15,8 +15,12 @@ export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
 
 # ROUTING
+# Diodes are placed at global route; after detailed routing one more round of repair is allowed,
+# since each round reruns the router's first passes over the whole block. The router stops after
+# 30 iterations, leaving what is left as violations in its report, rather than running to 64.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
