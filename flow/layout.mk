@@ -12,6 +12,11 @@ export CTS_REPAIR_SETUP      ?= 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+# Setup repair after the tree and at global route works on the worst 10% of failing endpoints and
+# skips the last pass over all of them: at 100% the global-route repair of run grt3 had not ended
+# after 10 minutes on 8,830 endpoints.
+export TNS_END_PERCENT        = 10
+export SKIP_LAST_GASP         = 1
 export SKIP_REPORT_METRICS    = 1
 
 # ROUTING
