@@ -36,7 +36,7 @@ PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_stitch.tc
 CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route final gds signoff signoff-run final-chains final-shift layout-figures \
+.PHONY: synth floorplan place cts grt route final gds power-sources signoff signoff-run final-chains final-shift layout-figures \
 	clock-tree views ci-flow check-flow check-floorplan early ir-estimate \
 	scan-chains scan-chains-fault scan-shift scan-shift-fault final-mbist mbist-tap mbist-tap-fault \
 	function xcheck cases ci picture FORCE
@@ -135,6 +135,13 @@ clock-tree: $(RESULTS)/6_final.odb
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl CHECK_ODB=$< CHECK_SPEF=$(RESULTS)/6_final.spef \
 		RUN_LOG_NAME_STEM=clock_tree
 	grep -q "^CLOCK TREE CHECK PASSED" $(LOGS)/clock_tree.log
+
+# POWER SOURCES
+# Sign-off feeds the drop analysis at the bump pins of the floorplan. The generated file is committed,
+# and this target writes it again from the floorplan's database.
+power-sources: $(RESULTS)/2_floorplan.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/power_sources.tcl CHECK_ODB=$< SOURCES_FILE=$(CURDIR)/signoff/dogpf.power.toml \
+		RUN_LOG_NAME_STEM=power_sources
 
 # SIGN-OFF
 # Rebuilds the layout as far as needed, then runs sign-off and every own check. Run it with -k, so

@@ -1,4 +1,4 @@
-include = "signoff/dogpf.limits.toml"
+include = ["signoff/dogpf.limits.toml", "signoff/dogpf.power.toml"]
 design = "design.json"
 patience = 4
 
