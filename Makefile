@@ -19,9 +19,9 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
-# Detailed routing's memory grows with its threads: at 8 threads the first iteration of this block
-# needed 46.7 GB of the machine's 48 GB before 60% of it was done (runs/first-full-pass.rst), about
-# 5 GB a thread over a 5 GB base. ROUTE_CORES pins the router's thread count.
+# ROUTE_CORES pins the router's thread count, so that a route repeats exactly. Fewer threads did not
+# make it smaller: at 6 threads the first iteration held 47 GB resident and 16 GB in swap, about what
+# 8 threads took (runs/first-full-pass.rst), so the machine needs about 64 GB with swap.
 ROUTE_CORES ?= 6
 ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
