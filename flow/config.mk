@@ -31,6 +31,12 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS         =
 export ADDER_MAP_FILE    :=
 export ABC_AREA           = 0
+# Flops that share a clock and an enable get one clock gate in place of their hold multiplexers.
+# From 64 flops up there are 53 such groups (the scatter stall, the snapshot, the packer and the RAM
+# read registers). The next hundred are 58-bit router queue entries, which keep their multiplexers
+# so that the clock tree and the chains see few gates.
+export SYNTH_SCRIPT         = $(FLOW_DIR)/synth_gating.tcl
+export CLOCK_GATE_MIN_FLOPS = 64
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
