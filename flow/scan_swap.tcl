@@ -23,12 +23,42 @@ foreach inst $candidates {
   [$scan_flop findITerm SI] connect $output
 }
 
+# CLOCK-GATE TEST ENABLES
+# Synthesis ties the test enable of every clock gate it inserts low. Each one joins the flops on
+# the scan-enable tree, so every flop behind it is clocked in shift, and a tie cell left without
+# loads is removed.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gate_pins {}
+foreach inst $gates {
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tie [$iterm getInst] }
+  }
+  if {$tie eq ""} continue
+  $test_enable disconnect
+  lappend gate_pins $test_enable
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
 # SCAN-ENABLE TREE
 # The resizer builds a Steiner tree of every net it repairs, which takes hours for a net with
 # 30,000 pins. The scan enable is therefore given a buffer tree of fanout 32 here, in name order,
 # so that the bits of one register share a leaf. Placement and repair then treat small nets.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sinks [lmap name [lsort -dictionary $scan_names] {[$block findInst $name] findITerm SE}]
+lappend sinks {*}$gate_pins
 for {set level 0} {[llength $sinks] > 32} {incr level} {
   set drivers {}
   for {set first 0} {$first < [llength $sinks]} {incr first 32} {
@@ -49,4 +79,4 @@ foreach inst [$block getInsts] {
   incr kept
   if {![string match u_tap.* [$inst getName]]} { utl::report "Kept plain outside the TAP: [$inst getName]" }
 }
-utl::report "Scan swap: [llength $candidates] flops replaced by SDFH, $kept kept plain"
+utl::report "Scan swap: [llength $candidates] flops replaced by SDFH, $kept kept plain, [llength $gate_pins] clock gates moved from a tie to scan_en"

@@ -187,6 +187,18 @@ foreach inst [$block getInsts] {
 verdict "scan flops" [expr {$scan_flops == 0 || [llength $plain] > 0}] "$scan_flops SDFH, [llength $plain] plain flops outside the TAP and synchronizers [lrange $plain 0 3]"
 verdict "scan enable" [expr {[llength $loose] > 0}] "[llength $loose] scan flops without scan_en or SI [lrange $loose 0 3]"
 
+# CLOCK GATES
+# Every clock gate must be open in shift, so its test enable comes from scan_en.
+set gates 0
+set closed {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  set test_enable [[$inst findITerm SE] getNet]
+  if {$test_enable eq "NULL" || ![driven_by_scan_enable $test_enable]} { lappend closed [$inst getName] }
+}
+verdict "clock gates" [expr {[llength $closed] > 0}] "$gates clock gates, [llength $closed] without scan_en on SE [lrange $closed 0 3]"
+
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures checks"
   exit 1
