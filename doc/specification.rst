@@ -500,7 +500,11 @@ Test
 Every ``clk`` register is a scan flop, except the two stages of each
 synchronizer. The TAP registers stay out of the chains, because they hold the
 test mode. Each lane has its own clock gate with its test enable on
-``scan_en``, and the common datapath has one more. There are 16 chains of
+``scan_en``, and the common datapath has one more. Synthesis adds a clock gate
+for every group of at least 64 flops with one clock and one enable, so those
+flops need no hold multiplexer. Its test enable is on ``scan_en`` too, so every
+flop is clocked in shift, and a flop behind a lane gate then has two gates in
+series. TAP and synchronizer flops are never gated. There are 16 chains of
 equal length (within 2%), stitched in placement order on the legal placement,
 each starting and ending at its pins on the north edge. A lockup latch goes
 wherever a chain passes from one clock gate or clock branch to another.
@@ -520,7 +524,9 @@ eight dividers about 26,000, so trial synthesis with ABC mapping at the slow
 corner counted 184,185 instances at 64 cells and 143,440 at 32. We build the
 block with 32 cells, the accepted value nearest the plan, and keep the
 difference from the estimate as an open item. The flow's synthesis of the
-pipelined RTL below counts 181,404 cells at 32 cells.
+pipelined RTL below counts 181,404 cells at 32 cells. Clock gates in place of
+the hold multiplexers of the large enable groups (see Test) bring it to 155,948,
+and sign-off's count without buffers and ties to 142,778 (run cgate).
 
 At the slow corner a cycle has 938 ps less 28 ps of uncertainty and the 5%
 derate. An LVT scan flop takes about 77 ps from clock to output and 23 ps of
