@@ -114,6 +114,37 @@ not measured before the clock tree and routing.
      - not read
      - merged-rtl-layout.rst
 
+   * - base
+     - a759ffd
+     - synthesis
+     - not placed
+     - not placed
+     - not run
+     - not run
+     - not run
+     - 183,100 cells, 166,457 at sign-off's size check
+     - clock-gating.rst
+   * - n32
+     - d18c41a, threshold 32
+     - synthesis
+     - not placed
+     - not placed
+     - not run
+     - not run
+     - not run
+     - 143,186 cells, 160 clock gates
+     - clock-gating.rst
+   * - cgate
+     - a763de0
+     - stitch and detailed placement, 4 threads
+     - -97.6
+     - -52.9
+     - not run
+     - not read
+     - not run
+     - 35,595 (design area), 155,948 cells synthesized, 142,778 at sign-off's size check
+     - clock-gating.rst
+
 Run place3 is the ``timing`` branch alone, before the other RTL changes were
 merged. Its worst groups were the dividers' shared divisor registers
 (-90.6 ps), AHB-Lite read data (-79.9 ps) and the scatter stall from
