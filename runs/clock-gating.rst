@@ -149,6 +149,11 @@ more groups. ``signoff run --early`` on the placed database gave SIGNOFF
 PARTIAL with placement, exceptions, constrained and sdc passing. ``make
 function`` passed design, bench, coverage and mutants.
 
+``make mbist-tap-fault`` on the placed netlist (``MBIST_ODB`` set to
+``3_place.odb``) passed all 12 macros in 2,857 clk cycles from Update-DR, and
+with the planted fault only ``u_ram_s0_0`` failed. The RAM read registers
+behind their new gates therefore still deliver the BIST's read data.
+
 Not run
 =======
 
