@@ -77,7 +77,9 @@ module dogpf #(
   logic [3:0][63:0]       sc_particle;
   logic                   sc_last;
   logic                   sc_hold;
+  logic                   sc_hold_next;
   logic [1:0]             set_free;
+  logic [1:0]             set_free_next;
 
   logic [3:0]             arr_ce;
   logic [3:0]             arr_we;
@@ -195,7 +197,9 @@ module dogpf #(
     .sc_particle   (sc_particle),
     .sc_last       (sc_last),
     .sc_hold       (sc_hold),
-    .set_free      (set_free)
+    .sc_hold_next  (sc_hold_next),
+    .set_free      (set_free),
+    .set_free_next (set_free_next)
   );
 
   // OUTPUT WEIGHT
@@ -223,7 +227,9 @@ module dogpf #(
     .sc_particle  (sc_particle),
     .sc_last      (sc_last),
     .sc_hold      (sc_hold),
+    .sc_hold_next (sc_hold_next),
     .set_free     (set_free),
+    .set_free_next (set_free_next),
     .rs_valid     (rs_valid),
     .rs_data      (rs_data),
     .rs_ready     (rs_ready),

@@ -17,7 +17,9 @@ module dogpf_back (
   input  logic [3:0][63:0]       sc_particle,
   input  logic                   sc_last,
   output logic                   sc_hold,
+  output logic                   sc_hold_next,
   output logic [1:0]             set_free,
+  output logic [1:0]             set_free_next,
 
   // RESAMPLED PARTICLES
   output logic                   rs_valid,
@@ -62,6 +64,7 @@ module dogpf_back (
     .sc_particle  (sc_particle),
     .sc_last      (sc_last),
     .sc_hold      (sc_hold),
+    .sc_hold_next (sc_hold_next),
     .conflict_inc (conflict_inc),
     .pop          (pop),
     .head         (head),
@@ -90,6 +93,7 @@ module dogpf_back (
       .read_start   (read_start[s]),
       .read_end     (read_end[s]),
       .free         (set_free[s]),
+      .free_next    (set_free_next[s]),
       .full         (set_full[s]),
       .mean_weight  (mean_weight[s])
     );

@@ -9,6 +9,7 @@ module dogpf_bank_set (
   input  logic        read_start,
   input  logic        read_end,
   output logic        free,
+  output logic        free_next,
   output logic        full,
   output logic [15:0] mean_weight
 );
@@ -25,17 +26,17 @@ module dogpf_bank_set (
   assign ready = settled && queues_empty;
   assign full = full_flag || ready;
 
+  // The next value of free is an output too, because the scatter control
+  // registers its stall from it.
+  assign free_next = rst || read_end || (free && !start);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      free <= 1'b1;
       pushed <= 1'b0;
       settled <= 1'b0;
       full_flag <= 1'b0;
     end else begin
       pushed <= last_push;
-      if (start) begin
-        free <= 1'b0;
-      end
       if (pushed) begin
         settled <= 1'b1;
       end else if (ready) begin
@@ -46,10 +47,8 @@ module dogpf_bank_set (
       end else if (ready) begin
         full_flag <= 1'b1;
       end
-      if (read_end) begin
-        free <= 1'b1;
-      end
     end
+    free <= free_next;
   end
 
   // TOTAL WEIGHT

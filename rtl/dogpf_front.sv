@@ -48,7 +48,9 @@ module dogpf_front #(
   output logic [3:0][63:0]  sc_particle,
   output logic              sc_last,
   input  logic              sc_hold,
-  input  logic [1:0]        set_free
+  input  logic              sc_hold_next,
+  input  logic [1:0]        set_free,
+  input  logic [1:0]        set_free_next
 );
 
   localparam int COLS = (CELLS > 64) ? 16 : 8;
@@ -404,7 +406,9 @@ module dogpf_front #(
     .divisor        (divisor),
     .slot_enable    (slot_enable),
     .sc_hold        (sc_hold),
+    .sc_hold_next   (sc_hold_next),
     .set_free       (set_free),
+    .set_free_next  (set_free_next),
     .sc_start       (sc_start),
     .sc_set         (sc_set),
     .sc_w           (sc_w),

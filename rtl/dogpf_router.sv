@@ -17,6 +17,7 @@ module dogpf_router #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   sc_last,
   output logic                   sc_hold,
+  output logic                   sc_hold_next,
   output logic [1:0]             conflict_inc,
 
   // QUEUE HEADS
@@ -213,6 +214,7 @@ module dogpf_router #(
   end
 
   assign hold_next = scatter_open_next && !sc_start && (full_now != 4'b0000);
+  assign sc_hold_next = !rst && hold_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin

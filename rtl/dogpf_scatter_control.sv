@@ -23,7 +23,9 @@ module dogpf_scatter_control (
 
   // BACK END
   input  logic             sc_hold,
+  input  logic             sc_hold_next,
   input  logic [1:0]       set_free,
+  input  logic [1:0]       set_free_next,
   output logic             sc_start,
   output logic             sc_set,
   output logic [25:0]      sc_w,
@@ -51,19 +53,32 @@ module dogpf_scatter_control (
   // tags that also drive the router.
   logic wait_armed;
   logic wait_set;
-  logic set_wait;
+  logic wait_armed_next;
+  logic wait_set_next;
+  logic advance_next;
+  logic weight_load_next;
   logic take_open;
 
-  assign set_wait = wait_armed & ~set_free[wait_set];
-  assign advance = ~sc_hold & ~set_wait;
+  assign wait_armed_next = advance ? valid[OUT-1] & first[OUT-1] : wait_armed;
+  assign wait_set_next = (advance & valid[OUT-1]) ? tag[OUT-1] : wait_set;
+
+  // advance enables about 7,000 registers, so it is a register itself, loaded
+  // from the next values of sc_hold, set_free and the wait registers. The
+  // weight load that follows it is formed the same way.
+  assign advance_next = ~sc_hold_next & ~(wait_armed_next & ~set_free_next[wait_set_next]);
+  assign weight_load_next = advance_next & (advance ? valid[0] & first[0] : valid[1] & first[1]);
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       wait_armed <= 1'b0;
-    else if (advance)
-      wait_armed <= valid[OUT-1] & first[OUT-1];
-    if (advance & valid[OUT-1])
-      wait_set <= tag[OUT-1];
+      advance <= 1'b1;
+      weight_load <= 1'b0;
+    end else begin
+      wait_armed <= wait_armed_next;
+      advance <= advance_next;
+      weight_load <= weight_load_next;
+    end
+    wait_set <= wait_set_next;
   end
 
   // The first beat of a tile enters only behind a bubble, because it loads
@@ -71,7 +86,6 @@ module dogpf_scatter_control (
   // beat ahead would add to them.
   assign take_open = head_valid & ~(head_first & (valid[0] | ~scan_done));
   assign take = advance & take_open;
-  assign weight_load = advance & valid[1] & first[1];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -124,5 +138,9 @@ module dogpf_scatter_control (
   assign sc_set = tag[OUT];
   assign sc_w = set_weight[tag[OUT]];
   assign tile_scattered = sc_last;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) advance == (~sc_hold & ~(wait_armed & ~set_free[wait_set])));
+  assert property (@(posedge clk) disable iff (rst) weight_load == (advance & valid[1] & first[1]));
 
 endmodule
