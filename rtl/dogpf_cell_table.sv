@@ -392,10 +392,13 @@ module dogpf_cell_table #(
       for (int lane = 0; lane < 4; lane++)
         base_weight[lane] <= {running_high[staged_cell[lane]] + 13'(running_carry[staged_cell[lane]]),
                               running_low[staged_cell[lane]]};
-      below_weight <= below0;
-      through_weight <= through0;
     end
   end
+
+  // The sums below and through each lane leave a stage ahead of the base
+  // weight, because the scatter adds the comb offset to them first.
+  assign below_weight = below0;
+  assign through_weight = through0;
 
   // CHECKS
   // The snapshot is taken a cycle after the last accumulate, when no carry is

@@ -23,24 +23,32 @@ module dogpf_scatter (
   localparam int STEPS = 10;
 
   // NUMERATORS
-  // 1024*C - u - 1 in 37 bits as one three-input sum, where -u - 1 is the
-  // complement of u.
+  // 1024*C - u - 1 in 37 bits, where -u - 1 is the complement of u. The sums
+  // below and through the lane and u arrive a stage ahead of the base weight,
+  // so their part is formed first and the last stage is a two-input add. The
+  // low ten bits are those of the complement alone.
   logic [47:0] particle1;
   logic [47:0] particle2;
-  logic [36:0] start_numerator;
-  logic [36:0] end_numerator;
+  logic [26:0] start_part;
+  logic [26:0] end_part;
+  logic [9:0]  offset_low;
   logic [36:0] start2;
   logic [36:0] end2;
 
-  assign start_numerator = {1'b0, base_weight, 10'd0} + {9'd0, below_weight, 10'd0} + {11'h7FF, ~offset};
-  assign end_numerator = {1'b0, base_weight, 10'd0} + {9'd0, through_weight, 10'd0} + {11'h7FF, ~offset};
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      start_part <= {9'd0, below_weight} + {11'h7FF, ~offset[25:10]};
+      end_part <= {9'd0, through_weight} + {11'h7FF, ~offset[25:10]};
+      offset_low <= ~offset[9:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       particle1 <= staged_particle[47:0];
       particle2 <= particle1;
-      start2 <= start_numerator;
-      end2 <= end_numerator;
+      start2 <= {{1'b0, base_weight} + start_part, offset_low};
+      end2 <= {{1'b0, base_weight} + end_part, offset_low};
     end
   end
 

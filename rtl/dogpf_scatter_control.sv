@@ -120,10 +120,12 @@ module dogpf_scatter_control (
   end
 
   // u and W travel with the beat in registers of their own, because the
-  // division steps of all lanes share them.
+  // division steps of all lanes share them. u is taken as the beat enters the
+  // merge, so a first beat gets it from comb_offset in the cycle of its own
+  // weight load.
   always_ff @(posedge core_clk) begin
     if (advance) begin
-      offset <= set_offset[tag[RUNNING - 1]];
+      offset <= (valid[1] & first[1]) ? comb_offset : set_offset[tag[1]];
       divisor[0] <= set_weight[tag[RUNNING]];
       for (int step = 1; step < 10; step++)
         divisor[step] <= divisor[step - 1];
