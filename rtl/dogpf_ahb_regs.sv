@@ -55,15 +55,21 @@ module dogpf_ahb_regs (
   logic [32:0] conflicts_sum;
   logic [31:0] tiles;
   logic        tile_busy_q;
-  logic [31:0] read_value;
+  logic [7:0]  read_select;     // one-hot register of a read's address
+  logic        bist_write;
 
   // ADDRESS PHASE
   // No reset here, so that a transfer issued right after rst_n rises is held rather than dropped.
+  // The read select and the BIST start decode are registered here too, because the data phase
+  // has only the output budget for the read data and follows ahb_hwdata into the BIST.
   always_ff @(posedge clk) begin
     if (ahb_hready) begin
       phase_valid <= ahb_hsel && ahb_htrans[1];
       phase_write <= ahb_hwrite;
       phase_addr <= ahb_haddr[11:2];
+      for (int index = 0; index < 8; index++)
+        read_select[index] <= ahb_hsel && ahb_htrans[1] && !ahb_hwrite && (ahb_haddr[11:2] == 10'(index));
+      bist_write <= ahb_hsel && ahb_htrans[1] && ahb_hwrite && (ahb_haddr[11:2] == ADDR_MBIST_CTRL);
     end
   end
 
@@ -71,7 +77,7 @@ module dogpf_ahb_regs (
   assign ahb_hreadyout = !(phase_valid && rst);
   assign ahb_hresp = 1'b0;
   assign write_now = phase_valid && phase_write && !rst;
-  assign mbist_start = write_now && (phase_addr == ADDR_MBIST_CTRL) && ahb_hwdata[0];
+  assign mbist_start = bist_write && !rst && ahb_hwdata[0];
 
   // PREDICT AND SEED
   always_ff @(posedge clk) begin
@@ -144,19 +150,27 @@ module dogpf_ahb_regs (
   end
 
   // READ DATA
+  // MBIST_CTRL and unused addresses have no select and read 0.
+  logic [7:0][31:0] register_value;
+
+  assign register_value[ADDR_ID] = ID_VALUE;
+  assign register_value[ADDR_PREDICT] = {15'd0, cfg_noise_en, 1'b0, cfg_vel_shift, 1'b0, cfg_pos_shift, cfg_dt};
+  assign register_value[ADDR_SEED] = cfg_seed;
+  assign register_value[ADDR_MBIST_CTRL] = 32'd0;
+  assign register_value[ADDR_MBIST_STATUS] = {13'd0, mbist_refused, mbist_done, mbist_busy, 4'd0, mbist_fail};
+  assign register_value[ADDR_STATUS] = {31'd0, tile_busy_q};
+  assign register_value[ADDR_CONFLICTS] = conflicts;
+  assign register_value[ADDR_TILES] = tiles;
+
   always_comb begin
-    case (phase_addr)
-      ADDR_ID: read_value = ID_VALUE;
-      ADDR_PREDICT: read_value = {15'd0, cfg_noise_en, 1'b0, cfg_vel_shift, 1'b0, cfg_pos_shift, cfg_dt};
-      ADDR_SEED: read_value = cfg_seed;
-      ADDR_MBIST_STATUS: read_value = {13'd0, mbist_refused, mbist_done, mbist_busy, 4'd0, mbist_fail};
-      ADDR_STATUS: read_value = {31'd0, tile_busy_q};
-      ADDR_CONFLICTS: read_value = conflicts;
-      ADDR_TILES: read_value = tiles;
-      default: read_value = 32'd0;
-    endcase
+    ahb_hrdata = 32'd0;
+    for (int index = 0; index < 8; index++)
+      if (read_select[index])
+        ahb_hrdata = ahb_hrdata | register_value[index];
   end
 
-  assign ahb_hrdata = (phase_valid && !phase_write) ? read_value : 32'd0;
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) read_select == ((phase_valid && !phase_write && phase_addr < 10'd8) ? 8'(1) << phase_addr : 8'd0));
+  assert property (@(posedge clk) disable iff (rst) bist_write == (phase_valid && phase_write && phase_addr == ADDR_MBIST_CTRL));
 
 endmodule
