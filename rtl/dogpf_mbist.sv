@@ -118,27 +118,32 @@ module dogpf_mbist (
   assign op_data = second_op ? (element == 3'd1 || element == 3'd3) : (element == 3'd2 || element == 3'd4);
   assign op_last = element_end && (element == 3'(LAST_ELEMENT));
 
+  // The last element returns the sequence to its start, so a start request, which arrives late
+  // from ahb_hwdata, only has to set running.
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
-      element <= 3'd0;
-      address <= 8'd0;
-      second_op <= 1'b0;
     end else if (taken) begin
       running <= 1'b1;
+    end else if (op_last) begin
+      running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       element <= 3'd0;
       address <= 8'd0;
       second_op <= 1'b0;
     end else if (running) begin
-      if (op_last) begin
-        running <= 1'b0;
-      end
       if (two_ops && !second_op) begin
         second_op <= 1'b1;
       end else begin
         second_op <= 1'b0;
         address <= address + 8'd1;
-        if (element_end) begin
+        if (op_last) begin
+          element <= 3'd0;
+        end else if (element_end) begin
           element <= element + 3'd1;
         end
       end
@@ -198,12 +203,17 @@ module dogpf_mbist (
     end
   end
 
+  // The run's fail bits are cleared as the result is taken, so they are zero before every run.
   always_ff @(posedge clk) begin
-    if (rst || taken) begin
+    if (rst || mismatch_last) begin
       fail_run <= 12'd0;
     end else begin
       fail_run <= fail_run | mismatch;
     end
   end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) !running |-> (element == 3'd0 && address == 8'd0 && !second_op));
+  assert property (@(posedge clk) disable iff (rst) !busy |-> (fail_run == 12'd0 && mismatch == 12'd0));
 
 endmodule
