@@ -49,17 +49,25 @@ module dogpf_cell_table #(
     add13 = {low[7] ? high_carry : high, low[6:0]};
   endfunction
 
+  // An upper half gets at most five bits and the carry, so only those bits
+  // are added and the rest is an increment of the register alone.
+  function automatic logic [12:0] add_upper(input logic [12:0] a, input logic [4:0] b, input logic carry);
+    logic [5:0] low;
+    low = {1'b0, a[4:0]} + {1'b0, b} + 6'(carry);
+    add_upper = {low[5] ? a[12:5] + 8'd1 : a[12:5], low[4:0]};
+  endfunction
+
   // ARRIVAL MERGE
   // Particles of one beat in the same cell are summed first, so each cell
   // selects one lane's sum instead of adding four weights.
   logic [3:0]         merge_lead;
   logic [3:0][17:0]   merge_mass;
   logic [3:0][2:0]    merge_count;
-  logic [17:0]        merge_total;
+  logic [1:0][16:0]   merge_total;
   logic [3:0][CELLS-1:0] hit6;
   logic [3:0][17:0]   mass6;
   logic [3:0][2:0]    count6;
-  logic [17:0]        total6;
+  logic [1:0][16:0]   total6;       // lanes 0 and 1, lanes 2 and 3
 
   // The same-cell flags of the beat, inside the tile, were formed after
   // predict.
@@ -100,7 +108,8 @@ module dogpf_cell_table #(
   assign merge_mass[1] = arrival_masked[1][1] + arrival_masked[1][2] + arrival_masked[1][3];
   assign merge_mass[2] = arrival_masked[2][2] + arrival_masked[2][3];
   assign merge_mass[3] = arrival_masked[3][3];
-  assign merge_total = 18'(arrival_weight[0]) + 18'(arrival_weight[1]) + 18'(arrival_weight[2]) + 18'(arrival_weight[3]);
+  assign merge_total[0] = 17'(arrival_weight[0]) + 17'(arrival_weight[1]);
+  assign merge_total[1] = 17'(arrival_weight[2]) + 17'(arrival_weight[3]);
 
   // The cell of each leading lane is decoded here, so the accumulate stage
   // starts from one-hot hits.
@@ -111,7 +120,7 @@ module dogpf_cell_table #(
     end else begin
       for (int lane = 0; lane < 4; lane++)
         hit6[lane] <= merge_lead[lane] ? CELLS'(1) << arrival_cell[lane] : '0;
-      total6 <= merge_valid ? merge_total : 18'd0;
+      total6 <= merge_valid ? merge_total : '0;
     end
     mass6 <= merge_mass;
     count6 <= merge_count;
@@ -126,9 +135,9 @@ module dogpf_cell_table #(
   logic [CELLS-1:0][12:0] acc_high;
   logic [CELLS-1:0]       acc_carry;
   logic [CELLS-1:0][10:0] acc_count;
-  logic [12:0]            total_low;
-  logic [12:0]            total_high;
-  logic                   total_carry;
+  logic [1:0][12:0]       total_low;
+  logic [1:0][12:0]       total_high;
+  logic [1:0]             total_carry;
 
   for (genvar c = 0; c < CELLS; c++) begin : g_acc
     logic [17:0] add_mass;
@@ -154,20 +163,24 @@ module dogpf_cell_table #(
         acc_count[c] <= '0;
       end else begin
         {acc_carry[c], acc_low[c]} <= add13(acc_low[c], add_mass[12:0], 1'b0);
-        acc_high[c] <= 13'(add13(acc_high[c], 13'(add_mass[17:13]), acc_carry[c]));
+        acc_high[c] <= add_upper(acc_high[c], add_mass[17:13], acc_carry[c]);
         acc_count[c] <= acc_count[c] + 11'(add_count);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || snapshot) begin
-      total_low <= '0;
-      total_high <= '0;
-      total_carry <= 1'b0;
-    end else begin
-      {total_carry, total_low} <= add13(total_low, total6[12:0], 1'b0);
-      total_high <= 13'(add13(total_high, 13'(total6[17:13]), total_carry));
+  // The total is kept as two sums of two lanes each, so the merge adds only
+  // two weights, and the snapshot adds the two sums.
+  for (genvar half = 0; half < 2; half++) begin : g_total
+    always_ff @(posedge clk) begin
+      if (rst || snapshot) begin
+        total_low[half] <= '0;
+        total_high[half] <= '0;
+        total_carry[half] <= 1'b0;
+      end else begin
+        {total_carry[half], total_low[half]} <= add13(total_low[half], total6[half][12:0], 1'b0);
+        total_high[half] <= add_upper(total_high[half], 5'(total6[half][16:13]), total_carry[half]);
+      end
     end
   end
 
@@ -182,7 +195,7 @@ module dogpf_cell_table #(
 
   always_ff @(posedge clk) begin
     if (snapshot)
-      total_weight <= {total_high, total_low};
+      total_weight <= {total_high[0], total_low[0]} + {total_high[1], total_low[1]};
   end
 
   for (genvar c = 0; c < CELLS; c++) begin : g_snap
@@ -382,7 +395,7 @@ module dogpf_cell_table #(
         running_carry[c] <= 1'b0;
       end else if (advance) begin
         {running_carry[c], running_low[c]} <= add13(running_low[c], add_weight[12:0], 1'b0);
-        running_high[c] <= 13'(add13(running_high[c], 13'(add_weight[17:13]), running_carry[c]));
+        running_high[c] <= add_upper(running_high[c], add_weight[17:13], running_carry[c]);
       end
     end
   end
@@ -403,6 +416,6 @@ module dogpf_cell_table #(
   // CHECKS
   // The snapshot is taken a cycle after the last accumulate, when no carry is
   // pending.
-  assert property (@(posedge clk) disable iff (rst) !(snapshot && (acc_carry != '0 || total_carry)));
+  assert property (@(posedge clk) disable iff (rst) !(snapshot && (acc_carry != '0 || total_carry != '0)));
 
 endmodule
