@@ -126,7 +126,16 @@ module dogpf_resampler (
 
   assign alone = (credit < CREDITS) || returned || (row_valid[2:1] != 2'b00);
   assign fire = hold_valid && (row_valid[3] || (hold_last && alone));
-  assign ahead = row_valid[3] && !hold_last;
+
+  // ahead selects the next row's words for every slot, so it is registered
+  // from the next values of row_valid[3] and hold_last.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead <= 1'b0;
+    end else begin
+      ahead <= row_valid[2] && !(row_valid[3] ? row_last[3] : hold_last);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -251,5 +260,8 @@ module dogpf_resampler (
   assign fill_last = hold_last;
   assign fill_weight = hold_set ? read_weight[1] : read_weight[0];
   assign rows_pending = (row_valid != 3'b000) || hold_valid;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) ahead == (row_valid[3] && !hold_last));
 
 endmodule
