@@ -29,7 +29,6 @@ module dogpf_cell_table #(
   input  logic [3:0][$clog2(CELLS)-1:0] head_cell,
   input  logic [5:0]                    head_same,
   input  logic [3:0][15:0]              head_weight,
-  input  logic [3:0][$clog2(CELLS)-1:0] staged_cell,
   output logic [3:0][25:0]              base_weight,
   output logic [3:0][17:0]              below_weight,
   output logic [3:0][17:0]              through_weight
@@ -400,11 +399,38 @@ module dogpf_cell_table #(
     end
   end
 
+  // BASE WEIGHT
+  // Each lane reads the running weight of its cell through a one-hot select
+  // registered beside the merge, so the read needs no cell decode.
+  logic [3:0][CELLS-1:0] staged_hit;
+
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int lane = 0; lane < 4; lane++)
-        base_weight[lane] <= {running_high[staged_cell[lane]] + 13'(running_carry[staged_cell[lane]]),
-                              running_low[staged_cell[lane]]};
+        staged_hit[lane] <= CELLS'(1) << paired_cell[lane];
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_base
+    logic [12:0] read_low;
+    logic [12:0] read_high;
+    logic        read_carry;
+
+    always_comb begin
+      read_low = '0;
+      read_high = '0;
+      read_carry = 1'b0;
+      for (int c = 0; c < CELLS; c++)
+        if (staged_hit[lane][c]) begin
+          read_low = read_low | running_low[c];
+          read_high = read_high | running_high[c];
+          read_carry = read_carry | running_carry[c];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance)
+        base_weight[lane] <= {read_high + 13'(read_carry), read_low};
     end
   end
 

@@ -173,7 +173,6 @@ module dogpf_front #(
   logic [3:0][15:0]   arrival_weight;
   logic [3:0][CB-1:0] head_cell;
   logic [3:0][15:0]   head_weight;
-  logic [3:0][CB-1:0] staged_cell;
 
   logic [3:0][CB-1:0] predicted_cell;
   logic [3:0]         predicted_inside;
@@ -255,7 +254,6 @@ module dogpf_front #(
     assign arrival_weight[lane] = stored_particle[lane][63:48];
     assign head_cell[lane] = {head_particle[lane][20 +: YB], head_particle[lane][8 +: XB]};
     assign head_weight[lane] = head_particle[lane][63:48];
-    assign staged_cell[lane] = {staged_particle[lane][20 +: YB], staged_particle[lane][8 +: XB]};
 
     dogpf_scatter u_scatter (
       .clk             (lane_clk[lane]),
@@ -368,7 +366,6 @@ module dogpf_front #(
     .head_cell        (head_cell),
     .head_same        (head_same),
     .head_weight      (head_weight),
-    .staged_cell      (staged_cell),
     .base_weight      (base_weight),
     .below_weight     (below_weight),
     .through_weight   (through_weight)
