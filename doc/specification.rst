@@ -535,11 +535,13 @@ We keep the rate of these loops and change the form of their sums instead.
 Logic mapping turns a wide adder into a carry chain of about one gate a bit,
 so a 26-bit sum alone takes most of the cycle. Every mass and running weight
 in the cell table is held as two 13-bit halves with the carry between them
-registered, and each half adds in carry selects of at most seven bits. The
-value is the two halves plus the pending carry, so a read of a running weight
-adds that carry, and the snapshot waits one cycle after the last accumulate
-until no carry is pending. The results are the same as those of the full-width
-sums.
+registered. A lower half adds in carry selects of at most seven bits, and an
+upper half adds only the five bits it receives and the carry, then increments
+the rest. The value is the two halves plus the pending carry, so a read of a
+running weight adds that carry, and the snapshot waits one cycle after the last
+accumulate until no carry is pending. The total weight is kept in the same
+form as two sums, of lanes 0 and 1 and of lanes 2 and 3, which the snapshot
+adds. The results are the same as those of the full-width sums.
 
 Other long paths are registered or split where the tile schedule has room:
 
@@ -552,9 +554,23 @@ Other long paths are registered or split where the tile schedule has room:
 - the occupancy mass is registered before the output queue
 - the drift and weight products are split into nibble products and summed in
   the next stage, with ``dt`` copied into each lane
-- W and ``u`` move along the scatter pipeline in registers of their own, and
-  the trial subtraction of every division step is a carry select at half the
-  width
+- W and ``u`` move along the scatter pipeline in registers of their own.
+  ``u`` is added to the sums below and through each lane one stage before the
+  base weight, so the numerator stage is a two-input add
+- the division steps are non-restoring. A step adds the divisor or its
+  complement, chosen by the sign of the step before, and keeps a negative
+  remainder, so no select follows the add. The quotient bits are those of
+  restoring division
+- the scatter pipeline's advance, which enables about 7,000 registers, is a
+  register of its own, loaded from the next values of the router's hold and
+  the bank sets' free flags. The running weight of each lane's cell is read
+  through a one-hot select registered a stage earlier
+- the AHB-Lite read select is registered one-hot in the address phase, so
+  that the read data is an AND-OR of registers within the 410 ps left by the
+  output budget. The MBIST_CTRL write decode is registered there too, and a
+  BIST start sets only the run, busy, done and refused flags, because the
+  March state and the run's fail bits return to their start values at the end
+  of every run
 - the first and last beats of a tile are registered before they reach the
   busy count, because ``in_valid`` and ``oc_ready`` arrive 470 ps into the
   cycle
