@@ -213,7 +213,7 @@ module dogpf_mbist (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !running |-> (element == 3'd0 && address == 8'd0 && !second_op));
-  assert property (@(posedge clk) disable iff (rst) !busy |-> (fail_run == 12'd0 && mismatch == 12'd0));
+  assert property (@(posedge clk) disable iff (rst) running || (element == 3'd0 && address == 8'd0 && !second_op));
+  assert property (@(posedge clk) disable iff (rst) busy || (fail_run == 12'd0 && mismatch == 12'd0));
 
 endmodule
