@@ -8,6 +8,7 @@
     "rtl/dogpf_bank_queue.sv",
     "rtl/dogpf_bank_set.sv",
     "rtl/dogpf_bank_write.sv",
+    "rtl/dogpf_carry_select.sv",
     "rtl/dogpf_cell_buffer.sv",
     "rtl/dogpf_cell_table.sv",
     "rtl/dogpf_clock_gate.sv",

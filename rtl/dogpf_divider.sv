@@ -47,7 +47,17 @@ module dogpf_divider #(
     // exactly as in a restoring divider.
     assign trial = {remainder_in, digits_in[STEPS-1]};
     assign operand = {1'b0, divisor[step]} ^ {(WIDTH + 1){subtract}};
-    assign sum = trial + operand + (WIDTH + 1)'(subtract);
+
+    dogpf_carry_select #(
+      .WIDTH (WIDTH + 1),
+      .BLOCK (7)
+    ) u_add (
+      .a        (trial),
+      .b        (operand),
+      .carry_in (subtract),
+      .sum      (sum)
+    );
+
     assign fits = ~sum[WIDTH];
 
     always_ff @(posedge clk) begin

@@ -29,26 +29,58 @@ module dogpf_scatter (
   // low ten bits are those of the complement alone.
   logic [47:0] particle1;
   logic [47:0] particle2;
+  logic [26:0] start_sum;
+  logic [26:0] end_sum;
   logic [26:0] start_part;
   logic [26:0] end_part;
   logic [9:0]  offset_low;
+  logic [26:0] start_upper;
+  logic [26:0] end_upper;
   logic [36:0] start2;
   logic [36:0] end2;
 
+  dogpf_carry_select u_start_part (
+    .a        ({9'd0, below_weight}),
+    .b        ({11'h7FF, ~offset[25:10]}),
+    .carry_in (1'b0),
+    .sum      (start_sum)
+  );
+
+  dogpf_carry_select u_end_part (
+    .a        ({9'd0, through_weight}),
+    .b        ({11'h7FF, ~offset[25:10]}),
+    .carry_in (1'b0),
+    .sum      (end_sum)
+  );
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      start_part <= {9'd0, below_weight} + {11'h7FF, ~offset[25:10]};
-      end_part <= {9'd0, through_weight} + {11'h7FF, ~offset[25:10]};
+      start_part <= start_sum;
+      end_part <= end_sum;
       offset_low <= ~offset[9:0];
     end
   end
+
+  dogpf_carry_select u_start_numerator (
+    .a        ({1'b0, base_weight}),
+    .b        (start_part),
+    .carry_in (1'b0),
+    .sum      (start_upper)
+  );
+
+  dogpf_carry_select u_end_numerator (
+    .a        ({1'b0, base_weight}),
+    .b        (end_part),
+    .carry_in (1'b0),
+    .sum      (end_upper)
+  );
 
   always_ff @(posedge clk) begin
     if (advance) begin
       particle1 <= staged_particle[47:0];
       particle2 <= particle1;
-      start2 <= {{1'b0, base_weight} + start_part, offset_low};
-      end2 <= {{1'b0, base_weight} + end_part, offset_low};
+      start2 <= {start_upper, offset_low};
+      end2 <= {end_upper, offset_low};
     end
   end
 
