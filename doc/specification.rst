@@ -560,7 +560,10 @@ Other long paths are registered or split where the tile schedule has room:
 - the division steps are non-restoring. A step adds the divisor or its
   complement, chosen by the sign of the step before, and keeps a negative
   remainder, so no select follows the add. The quotient bits are those of
-  restoring division
+  restoring division. The 27-bit adds of the steps and the numerators are
+  built from seven-bit blocks whose sums with and without a carry in are
+  selected by the block carry below, because the mapping keeps such blocks
+  apart but turns a plain sum into a carry chain
 - the scatter pipeline's advance, which enables about 7,000 registers, is a
   register of its own, loaded from the next values of the router's hold and
   the bank sets' free flags. The running weight of each lane's cell is read
