@@ -169,6 +169,9 @@ module dogpf_front #(
   logic [9:0][25:0]  divisor;
   logic              slot_enable;
   logic              advance;
+  logic              advance_next;
+  logic [3:0]        lane_advance;
+  logic              core_advance;
   logic [3:0][CB-1:0] arrival_cell;
   logic [3:0][15:0]   arrival_weight;
   logic [3:0][CB-1:0] head_cell;
@@ -177,6 +180,19 @@ module dogpf_front #(
   logic [3:0][CB-1:0] predicted_cell;
   logic [3:0]         predicted_inside;
 
+  // ADVANCE COPIES
+  // advance enables about 1,600 registers in every lane and 1,500 in the cell
+  // table. Each lane and the cell table take a copy of it on their own gated
+  // clock, so each copy drives one group and none is merged with another.
+  // A copy holds over a closed gate, which is exact because advance is 1
+  // whenever the gates are closed (checked below).
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      core_advance <= 1'b1;
+    else
+      core_advance <= advance_next;
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [11:0] x_new;
     logic [11:0] y_new;
@@ -184,6 +200,13 @@ module dogpf_front #(
     logic [11:0] vy_new;
     logic [15:0] w_old;
     logic        in_tile;
+
+    always_ff @(posedge lane_clk[lane]) begin
+      if (rst)
+        lane_advance[lane] <= 1'b1;
+      else
+        lane_advance[lane] <= advance_next;
+    end
 
     dogpf_predict #(
       .CELLS (CELLS),
@@ -240,7 +263,7 @@ module dogpf_front #(
       .queue_shift     (queue_shift),
       .head_half       (head_half),
       .take            (take),
-      .advance         (advance),
+      .advance         (lane_advance[lane]),
       .head_particle   (head_particle[lane]),
       .staged_particle (staged_particle[lane])
     );
@@ -257,7 +280,7 @@ module dogpf_front #(
 
     dogpf_scatter u_scatter (
       .clk             (lane_clk[lane]),
-      .advance         (advance),
+      .advance         (lane_advance[lane]),
       .staged_particle (staged_particle[lane]),
       .base_weight     (base_weight[lane]),
       .below_weight    (below_weight[lane]),
@@ -360,7 +383,7 @@ module dogpf_front #(
     .total_weight     (total_weight),
     .prefix_mass      (prefix_mass),
     .snap_count       (snap_count),
-    .advance          (advance),
+    .advance          (core_advance),
     .take             (take),
     .weight_load      (weight_load),
     .head_cell        (head_cell),
@@ -395,6 +418,7 @@ module dogpf_front #(
     .head_parity    (head_parity),
     .scan_done      (scan_done),
     .advance        (advance),
+    .advance_next   (advance_next),
     .take           (take),
     .weight_load    (weight_load),
     .total_weight   (total_weight),
@@ -429,5 +453,8 @@ module dogpf_front #(
     .oc_ready    (oc_ready),
     .finished    (tile_reported)
   );
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) core_advance == advance && lane_advance == {4{advance}});
 
 endmodule

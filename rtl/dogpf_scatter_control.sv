@@ -11,6 +11,7 @@ module dogpf_scatter_control (
   input  logic             head_parity,
   input  logic             scan_done,
   output logic             advance,
+  output logic             advance_next,
   output logic             take,
   output logic             weight_load,
 
@@ -55,7 +56,6 @@ module dogpf_scatter_control (
   logic wait_set;
   logic wait_armed_next;
   logic wait_set_next;
-  logic advance_next;
   logic weight_load_next;
   logic take_open;
 
