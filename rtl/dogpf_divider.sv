@@ -17,12 +17,14 @@ module dogpf_divider #(
   logic [STEPS-2:0][WIDTH-1:0] remainder;
   logic [STEPS-1:0][STEPS-1:0] digits;
   logic [STEPS-1:0]            negative;
+  logic [STEPS-2:0]            add_back;
 
   for (genvar step = 0; step < STEPS; step++) begin : g_step
     logic [WIDTH-1:0] remainder_in;
     logic [STEPS-1:0] digits_in;
     logic             negative_in;
     logic             subtract;
+    logic             add_in;
     logic [WIDTH:0]   trial;
     logic [WIDTH:0]   operand;
     logic [WIDTH:0]   sum;
@@ -33,11 +35,13 @@ module dogpf_divider #(
       assign digits_in = numerator[STEPS-1:0];
       assign negative_in = numerator[WIDTH+STEPS];
       assign subtract = 1'b1;
+      assign add_in = 1'b0;
     end else begin : g_chain
       assign remainder_in = remainder[step-1];
       assign digits_in = digits[step-1];
       assign negative_in = negative[step-1];
       assign subtract = digits[step-1][0];
+      assign add_in = add_back[step-1];
     end
 
     // A negative remainder is kept as it is and the divisor is added back in
@@ -46,7 +50,7 @@ module dogpf_divider #(
     // register keeps only the bits below it. The quotient bit is the sign,
     // exactly as in a restoring divider.
     assign trial = {remainder_in, digits_in[STEPS-1]};
-    assign operand = {1'b0, divisor[step]} ^ {(WIDTH + 1){subtract}};
+    assign operand = {1'b0, divisor[step]} ^ {(WIDTH + 1){~add_in}};
 
     dogpf_carry_select #(
       .WIDTH (WIDTH + 1),
@@ -67,11 +71,15 @@ module dogpf_divider #(
       end
     end
 
-    // The last step leaves no remainder.
+    // The last step leaves no remainder. The sign is registered a second
+    // time, inverted, for the operand of the next step, so the digit register
+    // does not drive all 27 bits of it.
     if (step < STEPS - 1) begin : g_remainder
       always_ff @(posedge clk) begin
-        if (advance)
+        if (advance) begin
           remainder[step] <= sum[WIDTH-1:0];
+          add_back[step] <= ~fits;
+        end
       end
     end
   end
