@@ -24,7 +24,6 @@ module dogpf_divider #(
     logic [STEPS-1:0] digits_in;
     logic             negative_in;
     logic             subtract;
-    logic             add_in;
     logic [WIDTH:0]   trial;
     logic [WIDTH:0]   operand;
     logic [WIDTH:0]   sum;
@@ -35,13 +34,11 @@ module dogpf_divider #(
       assign digits_in = numerator[STEPS-1:0];
       assign negative_in = numerator[WIDTH+STEPS];
       assign subtract = 1'b1;
-      assign add_in = 1'b0;
     end else begin : g_chain
       assign remainder_in = remainder[step-1];
       assign digits_in = digits[step-1];
       assign negative_in = negative[step-1];
-      assign subtract = digits[step-1][0];
-      assign add_in = add_back[step-1];
+      assign subtract = ~add_back[step-1];
     end
 
     // A negative remainder is kept as it is and the divisor is added back in
@@ -50,7 +47,7 @@ module dogpf_divider #(
     // register keeps only the bits below it. The quotient bit is the sign,
     // exactly as in a restoring divider.
     assign trial = {remainder_in, digits_in[STEPS-1]};
-    assign operand = {1'b0, divisor[step]} ^ {(WIDTH + 1){~add_in}};
+    assign operand = {1'b0, divisor[step]} ^ {(WIDTH + 1){subtract}};
 
     dogpf_carry_select #(
       .WIDTH (WIDTH + 1),
@@ -72,8 +69,8 @@ module dogpf_divider #(
     end
 
     // The last step leaves no remainder. The sign is registered a second
-    // time, inverted, for the operand of the next step, so the digit register
-    // does not drive all 27 bits of it.
+    // time, inverted, for the add or subtract of the next step, so the digit
+    // register does not drive its 27 operand bits.
     if (step < STEPS - 1) begin : g_remainder
       always_ff @(posedge clk) begin
         if (advance) begin
