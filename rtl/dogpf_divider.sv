@@ -17,7 +17,6 @@ module dogpf_divider #(
   logic [STEPS-2:0][WIDTH-1:0] remainder;
   logic [STEPS-1:0][STEPS-1:0] digits;
   logic [STEPS-1:0]            negative;
-  logic [STEPS-2:0]            add_back;
 
   for (genvar step = 0; step < STEPS; step++) begin : g_step
     logic [WIDTH-1:0] remainder_in;
@@ -38,7 +37,7 @@ module dogpf_divider #(
       assign remainder_in = remainder[step-1];
       assign digits_in = digits[step-1];
       assign negative_in = negative[step-1];
-      assign subtract = ~add_back[step-1];
+      assign subtract = digits[step-1][0];
     end
 
     // A negative remainder is kept as it is and the divisor is added back in
@@ -68,15 +67,11 @@ module dogpf_divider #(
       end
     end
 
-    // The last step leaves no remainder. The sign is registered a second
-    // time, inverted, for the add or subtract of the next step, so the digit
-    // register does not drive its 27 operand bits.
+    // The last step leaves no remainder.
     if (step < STEPS - 1) begin : g_remainder
       always_ff @(posedge clk) begin
-        if (advance) begin
+        if (advance)
           remainder[step] <= sum[WIDTH-1:0];
-          add_back[step] <= ~fits;
-        end
       end
     end
   end
