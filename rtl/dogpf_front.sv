@@ -48,7 +48,9 @@ module dogpf_front #(
   output logic [3:0][63:0]  sc_particle,
   output logic              sc_last,
   input  logic              sc_hold,
-  input  logic [1:0]        set_free
+  input  logic              sc_hold_next,
+  input  logic [1:0]        set_free,
+  input  logic [1:0]        set_free_next
 );
 
   localparam int COLS = (CELLS > 64) ? 16 : 8;
@@ -167,14 +169,29 @@ module dogpf_front #(
   logic [9:0][25:0]  divisor;
   logic              slot_enable;
   logic              advance;
+  logic              advance_next;
+  logic [3:0]        lane_advance;
+  logic              core_advance;
   logic [3:0][CB-1:0] arrival_cell;
   logic [3:0][15:0]   arrival_weight;
   logic [3:0][CB-1:0] head_cell;
   logic [3:0][15:0]   head_weight;
-  logic [3:0][CB-1:0] staged_cell;
 
   logic [3:0][CB-1:0] predicted_cell;
   logic [3:0]         predicted_inside;
+
+  // ADVANCE COPIES
+  // advance enables about 1,600 registers in every lane and 1,500 in the cell
+  // table. Each lane and the cell table take a copy of it on their own gated
+  // clock, so each copy drives one group and none is merged with another.
+  // A copy holds over a closed gate, which is exact because advance is 1
+  // whenever the gates are closed (checked below).
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      core_advance <= 1'b1;
+    else
+      core_advance <= advance_next;
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [11:0] x_new;
@@ -183,6 +200,13 @@ module dogpf_front #(
     logic [11:0] vy_new;
     logic [15:0] w_old;
     logic        in_tile;
+
+    always_ff @(posedge lane_clk[lane]) begin
+      if (rst)
+        lane_advance[lane] <= 1'b1;
+      else
+        lane_advance[lane] <= advance_next;
+    end
 
     dogpf_predict #(
       .CELLS (CELLS),
@@ -239,7 +263,7 @@ module dogpf_front #(
       .queue_shift     (queue_shift),
       .head_half       (head_half),
       .take            (take),
-      .advance         (advance),
+      .advance         (lane_advance[lane]),
       .head_particle   (head_particle[lane]),
       .staged_particle (staged_particle[lane])
     );
@@ -253,11 +277,10 @@ module dogpf_front #(
     assign arrival_weight[lane] = stored_particle[lane][63:48];
     assign head_cell[lane] = {head_particle[lane][20 +: YB], head_particle[lane][8 +: XB]};
     assign head_weight[lane] = head_particle[lane][63:48];
-    assign staged_cell[lane] = {staged_particle[lane][20 +: YB], staged_particle[lane][8 +: XB]};
 
     dogpf_scatter u_scatter (
       .clk             (lane_clk[lane]),
-      .advance         (advance),
+      .advance         (lane_advance[lane]),
       .staged_particle (staged_particle[lane]),
       .base_weight     (base_weight[lane]),
       .below_weight    (below_weight[lane]),
@@ -360,13 +383,12 @@ module dogpf_front #(
     .total_weight     (total_weight),
     .prefix_mass      (prefix_mass),
     .snap_count       (snap_count),
-    .advance          (advance),
+    .advance          (core_advance),
     .take             (take),
     .weight_load      (weight_load),
     .head_cell        (head_cell),
     .head_same        (head_same),
     .head_weight      (head_weight),
-    .staged_cell      (staged_cell),
     .base_weight      (base_weight),
     .below_weight     (below_weight),
     .through_weight   (through_weight)
@@ -396,6 +418,7 @@ module dogpf_front #(
     .head_parity    (head_parity),
     .scan_done      (scan_done),
     .advance        (advance),
+    .advance_next   (advance_next),
     .take           (take),
     .weight_load    (weight_load),
     .total_weight   (total_weight),
@@ -404,7 +427,9 @@ module dogpf_front #(
     .divisor        (divisor),
     .slot_enable    (slot_enable),
     .sc_hold        (sc_hold),
+    .sc_hold_next   (sc_hold_next),
     .set_free       (set_free),
+    .set_free_next  (set_free_next),
     .sc_start       (sc_start),
     .sc_set         (sc_set),
     .sc_w           (sc_w),
@@ -428,5 +453,8 @@ module dogpf_front #(
     .oc_ready    (oc_ready),
     .finished    (tile_reported)
   );
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) core_advance == advance && lane_advance == {4{advance}});
 
 endmodule

@@ -23,24 +23,64 @@ module dogpf_scatter (
   localparam int STEPS = 10;
 
   // NUMERATORS
-  // 1024*C - u - 1 in 37 bits as one three-input sum, where -u - 1 is the
-  // complement of u.
+  // 1024*C - u - 1 in 37 bits, where -u - 1 is the complement of u. The sums
+  // below and through the lane and u arrive a stage ahead of the base weight,
+  // so their part is formed first and the last stage is a two-input add. The
+  // low ten bits are those of the complement alone.
   logic [47:0] particle1;
   logic [47:0] particle2;
-  logic [36:0] start_numerator;
-  logic [36:0] end_numerator;
+  logic [26:0] start_sum;
+  logic [26:0] end_sum;
+  logic [26:0] start_part;
+  logic [26:0] end_part;
+  logic [9:0]  offset_low;
+  logic [26:0] start_upper;
+  logic [26:0] end_upper;
   logic [36:0] start2;
   logic [36:0] end2;
 
-  assign start_numerator = {1'b0, base_weight, 10'd0} + {9'd0, below_weight, 10'd0} + {11'h7FF, ~offset};
-  assign end_numerator = {1'b0, base_weight, 10'd0} + {9'd0, through_weight, 10'd0} + {11'h7FF, ~offset};
+  dogpf_carry_select u_start_part (
+    .a        ({9'd0, below_weight}),
+    .b        ({11'h7FF, ~offset[25:10]}),
+    .carry_in (1'b0),
+    .sum      (start_sum)
+  );
+
+  dogpf_carry_select u_end_part (
+    .a        ({9'd0, through_weight}),
+    .b        ({11'h7FF, ~offset[25:10]}),
+    .carry_in (1'b0),
+    .sum      (end_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      start_part <= start_sum;
+      end_part <= end_sum;
+      offset_low <= ~offset[9:0];
+    end
+  end
+
+  dogpf_carry_select u_start_numerator (
+    .a        ({1'b0, base_weight}),
+    .b        (start_part),
+    .carry_in (1'b0),
+    .sum      (start_upper)
+  );
+
+  dogpf_carry_select u_end_numerator (
+    .a        ({1'b0, base_weight}),
+    .b        (end_part),
+    .carry_in (1'b0),
+    .sum      (end_upper)
+  );
 
   always_ff @(posedge clk) begin
     if (advance) begin
       particle1 <= staged_particle[47:0];
       particle2 <= particle1;
-      start2 <= start_numerator;
-      end2 <= end_numerator;
+      start2 <= {start_upper, offset_low};
+      end2 <= {end_upper, offset_low};
     end
   end
 
