@@ -19,7 +19,10 @@ proc scan_master {inst} {
 
 # CASE-ANALYSIS CELLS
 # The mode constraints hold these buffers' outputs, so no repair step may remove or resize them.
+# Their input nets are held too, because the resizer cannot buffer a net with a dont_touch load
+# (RSZ-3006 on mbist_busy in timing-driven placement) and stops.
 set_dont_touch [get_cells {u_tap.u_test_mode.u_cell u_mbist.u_select.u_cell}]
+set_dont_touch [get_nets -of_objects [get_pins {u_tap.u_test_mode.u_cell/A u_mbist.u_select.u_cell/A}]]
 
 # DIE SIZE
 # The core holds the standard cells and RAMs at the target utilization, with the long axis west
