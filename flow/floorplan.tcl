@@ -19,10 +19,23 @@ proc scan_master {inst} {
 
 # CASE-ANALYSIS CELLS
 # The mode constraints hold these buffers' outputs, so no repair step may remove or resize them.
-# Their input nets are held too, because the resizer cannot buffer a net with a dont_touch load
-# (RSZ-3006 on mbist_busy in timing-driven placement) and stops.
-set_dont_touch [get_cells {u_tap.u_test_mode.u_cell u_mbist.u_select.u_cell}]
-set_dont_touch [get_nets -of_objects [get_pins {u_tap.u_test_mode.u_cell/A u_mbist.u_select.u_cell/A}]]
+# The resizer cannot buffer a net that has a dont_touch load (RSZ-3006 on mbist_busy in
+# timing-driven placement), so each one gets a feed buffer of its own, and only the short net
+# between the two is held. The rest of the input net stays free for repair.
+set block [ord::get_db_block]
+set held {u_tap.u_test_mode.u_cell u_mbist.u_select.u_cell}
+foreach name $held {
+  set input [[$block findInst $name] findITerm A]
+  set source [$input getNet]
+  set feed_net [odb::dbNet_create $block [string map {. _} $name]_feed]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [string map {. _} $name]_feed]
+  $input disconnect
+  [$feed findITerm A] connect $source
+  [$feed findITerm Y] connect $feed_net
+  $input connect $feed_net
+  set_dont_touch [get_nets [$feed_net getName]]
+}
+set_dont_touch [get_cells $held]
 
 # DIE SIZE
 # The core holds the standard cells and RAMs at the target utilization, with the long axis west
