@@ -21,13 +21,14 @@ proc scan_master {inst} {
 # The mode constraints hold these buffers' outputs, so no repair step may remove or resize them.
 # The resizer cannot buffer a net that has a dont_touch load (RSZ-3006 on mbist_busy in
 # timing-driven placement), so each one gets a feed buffer of its own, and only the short net
-# between the two is held. The rest of the input net stays free for repair.
+# between the two is held. The rest of the input net stays free for repair. Net and buffer
+# names differ, because Verilator rejects an instance named like a net.
 set block [ord::get_db_block]
 set held {u_tap.u_test_mode.u_cell u_mbist.u_select.u_cell}
 foreach name $held {
   set input [[$block findInst $name] findITerm A]
   set source [$input getNet]
-  set feed_net [odb::dbNet_create $block [string map {. _} $name]_feed]
+  set feed_net [odb::dbNet_create $block [string map {. _} $name]_fed]
   set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [string map {. _} $name]_feed]
   $input disconnect
   [$feed findITerm A] connect $source
