@@ -72,3 +72,21 @@ output_ns = [0.0, 0.500]
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+# STRUCTURE
+# Scan lockup latches sit wherever a chain crosses clock-gate groups or clock branches.
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, inserted by the stitch where a chain changes clock group"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "oc_data[37]", "oc_data[38]", "oc_data[39]", "oc_data[45]", "oc_data[46]", "oc_data[47]"]
+reason = "HRESP is always OKAY; occupancy bits 39:37 are zero and cell-index bits 47:45 stay zero at 32 cells a tile"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every AHB-Lite transfer is a 32-bit word access and only HTRANS[1] tells an active transfer"
