@@ -520,7 +520,7 @@ eight dividers about 26,000, so trial synthesis with ABC mapping at the slow
 corner counted 184,185 instances at 64 cells and 143,440 at 32. We build the
 block with 32 cells, the accepted value nearest the plan, and keep the
 difference from the estimate as an open item. The flow's synthesis of the
-pipelined RTL below counts 181,404 cells at 32 cells.
+pipelined RTL below counts 187,202 cells at 32 cells (run timing2-place2).
 
 At the slow corner a cycle has 938 ps less 28 ps of uncertainty and the 5%
 derate. An LVT scan flop takes about 77 ps from clock to output and 23 ps of

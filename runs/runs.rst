@@ -114,6 +114,27 @@ not measured before the clock tree and routing.
      - not read
      - merged-rtl-layout.rst
 
+   * - timing2-place1
+     - f77ae85
+     - detailed placement, 4 threads
+     - -80.5
+     - -8.0
+     - not run
+     - not read
+     - not run
+     - 38,137 (design area), 187,428 cells synthesized
+     - timing-placed.rst
+   * - timing2-place2
+     - f7b9c74
+     - detailed placement, 4 threads
+     - -109.6
+     - -14.7
+     - not run
+     - not read
+     - not run
+     - 38,350 (design area), 187,202 cells synthesized
+     - timing-placed.rst
+
 Run place3 is the ``timing`` branch alone, before the other RTL changes were
 merged. Its worst groups were the dividers' shared divisor registers
 (-90.6 ps), AHB-Lite read data (-79.9 ps) and the scatter stall from

@@ -27,9 +27,9 @@ unit's name in flat synthesis and are drawn olive.
 | memory BIST through the TAP, netlist | all 12 macros pass, under 20,000 clk cycles | failed on the clock-tree netlist of run fullpass1 (RAM clocks below the lane gates; the hook is fixed); 2,857 cycles with all macros passing on a copy with the RAM clocks on `clk` | runs/mbist-tap-cts.rst |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, commit 980b13d |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, commit 980b13d |
-| size | about 50,000 instances (estimate) | 181,404 synthesized at 32 cells | run place3, see runs/runs.rst |
+| size | about 50,000 instances (estimate) | 187,202 synthesized at 32 cells | run timing2-place2, see runs/runs.rst |
 | utilization, aspect | 53%, 1.6:1 | 53.7% placed, 55.7% after the clock tree; 341.7 x 213.6 um, 1.600:1 | runs scan2, cts3 |
-| placed WNS at SS (flow constraints) | no worse than -47 ps | -74.9 ps, TNS -28.4 ns (missed) | run main980, commit 980b13d |
+| placed WNS at SS (flow constraints) | no worse than -47 ps | -109.6 ps, TNS -14.7 ns (missed); -80.5 ps, TNS -8.0 ns in run timing2-place1 | run timing2-place2, commit f7b9c74, runs/timing-placed.rst |
 | chain balance, hop length | 2%, 25 um | 1,848 to 1,849 flops, worst hop 20.3 um, 1,338 lockup latches (placed) | run scan2, runs/scan-stitch.rst |
 | scan shift simulation | all 16 chains | passes on the placed netlist; not run on a routed one | run scan2 |
 | SLVT share | at most 25% of instances | 6.8% | run cts3, after the clock tree |
