@@ -175,3 +175,49 @@ without supply connections. The next commit (d671e40) connects supplies after
 placement, and a repeated detailed placement then passed the check with
 252,346 of 252,346 supply pins connected. CI later ran the flow of commit
 6edecde from a clean checkout, and its checks passed.
+
+Rows after the merge of clock gating and the timing fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - grt4
+     - bbb6fa6 (RTL 980b13d)
+     - global route and repair
+     - -81.8
+     - -158.7
+     - met at 10 ps margin, 287 buffers
+     - 0
+     - not run
+     - 28,178 after routing
+     - route-first-pass.rst
+   * - route1
+     - bbb6fa6 (RTL 980b13d)
+     - detailed route, GDS, complete sign-off
+     - -84.5 (sign-off, func SS)
+     - -69.0
+     - +3.8 ps
+     - 0
+     - 4 M4 spacing
+     - 28,178
+     - route-first-pass.rst
+   * - integ3
+     - this merge
+     - stitch and detailed placement, 8 threads
+     - -42.5
+     - -1.0
+     - not run
+     - not read
+     - not run
+     - 162,295 cells synthesized, 148,130 at sign-off's size check
+     - this table

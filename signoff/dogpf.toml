@@ -90,3 +90,13 @@ reason = "HRESP is always OKAY; occupancy bits 39:37 are zero and cell-index bit
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "every AHB-Lite transfer is a 32-bit word access and only HTRANS[1] tells an active transfer"
+
+# SCAN
+# Flops become scan flops after the floorplan and are stitched on the legal placement, so equivalence
+# compares the layout in functional mode.
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in the layout flow, after synthesis"

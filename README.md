@@ -24,26 +24,30 @@ unit's name in flat synthesis and are drawn olive.
 | sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258, and 258 on sorted back-heavy tiles | bench `test=workload`, `test=sorted`, commit 980b13d |
 | latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | bench `test=latency`, commit 980b13d |
 | memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,590 | bench `test=mbist_tap`, commit 980b13d |
-| memory BIST through the TAP, netlist | all 12 macros pass, under 20,000 clk cycles | failed on the clock-tree netlist of run fullpass1 (RAM clocks below the lane gates; the hook is fixed); 2,857 cycles with all macros passing on a copy with the RAM clocks on `clk` | runs/mbist-tap-cts.rst |
+| memory BIST through the TAP, netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass on the routed netlist | run route1 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, commit 980b13d |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, commit 980b13d |
 | size | about 50,000 instances (estimate); sign-off allows 150,000 | 162,295 synthesized at 32 cells with clock gating, 148,130 at sign-off's count without buffers and ties | run integ3 |
 | utilization, aspect | 53%, 1.6:1 | 53.7% placed, 55.7% after the clock tree; 341.7 x 213.6 um, 1.600:1 | runs scan2, cts3 |
-| placed WNS at SS (flow constraints) | no worse than -47 ps | -109.6 ps, TNS -14.7 ns (missed); -80.5 ps, TNS -8.0 ns in run timing2-place1 | run timing2-place2, commit f7b9c74, runs/timing-placed.rst |
+| placed WNS at SS (flow constraints) | no worse than -47 ps | -42.5 ps, TNS -1.0 ns, 70 endpoints (met) | run integ3, clock gating and the RTL timing fixes together |
 | chain balance, hop length | 2%, 25 um | 1,848 to 1,849 flops, worst hop 20.3 um, 1,338 lockup latches (placed) | run scan2, runs/scan-stitch.rst |
-| scan shift simulation | all 16 chains | passes on the placed netlist; not run on a routed one | run scan2 |
+| scan shift simulation | all 16 chains | passes on the routed netlist of run route1, and on the placed netlist of run integ3 | runs/route-first-pass.rst |
 | SLVT share | at most 25% of instances | 6.8% | run cts3, after the clock tree |
 | hold buffers | at most 8% of cell area | 1.45% (5,603 buffers) | run cts3, after the clock tree |
 | setup after the clock tree, flow constraints | met | -74.4 ps, TNS -106.6 ns, hold +10 ps at the margin | run cts3 |
-| clock skew (own target) | at most 75 ps | 154 ps slow, 109 ps fast (missed); insertion 600 ps slow | run cts3, after the clock tree |
-| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 16.5 to 110.6 ps, 5 of 12 outside; every RAM on the ungated tree | run cts3 |
-| setup and hold, all modes and corners | met | not run (no routed database) | |
-| static IR drop | 2.4% of the supply at full-rate power | 1.33% VDD, 1.83% VSS (placed estimate) | `scripts/ir_estimate.tcl`, commit d671e40 |
+| clock skew (own target) | at most 75 ps | 153.1 ps slow, 93.1 ps fast (missed); insertion 542 ps slow | run route1, extracted |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 3 of 12 outside (102.0 to 127.8 ps) | run route1, extracted |
+| setup and hold, all modes and corners (sign-off) | met | setup -84.5 ps at SS in func, hold +3.8 ps (missed) | run route1, RTL 980b13d, runs/route-first-pass.rst |
+| static IR drop | 2.4% of the supply at full-rate power | 3.01% VDD, 4.67% VSS at 172 mW, fed at the bump points (missed) | sign-off, run route1 |
 | constraints in every mode | `signoff run --early` passes | SIGNOFF PARTIAL, sdc, constrained, exceptions and taps pass | placed database of the stitch on the legal placement (run scan2) |
 
-The block is not signed off, and no complete sign-off run has been made:
-detailed routing of the flat block did not finish on this machine (see
-below). Every open item stands in `signoff/pending` with its figure or reason.
+The block is not signed off. One complete sign-off run exists, on the routed
+database of the merged RTL (run route1, runs/route-first-pass.rst): it
+reached GDS with four routing markers, and setup, IR drop, crossings, slew,
+port skew and the gate-level run from one random start stay open. The later
+RTL with clock gating and the timing fixes meets placed timing and the size
+limit but is not routed. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Using the repository
 
@@ -91,12 +95,11 @@ Icarus Verilog and Python 3.
   dominate (runs/trial-synthesis.rst).
 - Placed timing misses the clock by about 75 ps, in the shared divisor
   registers of the dividers, AHB-Lite read data and the scatter stall.
-- Detailed routing of the flat block needs more than the 48 GB of this
-  machine: 46.7 GB at 60% of the first iteration, when the kernel ended it
-  (runs/first-full-pass.rst). The routed database, GDS, the complete sign-off
-  run, the routed shift and BIST simulations and the hand-off views therefore
-  do not exist yet. `make signoff` and `make views` are written but have not
-  run to the end.
+- Detailed routing of the flat block needs about 64 GB: 47 GB resident and up
+  to 16 GB of swap at 6 threads, for 3 hours (run route1). On a machine with
+  48 GB it needs a swap file, which is not part of the project.
+- The routed database, GDS and complete sign-off run are of the merged RTL
+  (commit 980b13d); the current RTL and synthesis have only been placed.
 - Clock skew is about twice the project's own target of 75 ps (154 ps at SS).
 - The RAM clock pins miss their lead of 50 ps ahead of their driving flops:
   after the clock tree five of twelve lie outside 20 to 80 ps. On the merged RTL, hold repair at the arrival
