@@ -93,8 +93,8 @@ Icarus Verilog and Python 3.
 
 - The size is about 3.6 times the estimate. The cell table and the dividers
   dominate (runs/trial-synthesis.rst).
-- Placed timing misses the clock by about 75 ps, in the shared divisor
-  registers of the dividers, AHB-Lite read data and the scatter stall.
+- After the clock tree and routing, the merged RTL missed setup by 84.5 ps;
+  the current RTL places at -42.5 ps, and its tree and route are not run.
 - Detailed routing of the flat block needs about 64 GB: 47 GB resident and up
   to 16 GB of swap at 6 threads, for 3 hours (run route1). On a machine with
   48 GB it needs a swap file, which is not part of the project.
