@@ -19,10 +19,10 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
-# ROUTE_CORES pins the router's thread count, so that a route repeats exactly. Fewer threads did not
-# make it smaller: at 6 threads the first iteration held 47 GB resident and 16 GB in swap, about what
-# 8 threads took (runs/first-full-pass.rst), so the machine needs about 64 GB with swap.
-ROUTE_CORES ?= 6
+# ROUTE_CORES pins the router's thread count, so that a route repeats exactly. Memory does not
+# follow the thread count: run route1 held 47 GB resident and 16 GB in swap in its first iteration
+# at 6 threads (runs/route-first-pass.rst), so the machine needs about 64 GB with swap.
+ROUTE_CORES ?= 10
 ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)

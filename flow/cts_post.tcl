@@ -3,6 +3,16 @@
 # with the tree in place before the macros are hung and timing is repaired.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+
+# A chain's hops into SI and into its lockup latches carry data only while scan_en is high, which
+# happens only in scan shift at ten clk periods. With the propagated tree, hops across clock-gate
+# groups read up to 174 ps short at the clk period and took the setup repair's worst endpoints, so
+# the flow times them at the shift period and keeps their hold check at the launch edge. The
+# floorplan check proves that every SE comes from scan_en through buffers alone.
+set shift_pins [get_pins -quiet {*/SI scan_lockup_*/D}]
+set_multicycle_path -setup 10 -to $shift_pins
+set_multicycle_path -hold 9 -to $shift_pins
+utl::report "Shift hops at the shift period: [llength $shift_pins] pins"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

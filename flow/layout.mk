@@ -10,6 +10,9 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_REPAIR_SETUP      ?= 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Repair after the tree and after global routing aims 25% under the 320 ps slew limit. In run
+# route1 a 106-load net that met the limit on global-route estimates read 412 ps once routed.
+export SLEW_MARGIN            = 25
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 # Setup repair after the tree and at global route works on the worst 10% of failing endpoints and

@@ -100,3 +100,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout flow, after synthesis"
+
+# CROSSINGS
+# In the scan modes test_mode takes the clk domain's reset from the pin past its synchronizer, so
+# that capture controls it. The tester holds rst_n steady around every capture pulse.
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "scan modes bypass the reset synchronizer, and the tester changes rst_n only between clk pulses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+reason = "rst_n enters clk only through the two-stage reset synchronizer, which asserts and releases the internal reset at clk edges"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "TRST* resets the TAP asynchronously as IEEE 1149.1 asks; it is released with TMS high, so the controller stays in Test-Logic-Reset and no register moves on the first tck edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.busy", "u_mbist.done", "u_mbist.refused", "u_mbist.tap_acknowledge", "u_tap.mbist_request"]
+reason = "BIST handshake and status levels between clk and tck, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result"]
+to = ["u_tap.fail_held"]
+reason = "the per-macro fail bits are loaded only while the synchronized done is high, and the result register holds still from the rise of done until the next run starts"

@@ -181,6 +181,18 @@ module dogpf_tb;
     return reset_stage1 !== 1'b1;
   endfunction
 
+  // From a random start the outputs mean nothing until the internal reset has asserted once. The
+  // reference stages start at 0, so they count only from the third edge.
+  bit reset_acted = 1'b0;
+  int start_edges = 0;
+
+  always @(posedge clk) begin
+    if (start_edges >= 2 && reset_stage2 === 1'b0)
+      reset_acted <= 1'b1;
+    if (start_edges < 2)
+      start_edges <= start_edges + 1;
+  end
+
   // BOOKKEEPING
   int  errors = 0;
   bit  judging = 1'b0;
@@ -450,7 +462,7 @@ module dogpf_tb;
     rs_ready = rs_ready_next(beat);
     rs_toggle = ~rs_toggle;
     settle();
-    if (rs_valid === 1'b1 && rs_ready === 1'b1) begin
+    if (reset_acted && rs_valid === 1'b1 && rs_ready === 1'b1) begin
       if (beat >= rs_end) begin
         fail($sformatf("rs beat %0d was not expected", beat));
       end else begin
@@ -527,7 +539,7 @@ module dogpf_tb;
     beat = oc_next;
     oc_ready = oc_ready_next(beat);
     settle();
-    if (oc_valid === 1'b1 && oc_ready === 1'b1) begin
+    if (reset_acted && oc_valid === 1'b1 && oc_ready === 1'b1) begin
       if (beat >= oc_end) begin
         fail($sformatf("oc beat %0d was not expected", beat));
       end else begin
