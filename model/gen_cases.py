@@ -525,7 +525,9 @@ def truncation_edge(rng, still):
     """Weights whose product with the cell's likelihood is at most 7 above a multiple of 4096.
 
     Any bit lost from a partial product then borrows from the integer part, so
-    a rounding or multiplier fault changes w'. No product saturates.
+    a rounding or multiplier fault changes w'. Bits 3:0 of the lowest nibble
+    product are the exception, because they meet no other term and never reach
+    w'. No product saturates.
     """
     light = [rng.between(0x0400, 0xFFFF) for _ in range(CELLS)]
     choices = []

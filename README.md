@@ -25,8 +25,8 @@ unit's name in flat synthesis and are drawn olive.
 | latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | bench `test=latency`, commit 980b13d |
 | memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,590 | bench `test=mbist_tap`, commit 980b13d |
 | memory BIST through the TAP, netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass on the routed netlist | run route1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, commit 980b13d |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, commit 980b13d |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, commit 93d7bc9 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, commit 93d7bc9 |
 | size | about 50,000 instances (estimate); sign-off allows 150,000 | 162,295 synthesized at 32 cells with clock gating, 148,130 at sign-off's count without buffers and ties | run integ3 |
 | utilization, aspect | 53%, 1.6:1 | 53.7% placed, 55.7% after the clock tree; 341.7 x 213.6 um, 1.600:1 | runs scan2, cts3 |
 | placed WNS at SS (flow constraints) | no worse than -47 ps | -42.5 ps, TNS -1.0 ns, 70 endpoints (met) | run integ3, clock gating and the RTL timing fixes together |
@@ -133,8 +133,11 @@ Icarus Verilog and Python 3.
   stall and the divisors cannot be written in flat RTL.
 - The kit's fast-corner SIMPLE RVT library names itself with another date
   (STA-1111), so a few fast-corner arcs do not match the slow-corner cells.
-- Mutant survivors: the core and lane-2 clock-gate enables held open (power
-  only), a weight product bit and an early running-weight load, and a lost
-  reset of the occupancy output register.
+- Two mutants survive, and no test written from the specification can catch
+  them. Bit 3 of the lowest nibble product of a weight update never reaches
+  `w'`. A lost reset of the occupancy stream's `ready` flag clears itself in
+  the second cycle of any reset of the specified length and changes only
+  `oc_data` while `oc_valid` is low. The run record on the mutant survivors
+  gives the reasoning and the simulations.
 - `make ci` takes about 45 minutes at this size, over the 20-minute aim.
 - The two SRAM wrappers repeat each other apart from their width.
