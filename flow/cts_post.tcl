@@ -65,6 +65,11 @@ utl::report "Ungated clock tree: [dict size $ungated] nets"
 # so its inputs see no added hold need. The 50 ps come out of their setup budget. A branch driven
 # from more than 20 um away pays 0.5 ps for every further micron.
 set macro_lead 50.0
+
+# Each RAM gets a clock buffer of its own at its pin. Hung straight on a branch, a RAM's 190 fF
+# slowed the branch and every register under it by up to 200 ps in the first trees of this RTL.
+set ram_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_delay 35.0
 set ::macro_targets {}
 set reach 20.0
 set distance_weight 0.5
@@ -101,19 +106,26 @@ dict for {name original} $::macro_clock_nets {
   set best_cost 1e9
   foreach candidate $near {
     lassign $candidate net arrival distance
-    set late [expr {max(0.0, $arrival - $target)}]
-    set cost [expr {abs($arrival - $target) + 2.0 * $late + $distance_weight * max(0.0, $distance - $reach)}]
+    set late [expr {max(0.0, $arrival + $buffer_delay - $target)}]
+    set cost [expr {abs($arrival + $buffer_delay - $target) + 2.0 * $late + $distance_weight * max(0.0, $distance - $reach)}]
     if {$cost < $best_cost} { set best $candidate; set best_cost $cost }
   }
   lassign $best net arrival distance
-  [$inst findITerm clk] connect [$block findNet $net]
+  set buffer [odb::dbInst_create $block $ram_clock_buffer ${name}_clock_buffer]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set ram_clock [odb::dbNet_create $block ${name}_clock]
+  $ram_clock setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net]
+  [$buffer findITerm Y] connect $ram_clock
+  [$inst findITerm clk] connect $ram_clock
   utl::report [format "%s clocked from %s, %.0f ps against a target of %.0f ps, driver %.0f um away (%d driving flops)" \
     $name $net $arrival $target $distance [llength $arrivals]]
 }
 
 # RAM CLOCK ARRIVAL
-# The branch's own arrival leaves out the wire to the RAM and the RAM's load, so a RAM that still
-# arrives after its target is moved one level up its branch, for at most three rounds.
+# The branch's own arrival leaves out the wire to the RAM's buffer, so a RAM that still arrives
+# after its target has its buffer moved one level up the branch, for at most three rounds.
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set moved 0
@@ -121,16 +133,19 @@ for {set round 0} {$round < 3} {incr round} {
     set pin [[$block findInst $name] findITerm clk]
     set arrival [clock_arrival $pin]
     if {$arrival <= $target + 5.0} continue
-    set driver [net_driver_pin [$pin getNet]]
+    set feed [[[net_driver_pin [$pin getNet]] getInst] findITerm A]
+    set driver [net_driver_pin [$feed getNet]]
     set input [[$driver getInst] findITerm A]
     if {$input eq "NULL" || ![dict exists $ungated [[$input getNet] getName]]} continue
-    $pin disconnect
-    $pin connect [$input getNet]
+    $feed disconnect
+    $feed connect [$input getNet]
     incr moved
     utl::report [format "%s arrives at %.0f ps against %.0f ps, moved up to %s" $name $arrival $target [[$input getNet] getName]]
   }
   if {$moved == 0} break
 }
+
+global_connect
 
 # REPAIR
 # Setup repair can be left to later stages (CTS_REPAIR_SETUP = 0) while the RTL still misses by

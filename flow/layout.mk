@@ -10,6 +10,10 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_REPAIR_SETUP      ?= 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The ICGs form a sparse top tree of their own. Without a buffer distance the builder drove one of
+# them over 110 um of unbuffered wire (368 ps), and latency balancing then put 16 delay buffers
+# ahead of every other branch.
+export CTS_BUF_DISTANCE       = 60
 # Repair after the tree and after global routing aims 25% under the 320 ps slew limit. In run
 # route1 a 106-load net that met the limit on global-route estimates read 412 ps once routed.
 export SLEW_MARGIN            = 25
