@@ -584,3 +584,13 @@ Other long paths are registered or split where the tile schedule has room:
 - the first and last beats of a tile are registered before they reach the
   busy count, because ``in_valid`` and ``oc_ready`` arrive 470 ps into the
   cycle
+
+RTL freeze
+==========
+
+The RTL is frozen at commit f7b9c74, the last change under ``rtl/``. Its
+timing fixes answer the placed and routed reports of runs integ3 and route1,
+and no later report has called for an RTL change. The layout, the constraints
+and the testbench can still change. A later RTL change names the sign-off
+report, design-review finding or failing test that needs it. The outline at
+freeze is 333.94 x 208.71 um, with the twelve RAMs along the south edge.
