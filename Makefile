@@ -21,8 +21,9 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # ROUTE_CORES pins the router's thread count, so that a route repeats exactly. Memory does not
 # follow the thread count: run route1 held 47 GB resident and 16 GB in swap in its first iteration
-# at 6 threads (runs/route-first-pass.rst), so the machine needs about 64 GB with swap.
-ROUTE_CORES ?= 10
+# at 6 threads (runs/route-first-pass.rst), so the machine needs about 64 GB with swap. Run route2
+# ran at 12 threads.
+ROUTE_CORES ?= 12
 ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
