@@ -221,3 +221,43 @@ Rows after the merge of clock gating and the timing fixes:
      - not run
      - 162,295 cells synthesized, 148,130 at sign-off's size check
      - this table
+   * - route2-cts0
+     - 93d7bc9
+     - clock tree and repair, stock tree settings
+     - -111.9
+     - -151.7
+     - -223.7 ps after repair
+     - not run
+     - not run
+     - not read
+     - route-second-pass.rst
+   * - route2-ctsa
+     - 93d7bc9 with a 60 um buffer distance
+     - clock tree and repair
+     - -74.6
+     - -65.0
+     - +9.8 ps, 15,845 buffers
+     - not run
+     - not run
+     - not read
+     - route-second-pass.rst
+   * - route2
+     - c1d012a (RTL f7b9c74)
+     - clock tree with RAM buffers
+     - -95.3
+     - -55.9
+     - +10.0 ps, 11,895 buffers
+     - not run
+     - not run
+     - +2.3% in hold buffers
+     - route-second-pass.rst
+   * - route2
+     - c1d012a (RTL f7b9c74)
+     - global route and repair
+     - -100.9
+     - -39.2
+     - +10.0 ps, 389 more buffers
+     - 0
+     - not run
+     - not read
+     - route-second-pass.rst
