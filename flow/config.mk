@@ -51,6 +51,10 @@ export FLOORPLAN_MARGIN      = 2.16
 export RAM_CHANNEL           = 16.2
 export MACRO_ROWS_HALO_X     = 1.0
 export MACRO_ROWS_HALO_Y     = 1.08
+# Two M4 tracks between the stacked sorted banks put the upper bank's rd_out[0] 0.144 um from the
+# lower bank's M4 obstruction, where M4 needs 0.072 um next to a wide shape. The gap lies inside
+# both banks' row halos, so no row is made in it.
+export RAM_BANK_GAP          = 0.096
 
 # PLACEMENT
 export PLACE_DENSITY     = 0.60

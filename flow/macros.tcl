@@ -35,6 +35,10 @@ foreach pair {0 1} {
   lappend columns [list [lrange $sorted_banks [expr {2 * $lane + 2}] [expr {2 * $lane + 3}]] R0]
 }
 
+# Abutted banks leave the upper bank's rd_out[0] 0.048 um from the lower bank's M4 obstruction,
+# which the router flags in every column, so the upper bank stands RAM_BANK_GAP higher.
+set bank_gap $::env(RAM_BANK_GAP)
+
 set index 0
 foreach column $columns {
   lassign $column names orientation
@@ -42,7 +46,7 @@ foreach column $columns {
   set y $core_bottom
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set y [expr {$y + $bank_height}]
+    set y [expr {$y + $bank_height + $bank_gap}]
   }
 
   # Pin edges face each other inside a pair, back edges touch between pairs, and the groups are

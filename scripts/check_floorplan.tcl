@@ -37,8 +37,11 @@ verdict "aspect" [expr {abs($width / $height - 1.6) > 0.01}] [format "%.2f x %.2
 
 # RAM ROW
 # Columns west to east: A0 A1 A2 A3, then the sorted-bank columns of lanes 0 to 3, each with its
-# set 0 bank under its set 1 bank. Pin edges face each other across a channel within a pair, and
-# pairs stand back to back.
+# set 0 bank under its set 1 bank and RAM_BANK_GAP between them. Pin edges face each other across
+# a channel within a pair, and pairs stand back to back.
+set bank_gap $::env(RAM_BANK_GAP)
+verdict "bank gap" [expr {$bank_gap <= 0 || $bank_gap > 2 * $::env(MACRO_ROWS_HALO_Y)}] \
+  [format "%.3f um between stacked banks, within twice the %.2f um row halo" $bank_gap $::env(MACRO_ROWS_HALO_Y)]
 set order [concat [lmap lane {0 1 2 3} {list u_ram_a$lane.u_macro}] \
   [lmap lane {0 1 2 3} {list u_ram_s${lane}_0.u_macro u_ram_s${lane}_1.u_macro}]]
 set column_x {}
@@ -59,7 +62,7 @@ foreach column $order {
     if {$x ne "" && [$box xMin] != $x} { lappend problems "not in its column" }
     if {[$ram getPlacementStatus] ni {FIRM LOCKED}} { lappend problems "status [$ram getPlacementStatus]" }
     verdict "ram $name" [expr {[llength $problems] > 0}] [expr {[llength $problems] ? [join $problems ", "] : "[$ram getOrient] at ([microns [$box xMin]], [microns [$box yMin]])"}]
-    set bottom [microns [$box yMax]]
+    set bottom [expr {[microns [$box yMax]] + $bank_gap}]
     set x [$box xMin]
   }
   lappend column_x [list [microns [$box xMin]] [microns [$box xMax]]]
@@ -73,6 +76,35 @@ for {set index 1} {$index < [llength $column_x]} {incr index} {
   } else {
     verdict "router gap" [expr {$gap <= $::env(RAM_CHANNEL)}] [format "%.2f um between the arrival buffers and the sorted banks" $gap]
   }
+}
+
+# STACKED BANKS
+# M4 needs 0.072 um between a pin and a shape wider than 0.025 um (technology LEF, M4 spacing
+# table). The lowest M4 pin of each upper bank is measured against the M4 obstruction of the bank
+# below, which covers that bank's whole outline.
+set m4 [[ord::get_db_tech] findLayer M4]
+foreach lane {0 1 2 3} {
+  set lower [$block findInst u_ram_s${lane}_0.u_macro]
+  set upper [$block findInst u_ram_s${lane}_1.u_macro]
+  if {$lower eq "NULL" || $upper eq "NULL"} continue
+  set obstruction_top ""
+  foreach box [[$lower getMaster] getObstructions] {
+    if {[$box getTechLayer] ne $m4} continue
+    set top [expr {[[$lower getBBox] yMin] + [$box yMax]}]
+    if {$obstruction_top eq "" || $top > $obstruction_top} { set obstruction_top $top }
+  }
+  set lowest ""
+  foreach iterm [$upper getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    if {$lowest eq "" || [$pin_box yMin] < [lindex $lowest 0]} {
+      set lowest [list [$pin_box yMin] [[$iterm getMTerm] getName]]
+    }
+  }
+  set clearance [microns [expr {[lindex $lowest 0] - $obstruction_top}]]
+  verdict "bank clearance $lane" [expr {$clearance < 0.072}] \
+    [format "%.3f um from %s of u_ram_s%d_1 to the M4 obstruction of u_ram_s%d_0, at least 0.072" \
+      $clearance [lindex $lowest 1] $lane $lane]
 }
 
 # KEEP-OUTS
