@@ -37,7 +37,7 @@ CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 
 .PHONY: synth floorplan place cts grt route final gds power-sources signoff signoff-run final-chains final-shift layout-figures \
-	clock-tree views ci-flow check-flow check-floorplan early ir-estimate \
+	clock-tree views ci-flow check-flow check-floorplan early ir-estimate ir-grid \
 	scan-chains scan-chains-fault scan-shift scan-shift-fault final-mbist mbist-tap mbist-tap-fault \
 	function xcheck cases ci picture FORCE
 
@@ -222,8 +222,18 @@ views: $(RESULTS)/6_final.gds final-chains
 	cp $(RESULTS)/dogpf.lef $(RESULTS)/dogpf_fast.lib $(RESULTS)/dogpf_slow.lib $(VIEWS)/
 	cp constraints/dogpf_*.sdc build/scan/dogpf.chains $(VIEWS)/
 
+# IR ESTIMATE
+# ir-grid reads IR_ODB, a placed database of any run, and replaces its grid and bump pins with those
+# of flow/pdn.tcl and flow/bumps.tcl before the estimate, so that a grid change is judged without a
+# new placement.
+IR_ODB ?= $(RESULTS)/3_place.odb
+
 ir-estimate: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=ir_estimate
+
+ir-grid: $(IR_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl CHECK_ODB=$(abspath $<) IR_REBUILD_GRID=1 \
+		RUN_LOG_NAME_STEM=ir_grid
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/dogpf.toml --early $< --out build/ci/early

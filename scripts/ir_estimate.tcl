@@ -9,6 +9,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
+# GRID REBUILD
+# With IR_REBUILD_GRID set, the supply wiring and bump pins of the database are replaced by those of
+# flow/pdn.tcl and flow/bumps.tcl, so that a grid change can be judged on an existing placement.
+set block [ord::get_db_block]
+if {[info exists ::env(IR_REBUILD_GRID)] && $::env(IR_REBUILD_GRID)} {
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    foreach bterm [$net getBTerms] { odb::dbBTerm_destroy $bterm }
+  }
+  source $::env(PDN_TCL)
+  pdngen
+  source $::env(POST_PDN_TCL)
+}
+
 # CLOCK TREE
 # Before the tree is built, each clock gate drives its whole gated clock, so that clock's power
 # would flow through one row. A trial tree, legalized but not saved, puts it where the tree's
@@ -25,7 +40,7 @@ global_connect
 estimate_parasitics -placement
 set_power_activity -global -activity 0.15
 set ram_power {fakeram_256x128 0.004 fakeram_256x64 0.0025}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $ram_power $master]} {
     set_pdnsim_inst_power -inst [$inst getName] -power [dict get $ram_power $master]
@@ -34,10 +49,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 report_power -corner slow
 
+# FEED POINTS
+# Sign-off feeds each bump pin at one point, its centre, as scripts/power_sources.tcl writes them.
+# Each pin becomes plain strap metal here, and a square of strap width at its centre becomes the
+# pin. Fed along its whole length, the pin hid the strap between the feed point and the nearest
+# via, and run route1 read 2.27% and 2.11% here against 3.01% and 4.67% at sign-off.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  set wire [odb::dbSWire_create $net ROUTED]
+  set points {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+      set half [expr {([$box xMax] - [$box xMin]) / 2}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend points [list $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach point $points { odb::dbBox_create $bpin {*}$point }
+  $bpin setPlacementStatus FIRM
+  utl::report "Feed points: $net_name has [llength $points]"
+}
+
 # STATIC DROP
-# The bump pins on M9 are the only sources.
+# Sign-off read 0.81 times this estimate on VDD and 1.04 times on VSS (run route1), so the estimate
+# is held to 2.3% for the 2.4% limit.
 set supply [expr {double($::env(WC_VOLTAGE))}]
-set limit 2.4
+set limit 2.3
 set failed 0
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
