@@ -16,8 +16,8 @@ foreach net_name {VDD VSS} shift {0.0 25.0} {
   $bterm setSigType [$net getSigType]
   set pads 0
   set pins 0
-  for {set x [expr {[bump_array_start $die_width] + $shift}]} {$x + 10.0 <= $die_width} {set x [expr {$x + 50.0}]} {
-    for {set y [expr {[bump_array_start $die_height] + $shift}]} {$y + 10.0 <= $die_height} {set y [expr {$y + 50.0}]} {
+  for {set x [expr {[bump_array_start $die_width x] + $shift}]} {$x + 10.0 <= $die_width} {set x [expr {$x + 50.0}]} {
+    for {set y [expr {[bump_array_start $die_height y] + $shift}]} {$y + 10.0 <= $die_height} {set y [expr {$y + 50.0}]} {
       set pad_left [expr {round(($x - 10.0) * $micron)}]
       set pad_right [expr {round(($x + 10.0) * $micron)}]
       set pad_bottom [expr {round(($y - 10.0) * $micron)}]
