@@ -221,3 +221,13 @@ Rows after the merge of clock gating and the timing fixes:
      - not run
      - 162,295 cells synthesized, 148,130 at sign-off's size check
      - this table
+   * - fp2-floor
+     - branch fp2 (netlist of integ3)
+     - floorplan
+     - not placed
+     - not placed
+     - not run
+     - not run
+     - not run
+     - 24,834 cells, 53.5% with the RAMs
+     - floorplan-fixes.rst

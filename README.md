@@ -67,6 +67,7 @@ Icarus Verilog and Python 3.
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`) |
 | `make mbist-tap`, `make mbist-tap-fault` | memory BIST through the TAP on a netlist, and the same run rejecting a planted RAM fault |
 | `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
+| `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
 | `make layout-figures`, `make clock-tree` | SLVT share, hold-buffer area and outline; skew, insertion delay and RAM clocks |
 | `make -k signoff` | everything to GDS, then `signoff run` and every own check |
 | `make views` | hand-off GDS, netlist, SPEF, LEF, Liberty per corner, SDCs and chain definition |
@@ -107,6 +108,9 @@ Icarus Verilog and Python 3.
   clock tree; with the RAMs moved up their branches it took 5,603 (runs
   cts2 and cts3, runs/merged-rtl-layout.rst). The RAMs need a clock buffer of
   their own.
+- The grid, bump array origin and stacked-bank gap of runs/floorplan-fixes.rst
+  are checked on placed databases with the IR estimate and on a floorplan,
+  but not yet placed, routed or run through DRC.
 - RTL freeze is not declared, because placed timing and size still call for RTL changes.
 
 ## Known weaknesses
