@@ -261,3 +261,13 @@ Rows after the merge of clock gating and the timing fixes:
      - not run
      - not read
      - route-second-pass.rst
+   * - fp2-floor
+     - branch fp2 (netlist of integ3)
+     - floorplan
+     - not placed
+     - not placed
+     - not run
+     - not run
+     - not run
+     - 24,834 cells, 53.5% with the RAMs
+     - floorplan-fixes.rst
