@@ -49,6 +49,13 @@ RTL with clock gating and the timing fixes meets placed timing and the size
 limit but is not routed. Every open item stands in `signoff/pending` with its
 figure.
 
+## RTL freeze
+
+The RTL is frozen at commit f7b9c74, the last change under `rtl/` (the
+specification, section "RTL freeze"). Layout, constraints and testbench can
+still change. A later RTL change names the sign-off report, design-review
+finding or failing test that needs it.
+
 ## Using the repository
 
 The project needs these installed tools: the `signoff` command (the project's
@@ -111,7 +118,6 @@ Icarus Verilog and Python 3.
 - The grid, bump array origin and stacked-bank gap of runs/floorplan-fixes.rst
   are checked on placed databases with the IR estimate and on a floorplan,
   but not yet placed, routed or run through DRC.
-- RTL freeze is not declared, because placed timing and size still call for RTL changes.
 
 ## Known weaknesses
 
