@@ -37,8 +37,8 @@ PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_stitch.tc
 CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 
-.PHONY: synth floorplan place cts grt route final gds power-sources signoff signoff-run final-chains final-shift layout-figures \
-	clock-tree views ci-flow check-flow check-floorplan early ir-estimate ir-grid \
+.PHONY: synth floorplan place cts grt route final gds power-sources signoff signoff-run final-chains final-shift layout-figures layout-figures-fault \
+	clock-tree clock-tree-fault views ci-flow check-flow check-floorplan early ir-estimate ir-grid \
 	scan-chains scan-chains-fault scan-shift scan-shift-fault final-mbist mbist-tap mbist-tap-fault \
 	function xcheck cases ci picture FORCE
 
@@ -137,6 +137,18 @@ clock-tree: $(RESULTS)/6_final.odb
 		RUN_LOG_NAME_STEM=clock_tree
 	grep -q "^CLOCK TREE CHECK PASSED" $(LOGS)/clock_tree.log
 
+# The -fault targets run each check again on a copy spoilt in memory (the scripts' BAD INPUT
+# sections), and pass only if the check then fails.
+layout-figures-fault: $(RESULTS)/6_final.odb
+	! FIGURES_NEGATIVE=1 $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl CHECK_ODB=$< \
+		RUN_LOG_NAME_STEM=layout_figures_fault
+	grep -q "^LAYOUT FIGURES FAILED" $(LOGS)/layout_figures_fault.log
+
+clock-tree-fault: $(RESULTS)/6_final.odb
+	! CLOCK_NEGATIVE=1 $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl CHECK_ODB=$< \
+		CHECK_SPEF=$(RESULTS)/6_final.spef RUN_LOG_NAME_STEM=clock_tree_fault
+	grep -q "^CLOCK TREE CHECK FAILED" $(LOGS)/clock_tree_fault.log
+
 # POWER SOURCES
 # Sign-off feeds the drop analysis at the bump pins of the floorplan. The generated file is committed,
 # and this target writes it again from the floorplan's database.
@@ -147,7 +159,8 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # SIGN-OFF
 # Rebuilds the layout as far as needed, then runs sign-off and every own check. Run it with -k, so
 # that one failing check leaves the others to run.
-signoff: signoff-run final-chains final-shift final-mbist layout-figures clock-tree xcheck
+signoff: signoff-run final-chains final-shift final-mbist layout-figures layout-figures-fault clock-tree \
+	clock-tree-fault xcheck
 
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/dogpf.toml --out build/signoff
