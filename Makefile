@@ -165,11 +165,12 @@ signoff: signoff-run final-chains final-shift final-mbist layout-figures layout-
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/dogpf.toml --out build/signoff
 
+# The final checks run each own check on the routed database and then on its spoilt copy.
 final-chains: $(RESULTS)/6_final.odb
-	$(MAKE) scan-chains CHAIN_ODB=$< CHAIN_FILE=$(CURDIR)/build/scan/dogpf.chains
+	$(MAKE) scan-chains scan-chains-fault CHAIN_ODB=$< CHAIN_FILE=$(CURDIR)/build/scan/dogpf.chains
 
 final-shift: $(RESULTS)/6_final.odb
-	$(MAKE) scan-shift CHAIN_ODB=$< CHAIN_FILE=$(CURDIR)/build/scan/dogpf.chains
+	$(MAKE) scan-shift-fault CHAIN_ODB=$< CHAIN_FILE=$(CURDIR)/build/scan/dogpf.chains
 
 final-mbist: $(RESULTS)/6_final.odb
 	$(MAKE) mbist-tap-fault MBIST_ODB=$<
