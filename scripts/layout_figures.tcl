@@ -4,13 +4,15 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
 # BAD INPUT
-# With FIGURES_NEGATIVE set, a third of the logic is swapped to SLVT and the largest cells are
-# renamed as hold buffers in memory, so every limit below must fail.
+# With FIGURES_NEGATIVE set, every third logic cell is swapped to SLVT, every fifth is renamed as a
+# hold buffer and the die is made square, in memory only, so that every limit below must fail.
 if {[info exists ::env(FIGURES_NEGATIVE)]} {
   set index 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    # The database refuses a new master for a dont-touch instance (ODB-0368).
+    if {[$inst isDoNotTouch]} continue
     incr index
     if {$index % 3 == 0} {
       set slvt [[ord::get_db] findMaster [regsub {_(L|R)$} [$master getName] {_SL}]]
@@ -18,6 +20,8 @@ if {[info exists ::env(FIGURES_NEGATIVE)]} {
     }
     if {$index % 5 == 0} { $inst rename "hold_negative_$index" }
   }
+  set die [$block getDieArea]
+  $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]
 }
 
 # CELL MIX
