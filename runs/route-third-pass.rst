@@ -67,3 +67,66 @@ No overflow (M2 40.4%, M3 35.5%, M4 22.7%, M5 11.8%, M6 13.1%, M7 1.0%),
 10.2% in run route2. After repair, setup read -94.9 ps over 2,566 endpoints
 (TNS -44.2 ns), headed by the enable of lane gate 0, and hold met the 10 ps
 margin with 1,159 more buffers.
+
+Detailed route, fill and GDS
+============================
+
+The router ran at 12 threads for 2 hours 16 minutes (pin access included) and
+ended with no violation after the sixth iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - violations
+     - 63,470
+     - 9,280
+     - 7,213
+     - 232
+     - 20
+     - 0
+
+The M4 markers between the stacked sorted banks of run route1 did not come
+back. The router held up to 48.9 GB (peak of its log) on a 47 GB machine with
+a 40 GB swap file, of which it used about 21 GB; iterations 0 and 1 took 35
+and 48 minutes. The routed block has 1,144,691 um of wire (M2 270,180, M3
+419,319, M4 257,296, M5 104,315, M6 87,432, M7 6,146) and 1,994,460 vias. The
+finishing stage with extraction took 10 minutes, and the GDS 25 seconds.
+
+Own checks on the routed database
+=================================
+
+All from ``make`` targets on ``6_final.odb`` of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - on a bad input
+   * - chain check
+     - pass: 16 chains of 1,862 to 1,863 flops, worst hop 20.3 um, 1,978
+       lockup latches, none inside one clock group
+     - two swapped flops: fails coverage and hops (92.8 um)
+   * - shift simulation, routed netlist
+     - pass on all 16 chains
+     - chain 0 one flop longer than traced: fails
+   * - BIST through the TAP, routed netlist
+     - pass, 12 macros in 2,857 clk cycles
+     - planted stuck-at bit: fails u_ram_s0_0 alone
+   * - layout figures
+     - pass: SLVT 7.0% (12,977 of 185,568 instances), hold buffers 4.14%
+       of cell area (15,539 buffers, 1,133 of 27,370 um2), 333.94 x
+       208.71 um, 1.600:1
+     - SLVT, hold buffers and a square die: all three fail
+   * - clock tree
+     - fail: skew 269.1 ps at SS (548.4 to 817.5 ps over 31,778 registers)
+       and 166.2 ps at FF against 75 ps; insertion 817.5 ps at SS; 10 of 12
+       RAMs outside their 20 to 80 ps lead (-94.4 to +17.7 ps)
+     - not informative while the check fails on the real database

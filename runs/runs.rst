@@ -271,3 +271,33 @@ Rows after the merge of clock gating and the timing fixes:
      - not run
      - 24,834 cells, 53.5% with the RAMs
      - floorplan-fixes.rst
+   * - route3
+     - 786d731 (RTL f7b9c74), fixed floorplan
+     - clock tree and repair
+     - -93.3
+     - -172.2
+     - -160.8 ps, repair stopped
+     - not run
+     - not run
+     - not read
+     - route-third-pass.rst
+   * - route3
+     - 786d731 (RTL f7b9c74), fixed floorplan
+     - global route and repair
+     - -94.9
+     - -44.2
+     - +10.0 ps, 1,159 more buffers
+     - 0
+     - not run
+     - not read
+     - route-third-pass.rst
+   * - route3
+     - 786d731 (RTL f7b9c74), fixed floorplan
+     - detailed route, fill, GDS
+     - not read from the flow
+     - not read from the flow
+     - 15,539 hold buffers, 4.14% of cell area
+     - 0
+     - 0 router violations
+     - 27,370 without RAMs, fill and taps
+     - route-third-pass.rst

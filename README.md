@@ -8,10 +8,11 @@ It streams the resampled particles and the occupancy of every cell east. The
 block runs at 1.066 GHz in ASAP7 with 12 SRAM macros, full scan, March C-
 memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
 
-![Placed layout](runs/layout-place.png)
+![Routed layout](runs/layout-route.png)
 
-The picture is the placed database of the flow at commit 980b13d, with the
-scan chains stitched (`scripts/layout_picture.py`). Macros are dark grey along
+The picture is the routed database of run route3 (RTL f7b9c74, flow
+786d731, `scripts/layout_picture.py`); `runs/layout-place.png` is the placed
+database of commit 980b13d. Macros are dark grey along
 the south edge, with the arrival buffers west and the sorted banks east,
 mirrored pairs standing back to back. Red is the cell table, orange the scatter
 and dividers, purple and pink the router and resampler. Most cells lose their
@@ -24,19 +25,20 @@ unit's name in flat synthesis and are drawn olive.
 | sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258, and 258 on sorted back-heavy tiles | bench `test=workload`, `test=sorted`, commit 980b13d |
 | latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | bench `test=latency`, commit 980b13d |
 | memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,590 | bench `test=mbist_tap`, commit 980b13d |
-| memory BIST through the TAP, netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass on the routed netlist | run route1 |
+| memory BIST through the TAP, netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass on the routed netlist; a planted fault fails u_ram_s0_0 alone | run route3 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, commit 93d7bc9 |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.3% of branches | sign-off coverage, commit 93d7bc9 |
 | size | about 50,000 instances (estimate); sign-off allows 150,000 | 162,295 synthesized at 32 cells with clock gating, 148,130 at sign-off's count without buffers and ties | run integ3 |
 | utilization, aspect | 53%, 1.6:1 | 53.7% placed, 55.7% after the clock tree; 341.7 x 213.6 um, 1.600:1 | runs scan2, cts3 |
 | placed WNS at SS (flow constraints) | no worse than -47 ps | -42.5 ps, TNS -1.0 ns, 70 endpoints (met) | run integ3, clock gating and the RTL timing fixes together |
-| chain balance, hop length | 2%, 25 um | 1,848 to 1,849 flops, worst hop 20.3 um, 1,338 lockup latches (placed) | run scan2, runs/scan-stitch.rst |
-| scan shift simulation | all 16 chains | passes on the routed netlist of run route1, and on the placed netlist of run integ3 | runs/route-first-pass.rst |
-| SLVT share | at most 25% of instances | 6.8% | run cts3, after the clock tree |
-| hold buffers | at most 8% of cell area | 1.45% (5,603 buffers) | run cts3, after the clock tree |
-| setup after the clock tree, flow constraints | met | -74.4 ps, TNS -106.6 ns, hold +10 ps at the margin | run cts3 |
-| clock skew (own target) | at most 75 ps | 153.1 ps slow, 93.1 ps fast (missed); insertion 542 ps slow | run route1, extracted |
-| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 3 of 12 outside (102.0 to 127.8 ps) | run route1, extracted |
+| chain balance, hop length | 2%, 25 um | 1,862 to 1,863 flops, worst hop 20.3 um, 1,978 lockup latches (routed) | run route3 |
+| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | run route3 |
+| SLVT share | at most 25% of instances | 7.0% (12,977 of 185,568) | run route3, routed |
+| hold buffers | at most 8% of cell area | 4.14% (15,539 buffers, 1,133 of 27,370 um2) | run route3, routed |
+| setup after global route, flow constraints | met | -94.9 ps, TNS -44.2 ns over 2,566 endpoints, hold +10 ps at the margin | run route3, runs/route-third-pass.rst |
+| detailed routing | no violation | 0 after 6 iterations, 1,144,691 um of wire, 1,994,460 vias | run route3 |
+| clock skew (own target) | at most 75 ps | 269.1 ps slow, 166.2 ps fast (missed); insertion 817.5 ps slow | run route3, extracted |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 10 of 12 outside (-94.4 to +17.7 ps) | run route3, extracted |
 | setup and hold, all modes and corners (sign-off) | met | setup -84.5 ps at SS in func, hold +3.8 ps (missed) | run route1, RTL 980b13d, runs/route-first-pass.rst |
 | static IR drop | 2.4% of the supply at full-rate power | 3.01% VDD, 4.67% VSS at 172 mW, fed at the bump points (missed) | sign-off, run route1 |
 | constraints in every mode | `signoff run --early` passes | SIGNOFF PARTIAL, sdc, constrained, exceptions and taps pass | placed database of the stitch on the legal placement (run scan2) |
@@ -75,7 +77,7 @@ Icarus Verilog and Python 3.
 | `make mbist-tap`, `make mbist-tap-fault` | memory BIST through the TAP on a netlist, and the same run rejecting a planted RAM fault |
 | `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
 | `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
-| `make layout-figures`, `make clock-tree` | SLVT share, hold-buffer area and outline; skew, insertion delay and RAM clocks |
+| `make layout-figures`, `make clock-tree` | SLVT share, hold-buffer area and outline; skew, insertion delay and RAM clocks; the `-fault` targets show each failing on a spoilt copy |
 | `make -k signoff` | everything to GDS, then `signoff run` and every own check |
 | `make views` | hand-off GDS, netlist, SPEF, LEF, Liberty per corner, SDCs and chain definition |
 | `make cases` | regenerates `tests/cases` from the reference model |
