@@ -103,23 +103,25 @@ Icarus Verilog and Python 3.
 
 - The size is about 3.6 times the estimate. The cell table and the dividers
   dominate (runs/trial-synthesis.rst).
-- After the clock tree and routing, the merged RTL missed setup by 84.5 ps;
-  the current RTL places at -42.5 ps, and its tree and route are not run.
-- Detailed routing of the flat block needs about 64 GB: 47 GB resident and up
-  to 16 GB of swap at 6 threads, for 3 hours (run route1). On a machine with
-  48 GB it needs a swap file, which is not part of the project.
-- The routed database, GDS and complete sign-off run are of the merged RTL
-  (commit 980b13d); the current RTL and synthesis have only been placed.
-- Clock skew is about twice the project's own target of 75 ps (154 ps at SS).
-- The RAM clock pins miss their lead of 50 ps ahead of their driving flops:
-  after the clock tree five of twelve lie outside 20 to 80 ps. On the merged RTL, hold repair at the arrival
-  buffers' inputs once added 12,968 buffers and legalization failed after the
-  clock tree; with the RAMs moved up their branches it took 5,603 (runs
-  cts2 and cts3, runs/merged-rtl-layout.rst). The RAMs need a clock buffer of
-  their own.
-- The grid, bump array origin and stacked-bank gap of runs/floorplan-fixes.rst
-  are checked on placed databases with the IR estimate and on a floorplan,
-  but not yet placed, routed or run through DRC.
+- Setup: run route3 read -94.9 ps over 2,566 endpoints at global route, headed
+  by the enable of lane gate 0, the router's pick flags and the dividers' last
+  steps (runs/route-third-pass.rst).
+- Clock skew is 269 ps at SS against the own target of 75 ps. The lane and core
+  gates' trees, with the synthesis gates nested below them, spread their
+  flops from about 500 to 840 ps, and latency balancing put 15 delay buffers
+  at the root of the ungated tree. Port registers of the ungated tree capture
+  well after the lane-tree register that the port budgets count from, which
+  gave the worst hold before repair.
+- Ten of twelve RAM clock pins miss their lead of 20 to 80 ps ahead of their
+  driving flops, most of them late (-94.4 to +17.7 ps): the branch choice
+  in `flow/cts_post.tcl` is made before repair and routing move the flops'
+  clocks.
+- Detailed routing of the flat block peaks at 48.9 GB: run route3 used about
+  21 GB of a 40 GB swap file at 12 threads and took 2 hours 16 minutes. The
+  swap file was added to the machine by hand and is not part of the project.
+- `make -k signoff` has not yet run as one command from a clean checkout on the
+  database of run route3. Its checks ran as separate runs on that database
+  (runs/route-third-pass.rst).
 
 ## Known weaknesses
 
