@@ -130,3 +130,61 @@ All from ``make`` targets on ``6_final.odb`` of this run:
        and 166.2 ps at FF against 75 ps; insertion 817.5 ps at SS; 10 of 12
        RAMs outside their 20 to 80 ps lead (-94.4 to +17.7 ps)
      - not informative while the check fails on the real database
+
+Sign-off on the routed database
+===============================
+
+``signoff run`` ran on ``6_final.odb`` and ``6_final.gds`` of this run as
+separate runs: ``--only routing`` (1,544 s), and one ``--only`` run of every
+other check but the function group, which had passed the same day from a clean
+checkout at this RTL (design, bench, mutants 29 of 30 and 19 of 20, coverage).
+A complete ``make -k signoff`` from a clean checkout with the build folder
+reused was started at the end of the session and had passed size, structure,
+design, bench, coverage, mutants, equiv, rtl, drc and gatesim when the
+session's time ran out; it did not finish.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - routing
+     - pass: no router marker, no open or short; 1.1447e6 um of signal wire
+   * - drc, lvs
+     - pass (1,847 s and 551 s)
+   * - equiv, rtl, structure, size, placement
+     - pass; rtl passes with scan listed as inserted, so its pending row is
+       removed
+   * - gatesim
+     - pass, 24 of 24 items on the final netlist
+   * - crossings
+     - pass, 15 of 15
+   * - parasitics, corners, power, grid
+     - pass
+   * - electrical
+     - pass: no slew, capacitance or fanout miss at any corner, against 245
+       slew misses in run route1
+   * - slack
+     - open: setup -67.9 ps at SS in func (1,678 of 62,747 endpoints, TNS
+       -22.4 ns), from ``u_arrival_control.stage_parity`` to the lane 2
+       likelihood registers; output setup -78.9 ps at SS (230 of 367 outputs)
+       from ``u_packer.read_entry`` to ``rs_data``; hold -9.9 ps at FF into the
+       address pins of ``u_ram_a2`` (108 endpoints, whose RAM clock lead is
+       17.7 ps), -5.3 ps at SS in shift from ``scan_en`` to two SE pins, and
+       -5.4 ps at FF in mbist (18 endpoints)
+   * - ir, clocks, sdc, constrained, exceptions, macros, levels, goals, faults
+     - not finished: the run was stopped in its drop analysis and timing
+       audits when the session's time ran out
+
+Next steps
+==========
+
+- Run ``make -k signoff`` once from a clean checkout on this database (the
+  build folder's stages are reused), and read the drop and clock checks.
+- Clock tree: pad the lane and core gates' own flops to their nested gates'
+  latency, or clone those gates, and put the port registers on one branch
+  near the mean arrival; the RAM branch choice should allow for the repair
+  that follows.
+- Output setup to ``rs_data`` and the arrival-control to weight path set the
+  setup misses; the hold misses at FF are 108 RAM address pins, which an ECO
+  on the routed database can pad.

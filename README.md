@@ -39,17 +39,18 @@ unit's name in flat synthesis and are drawn olive.
 | detailed routing | no violation | 0 after 6 iterations, 1,144,691 um of wire, 1,994,460 vias | run route3 |
 | clock skew (own target) | at most 75 ps | 269.1 ps slow, 166.2 ps fast (missed); insertion 817.5 ps slow | run route3, extracted |
 | RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 10 of 12 outside (-94.4 to +17.7 ps) | run route3, extracted |
-| setup and hold, all modes and corners (sign-off) | met | setup -84.5 ps at SS in func, hold +3.8 ps (missed) | run route1, RTL 980b13d, runs/route-first-pass.rst |
+| setup and hold, all modes and corners (sign-off) | met | setup -67.9 ps at SS (1,678 endpoints), output setup -78.9 ps at `rs_data`, hold -9.9 ps at FF (108 endpoints) (missed) | run route3, runs/route-third-pass.rst |
 | static IR drop | 2.4% of the supply at full-rate power | 3.01% VDD, 4.67% VSS at 172 mW, fed at the bump points (missed) | sign-off, run route1 |
 | constraints in every mode | `signoff run --early` passes | SIGNOFF PARTIAL, sdc, constrained, exceptions and taps pass | placed database of the stitch on the legal placement (run scan2) |
 
-The block is not signed off. One complete sign-off run exists, on the routed
-database of the merged RTL (run route1, runs/route-first-pass.rst): it
-reached GDS with four routing markers, and setup, IR drop, crossings, slew,
-port skew and the gate-level run from one random start stay open. The later
-RTL with clock gating and the timing fixes meets placed timing and the size
-limit but is not routed. Every open item stands in `signoff/pending` with its
-figure.
+The block is not signed off. Run route3 (runs/route-third-pass.rst) took the
+frozen RTL to GDS on the fixed floorplan, and its sign-off checks ran on that
+database in this order: the function checks from a clean checkout, the
+routing check alone, and every other check in one run. Routing, DRC, LVS,
+equivalence, RTL, structure, gate-level simulation, crossings, parasitics,
+corners, power, grid, placement, size and electrical pass. Setup misses by
+67.9 ps (output setup by 78.9 ps) and hold by 9.9 ps at FF. Every open item
+stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
