@@ -301,3 +301,13 @@ Rows after the merge of clock gating and the timing fixes:
      - 0 router violations
      - 27,370 without RAMs, fill and taps
      - route-third-pass.rst
+   * - route3
+     - 786d731 (RTL f7b9c74), fixed floorplan
+     - sign-off, separate runs, sign-off constraints
+     - -67.9 (output -78.9)
+     - -22.4
+     - -9.9 ps at FF, 108 endpoints
+     - 0
+     - pass
+     - 27,370 without RAMs, fill and taps
+     - route-third-pass.rst
