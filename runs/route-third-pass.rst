@@ -172,9 +172,13 @@ session's time ran out; it did not finish.
        address pins of ``u_ram_a2`` (108 endpoints, whose RAM clock lead is
        17.7 ps), -5.3 ps at SS in shift from ``scan_en`` to two SE pins, and
        -5.4 ps at FF in mbist (18 endpoints)
-   * - ir, clocks, sdc, constrained, exceptions, macros, levels, goals, faults
-     - not finished: the run was stopped in its drop analysis and timing
-       audits when the session's time ran out
+   * - ir
+     - not finished: the VDD analysis ended at 1.08% worst drop (6.82 mV of
+       0.63 V, read from the tool's log of the check, not from its verdict);
+       the run was stopped during the VSS analysis
+   * - clocks, sdc, constrained, exceptions, macros, levels, goals, faults
+     - not finished: the run was stopped in its timing audits when the
+       session's time ran out
 
 Next steps
 ==========

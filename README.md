@@ -40,7 +40,7 @@ unit's name in flat synthesis and are drawn olive.
 | clock skew (own target) | at most 75 ps | 269.1 ps slow, 166.2 ps fast (missed); insertion 817.5 ps slow | run route3, extracted |
 | RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 10 of 12 outside (-94.4 to +17.7 ps) | run route3, extracted |
 | setup and hold, all modes and corners (sign-off) | met | setup -67.9 ps at SS (1,678 endpoints), output setup -78.9 ps at `rs_data`, hold -9.9 ps at FF (108 endpoints) (missed) | run route3, runs/route-third-pass.rst |
-| static IR drop | 2.4% of the supply at full-rate power | 3.01% VDD, 4.67% VSS at 172 mW, fed at the bump points (missed, old grid); run route3's drop analysis did not finish | sign-off, run route1 |
+| static IR drop | 2.4% of the supply at full-rate power | 3.01% VDD, 4.67% VSS at 172 mW, fed at the bump points (missed, old grid); run route3: 1.08% on VDD in the sign-off tool's log, VSS not finished | sign-off, run route1 |
 | constraints in every mode | `signoff run --early` passes | SIGNOFF PARTIAL, sdc, constrained, exceptions and taps pass | placed database of the stitch on the legal placement (run scan2) |
 
 The block is not signed off. Run route3 (runs/route-third-pass.rst) took the
