@@ -137,11 +137,14 @@ Sign-off on the routed database
 ``signoff run`` ran on ``6_final.odb`` and ``6_final.gds`` of this run as
 separate runs: ``--only routing`` (1,544 s), and one ``--only`` run of every
 other check but the function group, which had passed the same day from a clean
-checkout at this RTL (design, bench, mutants 29 of 30 and 19 of 20, coverage).
+checkout at this RTL (design, bench, mutants, coverage).
 A complete ``make -k signoff`` from a clean checkout with the build folder
 reused was started at the end of the session and had passed size, structure,
 design, bench, coverage, mutants, equiv, rtl, drc and gatesim when the
-session's time ran out; it did not finish.
+session's time ran out; it did not finish. By then it had also passed lvs,
+power, placement, parasitics, grid, corners and crossings, read slack open
+with the same figures, and failed electrical only on the electrical pending
+row, which its checkout still held.
 
 .. list-table::
    :header-rows: 1
