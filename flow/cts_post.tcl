@@ -432,6 +432,11 @@ dict for {name flops} $::macro_flops {
   }
   utl::report [format "%s lead set again from %.0f ps" $name [expr {$macro_lead + $error}]]
 }
+# HOLD MARGIN
+# From this stage to the extracted route of run route3 the RAM inputs lost up to 25.6 ps of hold
+# and every other class up to 21 ps (runs/hold-margin.rst). The flow's margin covers the others,
+# and the RAM clock pins get 10 ps more hold uncertainty on top of the clock's 8 ps.
+set_clock_uncertainty -hold 18 [get_pins {u_ram_*.u_macro/clk}]
 estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
