@@ -36,7 +36,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_gating.tcl design.json
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl
-PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl
+PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl flow/clock_regions.tcl
 CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 ECO_INPUTS       := flow/layout.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_pins.tcl

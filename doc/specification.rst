@@ -437,8 +437,9 @@ is first sampled low and ends two edges after ``rst_n`` rises. Every other
 scan flop, and the ports close with it: ``in_ready``, ``rs_valid`` and
 ``oc_valid`` are low and ``ahb_hreadyout`` holds a captured transfer while it
 is asserted. Outside test mode no output of the ``clk`` domain changes except
-just after a rising edge of ``clk``. Every clock-gate enable is forced on while the
-internal reset is asserted (DR8).
+just after a rising edge of ``clk``. The enable of the lane and core gates is forced on while
+the internal reset is asserted (DR8). Synthesis gates only registers whose
+reset acts under their enable, so a combined gate may stay closed in reset.
 
 Until the internal reset asserts, the block works normally, and a transfer
 completed in that time is an ordinary transfer. The reset then discards the
@@ -457,6 +458,76 @@ alone returns the TAP to Test-Logic-Reset with IDCODE, ends test mode, and
 leaves a running BIST and the datapath alone. What each reset does to a BIST
 request that is crossing between the domains is given with the handshake in
 the interface specification.
+
+Clock distribution
+------------------
+
+``clk`` enters at the middle of the north edge and reaches about 30,000
+registers and 12 macros over a core of 330 x 204 um. The tree is built in
+three levels:
+
+- a trunk from the pin to the clock gates of every region, and a tree of its
+  own from the pin to the ungated registers
+- the clock gates, placed at the centre of their registers in each region
+- a local tree below each gate, inside its region
+
+The core is divided into 12 regions, 4 columns by 3 rows of about 82 x 68 um.
+Each lane and the core keep gates of their own. A lane's registers get one
+gate in every region where the lane has registers, and so do the core's. A
+synthesis gate below a lane or core gate is replaced by one gate whose enable
+is the AND of the two enables, from an AND gate beside it. Both original gates
+have ``scan_en`` as test enable, so the single gate passes exactly the edges
+that the pair passed, and no register sits below two gates. An enable whose
+registers fit in 60 x 60 um keeps a single gate, and a region share of fewer
+than 16 registers joins the nearest share of the same enable, so a few gates
+reach a little beyond their region. The gates are formed on the legal
+placement, before the chains are stitched, so the chains see them as clock
+groups, and the enable nets are repaired for slew and load right after.
+
+The tree builder treats the gates as macro sinks and clusters at most four
+of them within 30 um. After the tree is built, its own delay buffers are
+removed, and the mean arrival of every group (the ungated registers and each
+gate's registers) is padded by chains of BUFx4 to one target, measured by the
+timer. Each macro then gets a clock buffer of its own on the ungated tree,
+placed so that it leads its driving flops (see Memories).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, on extracted parasitics
+     - target
+   * - insertion delay, mean register arrival at SS
+     - 520 ps or less
+   * - skew, latest less earliest register arrival, at SS and at FF
+     - 75 ps or less
+   * - port registers, distance from the mean register arrival, at every
+       corner
+     - 46.9 ps or less
+   * - macro clock lead ahead of its driving flops, at SS
+     - 20 to 80 ps
+   * - clock slew at every clock pin, at TT
+     - 60 ps or less
+
+The targets follow from the cycle budget:
+
+- With 5% OCV, a path whose launch and capture clocks part near the root
+  loses about 10% of the insertion delay from its setup slack. At 520 ps that
+  is 52 ps, 5.5% of the period. The register tree takes about 300 ps at SS
+  (run route3's tree without padding put the ungated registers at 308 to
+  392 ps), a gate and its output buffer about 60 ps, and a local tree about
+  80 ps, so about 450 to 500 ps is in reach, and the rest is left for
+  balancing.
+- Skew is taken from the setup of one path and the hold of another. With 75
+  ps (8% of the period), skew and OCV together cost at most 127 ps, 13.5% of
+  the period, on paths whose clocks part near the root. The cycle budget
+  below leaves about 770 ps for logic and wire before these, so such paths
+  have about 640 ps, and paths within one region, whose clocks share all but
+  the local tree, lose less than 30 ps. The same 75 ps holds at FF, where hold
+  repair covers it.
+- The port budgets count from the mean register arrival, so a port register
+  that arrives early or late moves its port's budget by the same amount.
+  Sign-off holds that distance to 5% of the period, 46.9 ps, at every corner.
+- Sign-off limits the slew at every clock pin to 60 ps at TT.
 
 Modes
 =====
@@ -499,12 +570,12 @@ Test
 
 Every ``clk`` register is a scan flop, except the two stages of each
 synchronizer. The TAP registers stay out of the chains, because they hold the
-test mode. Each lane has its own clock gate with its test enable on
-``scan_en``, and the common datapath has one more. Synthesis adds a clock gate
+test mode. Each lane has its own clock gates with their test enable on
+``scan_en``, and the common datapath has its own. Synthesis adds a clock gate
 for every group of at least 64 flops with one clock and one enable, so those
 flops need no hold multiplexer. Its test enable is on ``scan_en`` too, so every
-flop is clocked in shift, and a flop behind a lane gate then has two gates in
-series. TAP and synchronizer flops are never gated. There are 16 chains of
+flop is clocked in shift. In the layout the gates are regrouped by region and
+no flop has two gates in series (see Clock distribution). TAP and synchronizer flops are never gated. There are 16 chains of
 equal length (within 2%), stitched in placement order on the legal placement,
 each starting and ending at its pins on the north edge. A lockup latch goes
 wherever a chain passes from one clock gate or clock branch to another.

@@ -1,3 +1,6 @@
+# CLOCK GATE REGIONS
+source [file join [file dirname [info script]] clock_regions.tcl]
+
 # SCAN CHAINS
 # The chains are stitched on the legal placement, because legalization near the RAMs moved flops
 # stitched after global placement by up to 20 um and broke the 25 um hop limit. The lockup latches

@@ -14,10 +14,14 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 # them over 110 um of unbuffered wire (368 ps), and latency balancing then put 16 delay buffers
 # ahead of every other branch.
 export CTS_BUF_DISTANCE       = 60
+# The clock gates reach the builder as macro sinks, which it clusters four at a time over up to
+# 168 um by default. Gates of one region stand within about 30 um of each other.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -buf_list "$(CTS_BUF_LIST)" -macro_clustering_size 4 -macro_clustering_max_diameter 30
 # Repair after the tree and after global routing aims 25% under the 320 ps slew limit. In run
 # route1 a 106-load net that met the limit on global-route estimates read 412 ps once routed.
 export SLEW_MARGIN            = 25
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 # Setup repair after the tree and at global route works on the worst 10% of failing endpoints and
 # skips the last pass over all of them: at 100% the global-route repair of run grt3 had not ended

@@ -101,6 +101,17 @@ foreach scene {slow fast} {
     [format "%d registers from %.1f to %.1f ps, skew %.1f ps against %.0f" [llength $arrivals] $earliest $latest [expr {$latest - $earliest}] $skew_limit]
   puts [format "INFO  insertion delay %s: %.1f ps latest, %.1f ps mean" $scene $latest $::mean($scene)]
 }
+verdict "insertion slow" [expr {$::mean(slow) > 520.0}] [format "mean register arrival %.1f ps against 520" $::mean(slow)]
+
+# GATES IN SERIES
+# Every gate hangs on the trunk, so no gate may be reached from another through buffers.
+set nested {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set above [clock_group [$inst findITerm CLK]]
+  if {$above ne "root"} { lappend nested "[$inst getName] below $above" }
+}
+verdict "gates in series" [expr {[llength $nested] > 0}] "[llength $nested] clock gates below another [lrange $nested 0 2]"
 
 # RAM CLOCKS
 # Each RAM hangs on the ungated tree, because the lane gates are closed during BIST, and is clocked
