@@ -50,18 +50,26 @@ module dogpf_ahb_regs (
   logic        phase_valid;
   logic        phase_write;
   logic [9:0]  phase_addr;
+  logic        deferred_valid;
+  logic [9:0]  deferred_addr;
+  logic [31:0] deferred_data;
+  logic        deferred_apply;
   logic        write_now;
+  logic [9:0]  write_addr;
+  logic [31:0] write_data;
   logic [31:0] conflicts;
   logic [32:0] conflicts_sum;
   logic [31:0] tiles;
   logic        tile_busy_q;
+  logic [14:0] mbist_status_q;  // refused, done, busy, fail
   logic [7:0]  read_select;     // one-hot register of a read's address
   logic        bist_write;
 
   // ADDRESS PHASE
-  // No reset here, so that a transfer issued right after rst_n rises is held rather than dropped.
-  // The read select and the BIST start decode are registered here too, because the data phase
-  // has only the output budget for the read data and follows ahb_hwdata into the BIST.
+  // No reset here, because ahb_hreadyout is high through the reset and every edge of it loads these
+  // registers from the bus. The read select and the BIST start decode are registered here too,
+  // because the data phase has only the output budget for the read data and follows ahb_hwdata
+  // into the BIST.
   always_ff @(posedge clk) begin
     if (ahb_hready) begin
       phase_valid <= ahb_hsel && ahb_htrans[1];
@@ -73,11 +81,33 @@ module dogpf_ahb_regs (
     end
   end
 
+  // DEFERRED WRITE
+  // Every data phase completes while the internal reset is asserted. The write whose data phase
+  // ends at the last edge of the reset is kept here and applied at the first edge after it, so a
+  // master released by rst_n loses no write. The register is loaded at every edge of the reset,
+  // which clears a power-up value and anything issued before rst_n rose.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deferred_valid <= phase_valid && phase_write;
+      deferred_addr <= phase_addr;
+      deferred_data <= ahb_hwdata;
+    end else begin
+      deferred_valid <= 1'b0;
+    end
+  end
+
+  assign deferred_apply = deferred_valid && !rst;
+
   // DATA PHASE
-  assign ahb_hreadyout = !(phase_valid && rst);
+  // A data phase that meets a pending deferred write waits one cycle, so writes apply in issue
+  // order and a read sees the deferred value.
+  assign ahb_hreadyout = !(deferred_apply && phase_valid);
   assign ahb_hresp = 1'b0;
-  assign write_now = phase_valid && phase_write && !rst;
-  assign mbist_start = bist_write && !rst && ahb_hwdata[0];
+  assign write_now = deferred_apply || (phase_valid && phase_write && !rst);
+  assign write_addr = deferred_apply ? deferred_addr : phase_addr;
+  assign write_data = deferred_apply ? deferred_data : ahb_hwdata;
+  assign mbist_start = deferred_apply ? deferred_addr == ADDR_MBIST_CTRL && deferred_data[0]
+                                      : bist_write && !rst && ahb_hwdata[0];
 
   // PREDICT AND SEED
   always_ff @(posedge clk) begin
@@ -86,11 +116,11 @@ module dogpf_ahb_regs (
       cfg_pos_shift <= 3'd2;
       cfg_vel_shift <= 3'd4;
       cfg_noise_en <= 1'b1;
-    end else if (write_now && phase_addr == ADDR_PREDICT) begin
-      cfg_dt <= ahb_hwdata[7:0];
-      cfg_pos_shift <= ahb_hwdata[10:8];
-      cfg_vel_shift <= ahb_hwdata[14:12];
-      cfg_noise_en <= ahb_hwdata[16];
+    end else if (write_now && write_addr == ADDR_PREDICT) begin
+      cfg_dt <= write_data[7:0];
+      cfg_pos_shift <= write_data[10:8];
+      cfg_vel_shift <= write_data[14:12];
+      cfg_noise_en <= write_data[16];
     end
   end
 
@@ -99,9 +129,9 @@ module dogpf_ahb_regs (
       cfg_seed <= 32'd1;
       seed_load <= 1'b0;
     end else begin
-      seed_load <= write_now && phase_addr == ADDR_SEED;
-      if (write_now && phase_addr == ADDR_SEED) begin
-        cfg_seed <= ahb_hwdata;
+      seed_load <= write_now && write_addr == ADDR_SEED;
+      if (write_now && write_addr == ADDR_SEED) begin
+        cfg_seed <= write_data;
       end
     end
   end
@@ -123,7 +153,7 @@ module dogpf_ahb_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       conflicts <= 32'd0;
-    end else if (write_now && phase_addr == ADDR_CONFLICTS) begin
+    end else if (write_now && write_addr == ADDR_CONFLICTS) begin
       conflicts <= {30'd0, conflict_step};
     end else if (conflicts_sum[32]) begin
       conflicts <= 32'hFFFF_FFFF;
@@ -140,12 +170,15 @@ module dogpf_ahb_regs (
     end
   end
 
-  // Busy is registered to keep the datapath's flags off the read-data output path.
+  // Busy and the BIST status are registered to keep the datapath's and the BIST's flags off the
+  // read-data output path. A read sees them one cycle late.
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_busy_q <= 1'b0;
+      mbist_status_q <= 15'd0;
     end else begin
       tile_busy_q <= tile_busy;
+      mbist_status_q <= {mbist_refused, mbist_done, mbist_busy, mbist_fail};
     end
   end
 
@@ -157,7 +190,7 @@ module dogpf_ahb_regs (
   assign register_value[ADDR_PREDICT] = {15'd0, cfg_noise_en, 1'b0, cfg_vel_shift, 1'b0, cfg_pos_shift, cfg_dt};
   assign register_value[ADDR_SEED] = cfg_seed;
   assign register_value[ADDR_MBIST_CTRL] = 32'd0;
-  assign register_value[ADDR_MBIST_STATUS] = {13'd0, mbist_refused, mbist_done, mbist_busy, 4'd0, mbist_fail};
+  assign register_value[ADDR_MBIST_STATUS] = {13'd0, mbist_status_q[14:12], 4'd0, mbist_status_q[11:0]};
   assign register_value[ADDR_STATUS] = {31'd0, tile_busy_q};
   assign register_value[ADDR_CONFLICTS] = conflicts;
   assign register_value[ADDR_TILES] = tiles;

@@ -15,7 +15,7 @@ module dogpf_arrival_control (
   output logic            buffer_load,
   output logic            merge_valid,
   input  logic [5:0]      predicted_same,
-  output logic [5:0]      merge_same,
+  output logic [3:0][2:0] merge_same,        // each lane's own copy of its three pair flags
   output logic            accumulate,
   output logic            accumulate_last,
 
@@ -53,7 +53,7 @@ module dogpf_arrival_control (
   logic [6:1]      stage_last;
   logic [5:1]      stage_parity;
   logic [5:1][7:0] stage_index;
-  logic [5:3][5:0] stage_same;
+  logic [4:3][5:0] stage_same;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -66,16 +66,45 @@ module dogpf_arrival_control (
     stage_last <= {stage_last[5:1], beat_last};
     stage_parity <= {stage_parity[4:1], beat_parity};
     stage_index <= {stage_index[4:1], beat_index};
-    stage_same <= {stage_same[4:3], predicted_same};
+    stage_same <= {stage_same[3], predicted_same};
   end
 
   assign lookup_parity = stage_parity[2];
   assign pair_load = stage_valid[5] & ~stage_index[5][0];
   assign buffer_load = stage_valid[5] & stage_index[5][0];
   assign merge_valid = stage_valid[5];
-  assign merge_same = stage_same[5];
   assign accumulate = stage_valid[6];
   assign accumulate_last = stage_valid[6] & stage_last[6];
+
+  // MERGE FLAG COPIES
+  // The flags feed the merge of all four lanes, which sit apart on the die, so every lane gets its
+  // own stage-5 copy of the three flags that pair it with the others. The keep attribute stops
+  // synthesis from merging the copies back into one register.
+  function automatic int pair_bit(input int lane, input int slot);
+    int other;
+    int low;
+    int high;
+    other = slot < lane ? slot : slot + 1;
+    low = lane < other ? lane : other;
+    high = lane < other ? other : lane;
+    return low * (7 - low) / 2 + high - low - 1;
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_merge_copy
+    logic [2:0] lane_same;
+    logic [2:0] copy;
+
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+      assign lane_same[slot] = stage_same[4][pair_bit(lane, slot)];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= lane_same;
+    end
+
+    assign merge_same[lane] = copy;
+  end
 
   // WRITE BUFFER
   // Reads never go out in two cycles in a row, and a word completes at most

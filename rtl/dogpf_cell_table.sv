@@ -10,7 +10,7 @@ module dogpf_cell_table #(
   input  logic [3:0][15:0]              arrival_weight,
   input  logic [3:0]                    arrival_inside,
   input  logic                          merge_valid,
-  input  logic [5:0]                    merge_same,
+  input  logic [3:0][2:0]               merge_same,        // per-lane copies, other lanes in ascending order
 
   // SNAPSHOT AND PREFIX
   input  logic                          snapshot,
@@ -69,18 +69,18 @@ module dogpf_cell_table #(
   logic [1:0][16:0]   total6;       // lanes 0 and 1, lanes 2 and 3
 
   // The same-cell flags of the beat, inside the tile, were formed after
-  // predict.
+  // predict. Each lane's row reads only that lane's copy.
   logic [3:0][3:0] arrival_same;
 
   always_comb begin
-    arrival_same = '0;
     for (int lane = 0; lane < 4; lane++)
-      arrival_same[lane][lane] = arrival_inside[lane];
-    {arrival_same[2][3], arrival_same[1][3], arrival_same[1][2],
-     arrival_same[0][3], arrival_same[0][2], arrival_same[0][1]} = merge_same;
-    for (int lane = 0; lane < 4; lane++)
-      for (int other = 0; other < lane; other++)
-        arrival_same[lane][other] = arrival_same[other][lane];
+      for (int other = 0; other < 4; other++)
+        if (other == lane)
+          arrival_same[lane][other] = arrival_inside[lane];
+        else if (other < lane)
+          arrival_same[lane][other] = merge_same[lane][other];
+        else
+          arrival_same[lane][other] = merge_same[lane][other - 1];
   end
 
   logic [3:0][3:0][17:0] arrival_masked;

@@ -102,7 +102,7 @@ module dogpf_front #(
   logic       buffer_load;
   logic       merge_valid;
   logic [5:0] predicted_same;
-  logic [5:0] merge_same;
+  logic [3:0][2:0] merge_same;
   logic       accumulate;
   logic       accumulate_last;
   logic       go;

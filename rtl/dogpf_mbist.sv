@@ -56,16 +56,23 @@ module dogpf_mbist (
   logic [11:0] fail_run;
 
   // TAP REQUEST
-  dogpf_sync u_request_sync (
+  // The synchronizer and the seen flag reset to 1, so the acknowledge is high during the reset. The
+  // TAP then drops its request, and a request held across rst_n is never taken after it.
+  dogpf_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
+    .clear (rst),
     .d     (tap_request),
     .q     (tap_request_sync)
   );
 
-  // Follows the request through reset as well, so a request held across rst_n is not taken again.
   always_ff @(posedge clk) begin
-    tap_request_seen <= tap_request_sync;
+    if (rst)
+      tap_request_seen <= 1'b1;
+    else
+      tap_request_seen <= tap_request_sync;
   end
 
   assign tap_acknowledge = tap_request_seen;

@@ -4,6 +4,7 @@ module dogpf_sync #(
 ) (
   input  logic clk,
   input  logic rst_n,     // asynchronous, tie high where the stages need no reset
+  input  logic clear,     // synchronous, tie low where the stages need no reset
   input  logic d,
   output logic q
 );
@@ -12,6 +13,9 @@ module dogpf_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage1 <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else if (clear) begin
       stage1 <= RESET_VALUE;
       q <= RESET_VALUE;
     end else begin

@@ -164,11 +164,14 @@ module dogpf_tap (
   ) u_acknowledge_sync (
     .clk   (tck),
     .rst_n (trst_n),
+    .clear (1'b0),
     .d     (mbist_acknowledge),
     .q     (acknowledge_sync)
   );
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The request is the parallel output of the MBIST_CTRL register, so it updates on the falling
+  // edge of tck in Update-DR. Its clear follows the acknowledge, which is half a tck period old.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_request <= 1'b0;
     end else if (acknowledge_sync) begin
@@ -182,6 +185,7 @@ module dogpf_tap (
   dogpf_sync u_busy_sync (
     .clk   (tck),
     .rst_n (trst_n),
+    .clear (1'b0),
     .d     (mbist_busy),
     .q     (busy_sync)
   );
@@ -189,6 +193,7 @@ module dogpf_tap (
   dogpf_sync u_done_sync (
     .clk   (tck),
     .rst_n (trst_n),
+    .clear (1'b0),
     .d     (mbist_done),
     .q     (done_sync)
   );
@@ -196,6 +201,7 @@ module dogpf_tap (
   dogpf_sync u_refused_sync (
     .clk   (tck),
     .rst_n (trst_n),
+    .clear (1'b0),
     .d     (mbist_refused),
     .q     (refused_sync)
   );
