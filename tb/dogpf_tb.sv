@@ -1451,8 +1451,12 @@ module dogpf_tb;
         ahb_write(REG_PREDICT, value);
       end
       ahb_write(REG_SEED, seed);
-      expect_register($sformatf("DR7 write %0d cycles after rst_n rises", offset + 1), REG_PREDICT,
-                      value);
+      // A write issued while rst_n is still low completes in the reset and is not applied.
+      if (offset < 0)
+        expect_register("DR7 write issued before rst_n rises", REG_PREDICT, PREDICT_RESET);
+      else
+        expect_register($sformatf("DR7 write %0d cycles after rst_n rises", offset + 1), REG_PREDICT,
+                        value);
       expect_register($sformatf("DR7 second write %0d cycles after rst_n rises", offset + 1),
                       REG_SEED, seed);
     end
