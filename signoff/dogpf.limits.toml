@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                       # ceiling, twice the planned 50,000 instances
+cells = 150000                       # planned size at 32 cells a tile, from trial synthesis; the first plan
+                                     # estimated 50,000
 
 [limits]
 ir_drop_pct = 2.4                    # 3% at 1.25 times the full-rate power; static drop is linear in current
@@ -81,3 +82,10 @@ max = 0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+# OUTLINE
+# Fixed at RTL freeze: 333.94 x 208.71 um, the 1.6:1 rectangle at 53% utilization of the frozen RTL.
+
+[[goal]]
+figure = "die_area_um2"
+max = 69700
