@@ -8,7 +8,9 @@ keeps each fault with its failing case, its severity, the fix now in the
 specification and the test or run that covers it. Bench runs are named by their
 plusargs (``test=...``); each prints the finding's name when its check passes.
 Rows DR13 to DR18 come from a second reading of the plan, made after the
-first RTL, and their fixes are in the RTL and the layout flow.
+first RTL, and their fixes are in the RTL and the layout flow. Rows DR19 to DR23
+come from the routed design of runs route3 and eco1, and their fixes are the
+one RTL change after freeze.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +72,9 @@ first RTL, and their fixes are in the RTL and the layout flow.
      - A write in the first cycle after ``rst_n`` rose was dropped by the
        address-phase register and completed with OKAY.
      - serious
-     - The address-phase register is outside the reset, and ``ahb_hreadyout``
-       holds the data phase while the internal reset is asserted.
+     - The address-phase register is outside the reset. The data phase was
+       first held while the internal reset was asserted, and since DR19 the
+       write is kept in a deferred-write register instead.
      - bench ``test=ahb`` (writes in each of the first four cycles, read back),
        ``test=resets``
    * - DR8
@@ -157,3 +160,51 @@ first RTL, and their fixes are in the RTL and the layout flow.
      - The RAM clock pins are hung on the register tree about 50 ps ahead of
        their driving flops, and the 50 ps come out of the input setup budget.
      - clock-tree script (RAM lead), sign-off hold at the fast corner
+   * - DR19
+     - With ``ahb_hready`` looped from ``ahb_hreadyout``, a random power-up
+       write in the address-phase register held the bus through the reset
+       with ``ahb_hreadyout`` low and took effect after it, which could start
+       the BIST or change a register. AHB-Lite also expects HREADYOUT high
+       during reset.
+     - serious
+     - ``ahb_hreadyout`` is high during the internal reset and every data
+       phase completes. The write whose data phase ends at the reset's last
+       edge is kept in a deferred-write register, loaded at every edge of the
+       reset, and takes effect at the next edge, and a data phase that meets
+       it waits one cycle. DR7's writes still complete.
+     - bench ``test=ahb`` (a write issued before ``rst_n`` rises is
+       discarded, writes in each of the first four cycles after it read
+       back); a deferred BIST start and a power-up write are not yet in the
+       bench
+   * - DR20
+     - Output setup at ``ahb_hrdata`` missed by 13.2 ps at SS on run eco1,
+       from ``u_mbist.busy`` straight into the read-data select.
+     - moderate
+     - The MBIST status flags are registered in the AHB-Lite block, and
+       MBIST_STATUS reads one cycle late.
+     - bench ``test=mbist_ahb``; sign-off slack on the next layout from
+       synthesis
+   * - DR21
+     - Setup from ``merge_same`` to ``mass6`` in the cell table missed by
+       34.7 ps at SS on SLVT cells, because one register fanned out to the
+       merges of all four lanes across the die.
+     - moderate
+     - Each lane reads its own register copy of its three same-cell flags,
+       kept apart in synthesis by a keep attribute (12 flops in place of 6).
+     - bench ``test=workload``, ``test=random``; sign-off slack on the next
+       layout from synthesis
+   * - DR22
+     - The ``clk``-side synchronizer of the TAP's BIST request had no reset,
+       so a four-state simulation without a ``tap_trst_n`` pulse saw it
+       unknown after ``rst_n``.
+     - minor
+     - Its stages and the seen flag reset synchronously to 1 with the
+       internal reset, so the acknowledge is high during the reset and a
+       pending request never starts a run after it.
+     - four-state reset check; bench ``test=resets``
+   * - DR23
+     - The TAP's BIST request rose at the ``tck`` edge that left Update-DR,
+       not in Update-DR as IEEE 1149.1 updates a data register.
+     - minor
+     - The request flop updates on the falling edge of ``tck`` in Update-DR.
+     - bench ``test=tap``, ``test=mbist_tap``

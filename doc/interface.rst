@@ -147,10 +147,57 @@ write to it or to a read-only register is ignored.
 
 The address phase is taken whenever ``ahb_hready`` is high, and the register
 that holds it is outside the reset. A transfer whose data phase ends before the
-internal reset asserts completes normally. While the internal reset is
-asserted a captured transfer waits in its data phase, with ``ahb_hreadyout``
-low, and completes in the first cycle after the reset ends (DR7). While
-``rst_n`` is low and no transfer has been captured, ``ahb_hreadyout`` is high.
+internal reset asserts completes normally.
+
+While the internal reset is asserted, ``ahb_hreadyout`` is high and every data
+phase completes with OKAY. The read data of such a transfer is not specified.
+A write whose data phase ends at the last ``clk`` edge of the reset is kept in
+a one-entry deferred-write register and takes effect at the next edge, as if
+its data phase had ended there. This includes a BIST start through
+MBIST_CTRL[0]. Every other write that completes during the reset is
+discarded. While the deferred write is pending, a data phase in progress gets
+one wait state (``ahb_hreadyout`` low), so writes take effect in issue order
+and a read in that data phase returns the value after the deferred write.
+
+The table follows one sequence through the reset synchronizer. Edge A is the
+first rising edge of ``clk`` that samples ``rst_n`` high, and the internal
+reset ends with edge A+1.
+
+.. list-table:: Writes W1 and W2 after ``rst_n`` rises
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - internal reset before the edge
+     - bus
+     - block
+   * - A-1 and earlier
+     - asserted
+     - transfers complete with OKAY
+     - writes are discarded
+   * - A
+     - asserted
+     - W1 address phase taken
+     -
+   * - A+1
+     - asserted
+     - W1 data phase completes, W2 address phase taken
+     - W1 is kept
+   * - A+2
+     - low
+     - W2 data phase waits (``ahb_hreadyout`` low)
+     - W1 takes effect
+   * - A+3
+     - low
+     - W2 data phase completes
+     - W2 takes effect
+
+A transfer therefore takes effect after the reset only if its address phase
+is taken at edge A or later, which means that its master issued it once
+``rst_n`` had risen. The address and deferred-write registers are loaded at
+every edge of the reset, so neither their power-up contents nor a transfer
+issued while ``rst_n`` was low survive a reset of the specified length. A
+master released by ``rst_n`` that issues a write in each of the first four
+cycles after ``rst_n`` rises sees every write complete and take effect (DR7).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -184,12 +231,12 @@ low, and completes in the first cycle after the reset ends (DR7). While
      - MBIST_STATUS
      - RO
      - 0
-     - [11:0] fail bit of each macro, [16] busy, [17] done, [18] refused
+     - [11:0] fail bit of each macro, [16] busy, [17] done, [18] refused, each one cycle late
    * - 0x014
      - STATUS
      - RO
      - 0
-     - [0] a tile is in flight
+     - [0] a tile is in flight, one cycle late
    * - 0x018
      - CONFLICTS
      - RO, write clears
@@ -207,6 +254,11 @@ The generator seeds after a reset or a write of SEED are
 SEED takes effect in the cycle after its data phase. Software writes PREDICT
 and SEED while STATUS[0] is 0. A write while a tile is in flight takes effect
 at a particle boundary that is not specified.
+
+MBIST_STATUS and STATUS are read from registered copies of the BIST and
+datapath flags, so a read returns the flags as they were one ``clk`` cycle
+before its data phase. A read of MBIST_STATUS right after the write that starts
+a run still shows busy 0, and the read after it shows busy 1.
 
 MBIST fail bits are in macro order ``u_ram_a0`` to ``u_ram_a3`` (bits 0 to 3),
 then ``u_ram_s0_0``, ``u_ram_s0_1``, ``u_ram_s1_0`` and on to ``u_ram_s3_1``
@@ -275,21 +327,24 @@ out at bit 0 on ``tap_tdo``.
 A BIST request crosses to ``clk`` by a four-phase level handshake, with a
 two-stage synchronizer on each side:
 
-- The TAP raises its request at an Update-DR of MBIST_CTRL with bit 0 set, but
-  only while its synchronized acknowledge is low. An Update-DR while the
-  acknowledge is still seen high raises nothing and is lost.
+- The TAP raises its request on the falling edge of ``tap_tck`` in Update-DR
+  of MBIST_CTRL with bit 0 set, where IEEE 1149.1 updates a data register's
+  parallel output, but only while its synchronized acknowledge is low. An
+  Update-DR while the acknowledge is still seen high raises nothing and is
+  lost.
 - The TAP holds the request until it sees the acknowledge high, and then
   lowers it.
 - The ``clk`` side starts a run, or refuses it as in Memory BIST, when it sees
   the request rise. It raises the acknowledge in the same cycle and lowers it
   when it sees the request fall.
 
-A request that the ``clk`` side sees high while its internal reset is asserted
-is acknowledged after the reset without starting a run, and MBIST_STATUS keeps
-its reset value. ``tap_trst_n`` lowers the request and sets the TAP's
-synchronized acknowledge to 1, so a new request waits until the ``clk`` side's
-acknowledge is seen low. A run that has started is not affected by
-``tap_trst_n``.
+While the ``clk`` side's internal reset is asserted, its synchronized request
+and its acknowledge are held at 1. The TAP then lowers a pending request, and a
+request that the ``clk`` side has not seen rise before the reset ends never
+starts a run. MBIST_STATUS keeps its reset value. ``tap_trst_n`` lowers the
+request and sets the TAP's synchronized acknowledge to 1, so a new request
+waits until the ``clk`` side's acknowledge is seen low. A run that has started
+is not affected by ``tap_trst_n``.
 
 The BIST status returns to ``tck`` through synchronizers, and the fail bits
 are loaded into the TAP only when the synchronized done bit is 1, so a capture
@@ -310,7 +365,7 @@ Requests that meet
    * - AHB-Lite access during BIST
      - served normally; a start is refused
    * - ``rst_n`` during a TAP to ``clk`` request
-     - the run stops or does not start, MBIST_STATUS reads 0, and the request is acknowledged without a run
+     - the run stops or does not start, MBIST_STATUS reads 0, and the request is acknowledged during the reset without a run
    * - ``tap_trst_n`` during a TAP to ``clk`` request
      - the request falls, and the run starts if the ``clk`` side saw it rise first and otherwise not (the order is free)
    * - Update-DR of MBIST_CTRL while the TAP still sees the previous acknowledge high
@@ -320,4 +375,6 @@ Requests that meet
    * - beat or AHB-Lite transfer after ``rst_n`` falls and before the internal reset asserts
      - completed as usual
    * - AHB-Lite transfer in the first cycle after ``rst_n`` rises
-     - held in its data phase until the internal reset ends, then completed
+     - completed with OKAY in the reset; a write takes effect at the first edge after the reset ends, and the next data phase waits one cycle
+   * - AHB-Lite write issued while ``rst_n`` is low, or completed before the last edge of the internal reset
+     - completed with OKAY and discarded

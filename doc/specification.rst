@@ -435,9 +435,11 @@ stage. The internal reset therefore asserts two ``clk`` edges after ``rst_n``
 is first sampled low and ends two edges after ``rst_n`` rises. Every other
 ``clk`` register resets synchronously from it, so every one of them can be a
 scan flop, and the ports close with it: ``in_ready``, ``rs_valid`` and
-``oc_valid`` are low and ``ahb_hreadyout`` holds a captured transfer while it
-is asserted. Outside test mode no output of the ``clk`` domain changes except
-just after a rising edge of ``clk``. Every clock-gate enable is forced on while the
+``oc_valid`` are low while it is asserted. ``ahb_hreadyout`` stays high, and
+the write whose data phase ends at the last edge of the reset takes effect at
+the next edge (interface specification, section AHB-Lite). Outside test mode
+no output of the ``clk`` domain changes except just after a rising edge of
+``clk``. Every clock-gate enable is forced on while the
 internal reset is asserted (DR8).
 
 Until the internal reset asserts, the block works normally, and a transfer
@@ -584,13 +586,25 @@ Other long paths are registered or split where the tile schedule has room:
 - the first and last beats of a tile are registered before they reach the
   busy count, because ``in_valid`` and ``oc_ready`` arrive 470 ps into the
   cycle
+- the MBIST status flags are registered in the AHB-Lite block, as STATUS[0]
+  is, so every input of the read-data AND-OR is a register of that block
+- the same-cell flags of a beat are registered once for each lane at stage 5,
+  each copy holding the three flags that pair its lane with the others. The
+  four lanes' merges in the cell table lie apart on the die, and one register
+  driving all of them missed setup by 34.7 ps at SS on SLVT cells. A keep
+  attribute on the copies stops synthesis from merging them
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit f7b9c74, the last change under ``rtl/``. Its
-timing fixes answer the placed and routed reports of runs integ3 and route1,
-and no later report has called for an RTL change. The layout, the constraints
-and the testbench can still change. A later RTL change names the sign-off
-report, design-review finding or failing test that needs it. The outline at
-freeze is 333.94 x 208.71 um, with the twelve RAMs along the south edge.
+The RTL is frozen at commit 5372191, the last change under ``rtl/``. The
+first freeze was at commit f7b9c74, whose timing fixes answer the placed and
+routed reports of runs integ3 and route1. The one change since then answers
+the routed design of runs route3 and eco1 (design review, rows DR19 to DR23):
+the AHB-Lite outcome at reset, the registered BIST status, the per-lane copies
+of the same-cell flags, and the reset and Update-DR timing of the TAP's BIST
+request. It adds 64 flops (29,880 to 29,944 in synthesis) and keeps the
+outline fixed at the first freeze, 333.94 x 208.71 um, with the twelve RAMs
+along the south edge. The layout, the constraints and the testbench can still
+change. A later RTL change names the sign-off report, design-review finding or
+failing test that needs it.

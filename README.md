@@ -68,10 +68,16 @@ The next full run from the clock tree on carries both.
 
 ## RTL freeze
 
-The RTL is frozen at commit f7b9c74, the last change under `rtl/` (the
-specification, section "RTL freeze"). Layout, constraints and testbench can
-still change. A later RTL change names the sign-off report, design-review
-finding or failing test that needs it.
+The RTL is frozen at commit 5372191, the last change under `rtl/` (the
+specification, section "RTL freeze"). It is the one change after the first
+freeze at f7b9c74, made for the routed design of runs route3 and eco1: the
+AHB-Lite outcome at reset, the registered BIST status for output setup at
+`ahb_hrdata`, per-lane copies of the merge flags for setup into `mass6`, and
+the reset and Update-DR timing of the TAP's BIST request (design review, rows
+DR19 to DR23). Runs route3 and eco1 and every layout figure above are of
+f7b9c74, and no layout of 5372191 has been built yet. Layout, constraints and
+testbench can still change. A later RTL change names the sign-off report,
+design-review finding or failing test that needs it.
 
 ## Using the repository
 
@@ -120,8 +126,10 @@ Icarus Verilog and Python 3.
 - The size is about 3.6 times the estimate. The cell table and the dividers
   dominate (runs/trial-synthesis.rst).
 - Setup: after the ECO, 72 endpoints miss by up to 34.7 ps at SS, headed by
-  `merge_same` to `mass6` in the cell table, whose cells are SLVT already, so
-  they need sizing or a new placement (runs/eco-first-pass.rst).
+  `merge_same` to `mass6` in the cell table, whose cells are SLVT already
+  (runs/eco-first-pass.rst). The RTL of commit 5372191 gives each lane its
+  own copy of the merge flags and registers the BIST status before
+  `ahb_hrdata`, which only a layout from synthesis can measure.
 - Clock skew is 269 ps at SS against the own target of 75 ps on the routed
   database. The tree builder padded every branch towards the nested gates with
   its own delay model, which left the ungated registers, and the 433 port
@@ -144,13 +152,6 @@ Icarus Verilog and Python 3.
 
 ## Known weaknesses
 
-- The AHB-Lite address-phase register has no reset, as the specification
-  requires. A random power-up transfer with `ahb_hready` looped from
-  `ahb_hreadyout` would complete after reset.
-- The clk-side synchronizer of the TAP's BIST request has no reset, so a
-  four-state simulation that never pulses `tap_trst_n` sees it unknown.
-- The TAP's BIST request rises at the rising tck edge that leaves Update-DR,
-  not in Update-DR itself.
 - The four-state reset check elaborates the RTL with Yosys first, because
   Icarus Verilog does not read the RTL's packed-array parameters and
   concurrent assertions.
@@ -162,8 +163,11 @@ Icarus Verilog and Python 3.
   to about 34 um), which costs some of them up to 59 ps of slack.
 - 1,274 lockup latches (4.7% of the scan flops), because the lane, core and
   root clock groups are mixed in every strip.
-- Synthesis merges identical registers, so per-lane copies of the scatter
-  stall and the divisors cannot be written in flat RTL.
+- Synthesis merges identical registers unless they carry a keep attribute,
+  as the per-lane merge-flag copies do. The scatter stall and the divisors
+  still drive every lane from one register each.
+- The bench does not yet start the BIST through a deferred AHB-Lite write at
+  the end of a reset, nor hold a power-up write through a reset.
 - The kit's fast-corner SIMPLE RVT library names itself with another date
   (STA-1111), so a few fast-corner arcs do not match the slow-corner cells.
 - Two mutants survive, and no test written from the specification can catch
