@@ -167,7 +167,11 @@ Icarus Verilog and Python 3.
   as the per-lane merge-flag copies do. The scatter stall and the divisors
   still drive every lane from one register each.
 - The bench does not yet start the BIST through a deferred AHB-Lite write at
-  the end of a reset, nor hold a power-up write through a reset.
+  the end of a reset, nor hold a power-up write through a reset. Sign-off's
+  mutants on commit 5372191 (28 of 30, 19 of 20 in control) leave the
+  inverted MBIST_CTRL address compare of the deferred write alive for this
+  reason, which a deferred write of 1 to MBIST_CTRL and one of an odd value
+  to another register would catch.
 - The kit's fast-corner SIMPLE RVT library names itself with another date
   (STA-1111), so a few fast-corner arcs do not match the slow-corner cells.
 - Two mutants survive, and no test written from the specification can catch
