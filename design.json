@@ -73,17 +73,50 @@
     "seconds": 5,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=weights",
-      "+test=random",
-      "+test=edge",
-      "+test=ahb",
-      "+test=tap",
-      "+test=mbist_ahb",
-      "+test=mbist_tap",
-      "+test=resets",
-      "+test=sorted",
-      "+test=stall"
+      {
+        "name": "test=latency",
+        "plusargs": "+test=latency +verilator+rand+reset+2 +verilator+seed+2"
+      },
+      {
+        "name": "test=weights",
+        "plusargs": "+test=weights +verilator+rand+reset+2 +verilator+seed+3"
+      },
+      {
+        "name": "test=random",
+        "plusargs": "+test=random +verilator+rand+reset+2 +verilator+seed+4"
+      },
+      {
+        "name": "test=edge",
+        "plusargs": "+test=edge +verilator+rand+reset+2 +verilator+seed+5"
+      },
+      {
+        "name": "test=ahb",
+        "plusargs": "+test=ahb +verilator+rand+reset+2 +verilator+seed+6"
+      },
+      {
+        "name": "test=tap",
+        "plusargs": "+test=tap +verilator+rand+reset+2 +verilator+seed+7"
+      },
+      {
+        "name": "test=mbist_ahb",
+        "plusargs": "+test=mbist_ahb +verilator+rand+reset+2 +verilator+seed+8"
+      },
+      {
+        "name": "test=mbist_tap",
+        "plusargs": "+test=mbist_tap +verilator+rand+reset+2 +verilator+seed+9"
+      },
+      {
+        "name": "test=resets",
+        "plusargs": "+test=resets +verilator+rand+reset+2 +verilator+seed+10"
+      },
+      {
+        "name": "test=sorted",
+        "plusargs": "+test=sorted +verilator+rand+reset+2 +verilator+seed+11"
+      },
+      {
+        "name": "test=stall",
+        "plusargs": "+test=stall +verilator+rand+reset+2 +verilator+seed+12"
+      }
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,6 +15,7 @@ module dogpf_tb;
   localparam int LATENCY_LIMIT = 320;
   localparam int TILE_PERIOD = 256 + HEADER_BEATS;
   localparam int RESET_CYCLES = 3;
+  localparam int STATUS_READ_DELAY = 1;  // clk cycles from a BIST flag to MBIST_STATUS
   localparam int OC_HOLD_FIRST = 8;
   localparam int OC_HOLD_LAST = 300;
   localparam int HOLD_END_SHIFT = 16;
@@ -130,11 +131,18 @@ module dogpf_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // tck runs at 20 ns with a phase that never lines up with clk
+  // tck runs at 20 ns with a phase that never lines up with clk. A test may stop it low, as
+  // IEEE 1149.1 allows, and it then resumes on the same grid.
+  bit tck_stopped = 1'b0;
+
   initial begin
     tap_tck = 1'b0;
     #7.3;
-    forever #(TCK_PERIOD / 2.0) tap_tck = ~tap_tck;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      if (tap_tck || !tck_stopped)
+        tap_tck = ~tap_tck;
+    end
   end
 
   longint cycle = 0;
@@ -149,8 +157,10 @@ module dogpf_tb;
     #(period_ns / 4.0);
   endtask
 
+  // $realtime is read into a real first, because a cast of it in Verilator gives whole ns.
   function automatic bit at_falling_edge();
-    longint now_ps = longint'($realtime * 1000.0);
+    real now_ns = $realtime;
+    longint now_ps = longint'(now_ns * 1000.0);
     longint period_ps = longint'(period_ns * 1000.0);
     return clk === 1'b0 && now_ps % period_ps == 0;
   endfunction
@@ -192,6 +202,14 @@ module dogpf_tb;
     if (start_edges < 2)
       start_edges <= start_edges + 1;
   end
+
+  // The design's own assertions hold only once its reset has acted, so from a random start they
+  // stay off until then.
+  initial
+    $assertoff;
+
+  always @(posedge reset_acted)
+    $asserton;
 
   // BOOKKEEPING
   int  errors = 0;
@@ -592,6 +610,27 @@ module dogpf_tb;
     end
     if (judging && ahb_hresp !== 1'b0)
       fail("ahb_hresp is not OKAY");
+  end
+
+  // AHB-LITE THROUGH RESET
+  // From the edge that asserts the internal reset until the edge that releases it, every data phase
+  // ends at once with OKAY. This is judged from power-up on, random start included, so it does not
+  // wait for judging.
+  int reset_ready_misses = 0;
+  int wait_states = 0;
+
+  always @(negedge clk) begin
+    settle();
+    if (start_edges >= 2 && internal_reset_now() && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      reset_ready_misses++;
+      if (reset_ready_misses <= 8)
+        fail($sformatf("AHB-Lite during the internal reset: ahb_hreadyout %b, ahb_hresp %b (rst_n %b, %0d edges after its release)",
+                       ahb_hreadyout, ahb_hresp, rst_n, edges_since_release));
+      else
+        errors++;
+    end
+    if (ahb_hreadyout === 1'b0)
+      wait_states++;
   end
 
   // OUTPUT STREAM PROTOCOL
@@ -1007,31 +1046,80 @@ module dogpf_tb;
       @(posedge clk);
   endtask
 
+  // POWER-UP
+  // The AHB-Lite inputs start with a transfer on them, as a master that is itself coming out of
+  // reset may show, and keep it for the first two clk edges. The address register has then taken or
+  // held it by the time the internal reset asserts. The master is idle for the rest of the reset,
+  // which lasts the minimum length. tap_trst_n stays low past the clk-domain checks.
+  function automatic transfer_t power_up_transfer();
+    transfer_t item = transfer($urandom_range(3) != 0, 12'(4 * $urandom_range(7)), $urandom | 32'h1);
+    item.trans = $urandom_range(1) == 0 ? 2'b10 : 2'b11;
+    item.size = 3'($urandom_range(2));
+    return item;
+  endfunction
+
+  task automatic check_power_up(transfer_t bus);
+    logic [31:0] reset_values[8] = '{ID_VALUE, PREDICT_RESET, SEED_RESET, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    transfer_t items[$];
+    logic [31:0] read_data[$];
+    logic [31:0] samples[$];
+    longint found;
+    int errors_before = test_errors();
+    string what = $sformatf("power-up with a %0s of 0x%03h (data %08h) on the bus",
+                            bus.write ? "write" : "read", bus.address, bus.data);
+
+    for (int index = 0; index < 8; index++)
+      items.push_back(transfer(1'b0, 12'(4 * index)));
+    ahb_sequence(items, read_data);
+    foreach (read_data[index])
+      if (read_data[index] !== reset_values[index])
+        fail($sformatf("%s: register 0x%03h reads %08h, expected its reset value %08h", what,
+                       4 * index, read_data[index], reset_values[index]));
+
+    // a start would show as busy within a few cycles
+    ahb_watch(REG_MBIST_STATUS, 64, 32'h0, 32'h1, 1'b0, samples, found);
+    foreach (samples[index])
+      if (samples[index] !== 32'h0) begin
+        fail($sformatf("%s: MBIST_STATUS reads %08h, so a BIST run started", what, samples[index]));
+        break;
+      end
+    if (in_ready !== 1'b1)
+      fail($sformatf("%s: in_ready is low after the reset", what));
+    if (test_errors() == errors_before && reset_ready_misses == 0)
+      $display("power-up check passed: %s, rst_n of %0d cycles, every register at its reset value and no BIST run",
+               what, RESET_CYCLES);
+  endtask
+
   task automatic power_up();
+    transfer_t bus;
     rst_n = 1'b0;
     tap_trst_n = 1'b0;
     in_valid = 1'b0;
     in_data = '0;
     rs_ready = 1'b0;
     oc_ready = 1'b0;
-    ahb_hsel = 1'b0;
-    ahb_haddr = '0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'b010;
-    ahb_hwdata = '0;
+    bus = power_up_transfer();
+    ahb_hsel = bus.select;
+    ahb_haddr = bus.address;
+    ahb_htrans = bus.trans;
+    ahb_hwrite = bus.write;
+    ahb_hsize = bus.size;
+    ahb_hwdata = bus.data;
     tap_tms = 1'b1;
     tap_tdi = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     clear_tile_times();
-    repeat (8) @(posedge clk);
-    #(2.0 * TCK_PERIOD);
-    tap_trst_n = 1'b1;
-    @(negedge clk);
+    repeat (2) @(negedge clk);
+    ahb_idle();
+    repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     wait_internal_reset();
     judging = 1'b1;
+    check_power_up(bus);
+
+    @(negedge tap_tck);
+    tap_trst_n = 1'b1;
     tap_move(1'b0);
   endtask
 
@@ -1425,39 +1513,98 @@ module dogpf_tb;
     expect_register("CONFLICTS after two tiles", REG_CONFLICTS, tile_word(1, 3) + tile_word(2, 3));
     expect_register("TILES after three tiles", REG_TILES, tile_count);
 
-    // DR7: a transfer in each of the first cycles after rst_n rises
-    for (int offset = -1; offset <= 3; offset++) begin
-      logic [31:0] value = 32'h0000_3000 | (offset + 2);
-      logic [31:0] seed = 32'h7000_0000 | (offset + 2);
-      @(negedge clk);
-      rst_n = 1'b0;
-      repeat (3) @(negedge clk);
-      if (ahb_hreadyout !== 1'b1)
-        fail("ahb_hreadyout is not high while rst_n is low");
-      if (offset < 0) begin
-        fork
-          begin
-            ahb_write(REG_PREDICT, value);
-          end
-          begin
-            repeat (2) @(negedge clk);
-            rst_n = 1'b1;
-          end
-        join
-      end else begin
-        @(negedge clk);
-        rst_n = 1'b1;
-        repeat (offset) @(negedge clk);
-        ahb_write(REG_PREDICT, value);
-      end
-      ahb_write(REG_SEED, seed);
-      expect_register($sformatf("DR7 write %0d cycles after rst_n rises", offset + 1), REG_PREDICT,
-                      value);
-      expect_register($sformatf("DR7 second write %0d cycles after rst_n rises", offset + 1),
-                      REG_SEED, seed);
-    end
+    // DR7: transfers in each of the first four cycles after rst_n rises
+    for (int offset = 0; offset < 4; offset++)
+      writes_after_reset(offset);
+    for (int offset = 0; offset < 4; offset++)
+      bist_start_after_reset(offset);
     if (test_errors() == 0)
-      $display("DR7 check passed: writes in each of the first four cycles after rst_n rises read back");
+      $display("DR7 check passed: writes and BIST starts in each of the first four cycles after rst_n rises complete in order");
+  endtask
+
+  // rst_n of the minimum length with the master idle, rising at a falling edge of clk, and the
+  // given number of idle cycles after it
+  task automatic reset_idle_bus(int idle_cycles);
+    align();
+    ahb_idle();
+    rst_n = 1'b0;
+    stop_at_reset = 1'b1;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (idle_cycles) @(negedge clk);
+  endtask
+
+  // A write whose data phase ends in the last cycle of the internal reset is applied at the first
+  // edge after it, and the data phase then in progress waits one cycle.
+  task automatic writes_after_reset(int offset);
+    logic [31:0] first = 32'h0000_3100 | 32'(offset);
+    logic [31:0] second = 32'h0001_2200 | 32'(offset);
+    logic [31:0] seed = 32'h7000_0000 | 32'(offset);
+    transfer_t items[$];
+    logic [31:0] read_data[$];
+    int waits;
+    int errors_before = test_errors();
+    string what = $sformatf("DR7 transfers from cycle %0d after rst_n rises", offset + 1);
+
+    reset_idle_bus(offset);
+    items.push_back(transfer(1'b1, REG_PREDICT, first));
+    items.push_back(transfer(1'b0, REG_PREDICT));
+    items.push_back(transfer(1'b1, REG_SEED, seed));
+    items.push_back(transfer(1'b1, REG_PREDICT, second));
+    items.push_back(transfer(1'b0, REG_PREDICT));
+    items.push_back(transfer(1'b0, REG_SEED));
+    waits = wait_states;
+    ahb_sequence(items, read_data);
+    waits = wait_states - waits;
+
+    if (read_data[1] !== (first & PREDICT_MASK))
+      fail($sformatf("%s: PREDICT read right after its write returns %08h, expected %08h", what,
+                     read_data[1], first & PREDICT_MASK));
+    if (read_data[4] !== (second & PREDICT_MASK))
+      fail($sformatf("%s: PREDICT after its second write returns %08h, expected %08h", what,
+                     read_data[4], second & PREDICT_MASK));
+    if (read_data[5] !== seed)
+      fail($sformatf("%s: SEED returns %08h, expected %08h", what, read_data[5], seed));
+    if (waits > (offset == 0 ? 1 : 0))
+      fail($sformatf("%s: %0d wait states, at most %0d allowed", what, waits, offset == 0 ? 1 : 0));
+    if (test_errors() == errors_before)
+      $display("%s: check passed, writes applied in order, reads return the new values, wait states %0d",
+               what, waits);
+  endtask
+
+  // A start must give exactly one run. A start taken twice would be refused the second time, so
+  // refused must stay 0, and the run that is let finish must not be followed by another.
+  task automatic bist_start_after_reset(int offset);
+    logic [31:0] samples[$];
+    logic [31:0] after[$];
+    longint found;
+    int errors_before = test_errors();
+    string what = $sformatf("DR7 BIST start in cycle %0d after rst_n rises", offset + 1);
+
+    reset_idle_bus(offset);
+    ahb_write(REG_MBIST_CTRL, 32'h1);
+    ahb_watch(REG_MBIST_STATUS, 32, 32'h0, 32'h1, 1'b0, samples, found);
+    if (offset == 0) begin
+      ahb_watch(REG_MBIST_STATUS, 4000, MBIST_DONE, MBIST_DONE, 1'b1, after, found);
+      foreach (after[index])
+        samples.push_back(after[index]);
+      ahb_watch(REG_MBIST_STATUS, 300, 32'h0, 32'h1, 1'b0, after, found);
+      foreach (after[index])
+        samples.push_back(after[index]);
+      if (samples[$] !== MBIST_DONE)
+        fail($sformatf("%s: MBIST_STATUS %08h after the run, expected %08h", what, samples[$], MBIST_DONE));
+    end else if ((samples[$] & MBIST_BUSY) == 0) begin
+      fail($sformatf("%s: BIST not busy %0d cycles after the start", what, samples.size()));
+    end
+    if (rising_count(samples, MBIST_BUSY) != 1)
+      fail($sformatf("%s: %0d runs", what, rising_count(samples, MBIST_BUSY)));
+    foreach (samples[index])
+      if ((samples[index] & MBIST_REFUSED) != 0) begin
+        fail($sformatf("%s: MBIST_STATUS %08h, a second start was refused", what, samples[index]));
+        break;
+      end
+    if (test_errors() == errors_before)
+      $display("%s: check passed, one run%0s", what, offset == 0 ? ", completed and not repeated" : "");
   endtask
 
   // RUN: TAP
@@ -1548,6 +1695,51 @@ module dogpf_tb;
     expect_register("after TAP traffic", REG_MBIST_STATUS, 32'h0);
     if (in_ready !== 1'b1)
       fail("in_ready is low after TAP traffic");
+
+    tap_update_timing();
+  endtask
+
+  // IEEE 1149.1 updates a data register's parallel output on the falling edge of tck in Update-DR.
+  // tck is stopped low first in Exit1-DR, where the request must not rise yet, and then in Update-DR,
+  // where the run must start without another tck edge.
+  task automatic tap_update_timing();
+    logic [31:0] samples[$];
+    longint found;
+    longint update_cycle;
+    bit tdo;
+    int errors_before = test_errors();
+
+    tap_instruction(IR_MBIST_CTRL);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_clock(1'b1, 1'b1, tdo);
+    tck_stopped = 1'b1;
+    ahb_watch(REG_MBIST_STATUS, 64, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
+    if (found >= 0)
+      fail("MBIST_CTRL: a run started with tck stopped in Exit1-DR");
+
+    // tms is still high, so the edge that resumes tck enters Update-DR
+    tck_stopped = 1'b0;
+    @(posedge tap_tck);
+    tck_stopped = 1'b1;
+    @(negedge tap_tck);
+    update_cycle = cycle;
+    ahb_watch(REG_MBIST_STATUS, 64, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
+    if (found < 0)
+      fail("MBIST_CTRL: no run within 64 clk cycles of the falling tck edge in Update-DR, with tck stopped there");
+    else
+      $display("MBIST_CTRL: busy reads back %0d clk cycles after the falling tck edge in Update-DR",
+               found - update_cycle);
+    tap_tms = 1'b0;
+    tck_stopped = 1'b0;
+    @(posedge tap_tck);
+
+    ahb_watch(REG_MBIST_STATUS, 4000, MBIST_DONE, MBIST_DONE, 1'b1, samples, found);
+    if (found < 0 || samples[$] !== MBIST_DONE)
+      fail($sformatf("MBIST_CTRL: the run started in Update-DR ends with MBIST_STATUS %08h", samples[$]));
+    if (test_errors() == errors_before)
+      $display("TAP Update-DR check passed: the BIST request rises in Update-DR and not before, one run follows");
   endtask
 
   // RUN: MEMORY BIST
@@ -1591,10 +1783,53 @@ module dogpf_tb;
     dogpf_tb_pkg::fault_on = 1'b1;
   endtask
 
+  // MBIST_STATUS is a register of the register block, so a read shows a change of the BIST's flags
+  // one cycle after it. A start written in one data phase must read busy from the second read after
+  // it on, and a start while busy must read refused there. The first read may show either value.
+  task automatic mbist_status_latency();
+    transfer_t items[$];
+    logic [31:0] read_data[$];
+    logic [31:0] samples[$];
+    longint found;
+    bit busy_seen = 1'b0;
+    int errors_before = test_errors();
+
+    items.push_back(transfer(1'b1, REG_MBIST_CTRL, 32'h1));
+    for (int index = 0; index < 3; index++)
+      items.push_back(transfer(1'b0, REG_MBIST_STATUS));
+    items.push_back(transfer(1'b1, REG_MBIST_CTRL, 32'h1));
+    for (int index = 0; index < 3; index++)
+      items.push_back(transfer(1'b0, REG_MBIST_STATUS));
+    ahb_sequence(items, read_data);
+    for (int index = 1 + STATUS_READ_DELAY; index < 4; index++)
+      if (read_data[index] !== MBIST_BUSY)
+        fail($sformatf("MBIST_STATUS read %0d after the start write reads %08h, expected %08h", index,
+                       read_data[index], MBIST_BUSY));
+    for (int index = 5 + STATUS_READ_DELAY; index < 8; index++)
+      if (read_data[index] !== (MBIST_BUSY | MBIST_REFUSED))
+        fail($sformatf("MBIST_STATUS read %0d after a start while busy reads %08h, expected %08h",
+                       index - 4, read_data[index], MBIST_BUSY | MBIST_REFUSED));
+
+    // busy falls in the read in which done rises
+    ahb_watch(REG_MBIST_STATUS, 4000, MBIST_DONE, MBIST_DONE, 1'b1, samples, found);
+    foreach (samples[index]) begin
+      logic [31:0] flags = samples[index] & (MBIST_BUSY | MBIST_DONE);
+      if (flags != MBIST_BUSY && samples[index] !== (MBIST_DONE | MBIST_REFUSED)) begin
+        fail($sformatf("MBIST_STATUS reads %08h %0d cycles before the end of the run", samples[index],
+                       samples.size() - 1 - index));
+        break;
+      end
+    end
+    if (test_errors() == errors_before)
+      $display("MBIST_STATUS check passed: busy and refused read back from the read %0d after the start, busy and done change together",
+               1 + STATUS_READ_DELAY);
+  endtask
+
   task automatic run_mbist_ahb();
     load_case("basic");
     power_up();
 
+    mbist_status_latency();
     mbist_via_ahb("clean macros", 12'h000, 1'b1);
     plant_fault("u_ram_s2_1", 8'h5A, 17, 1'b1);
     mbist_via_ahb("stuck-at-1 in u_ram_s2_1", 12'h200, 1'b1);
