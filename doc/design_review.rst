@@ -172,18 +172,22 @@ one RTL change after freeze.
        edge is kept in a deferred-write register, loaded at every edge of the
        reset, and takes effect at the next edge, and a data phase that meets
        it waits one cycle. DR7's writes still complete.
-     - bench ``test=ahb`` (a write issued before ``rst_n`` rises is
-       discarded, writes in each of the first four cycles after it read
-       back); a deferred BIST start and a power-up write are not yet in the
-       bench
+     - bench, every run (a transfer on the bus for the first two edges and a
+       3-cycle ``rst_n``, then every register at its reset value and no BIST
+       run, eleven runs from random starts; ``ahb_hreadyout`` high and OKAY in
+       every cycle of the internal reset); ``test=ahb`` (a write issued before
+       ``rst_n`` rises is discarded, writes and reads from each of the first
+       four cycles after it apply in order with one wait state in the first,
+       and a BIST start in each of those cycles gives one run)
    * - DR20
      - Output setup at ``ahb_hrdata`` missed by 13.2 ps at SS on run eco1,
        from ``u_mbist.busy`` straight into the read-data select.
      - moderate
      - The MBIST status flags are registered in the AHB-Lite block, and
        MBIST_STATUS reads one cycle late.
-     - bench ``test=mbist_ahb``; sign-off slack on the next layout from
-       synthesis
+     - bench ``test=mbist_ahb`` (the read right after a start shows busy 0
+       and the next busy 1, refused likewise, busy and done change in one
+       read); sign-off slack on the next layout from synthesis
    * - DR21
      - Setup from ``merge_same`` to ``mass6`` in the cell table missed by
        34.7 ps at SS on SLVT cells, because one register fanned out to the
@@ -201,10 +205,16 @@ one RTL change after freeze.
      - Its stages and the seen flag reset synchronously to 1 with the
        internal reset, so the acknowledge is high during the reset and a
        pending request never starts a run after it.
-     - four-state reset check; bench ``test=resets``
+     - bench ``test=resets`` (``rst_n`` in each cycle of a TAP request) and
+       the random starts. The four-state reset check cannot show the failing
+       case: without a ``tap_trst_n`` pulse the TAP's test mode, which selects
+       the ``clk`` domain's reset, is unknown as well, so every ``clk``-domain
+       output is unknown with or without the fix.
    * - DR23
      - The TAP's BIST request rose at the ``tck`` edge that left Update-DR,
        not in Update-DR as IEEE 1149.1 updates a data register.
      - minor
      - The request flop updates on the falling edge of ``tck`` in Update-DR.
-     - bench ``test=tap``, ``test=mbist_tap``
+     - bench ``test=tap`` (with ``tck`` stopped in Exit1-DR no run starts,
+       with ``tck`` stopped after the falling edge in Update-DR a run starts),
+       ``test=mbist_tap``

@@ -1514,6 +1514,7 @@ module dogpf_tb;
     expect_register("TILES after three tiles", REG_TILES, tile_count);
 
     // DR7: transfers in each of the first four cycles after rst_n rises
+    write_before_release();
     for (int offset = 0; offset < 4; offset++)
       writes_after_reset(offset);
     for (int offset = 0; offset < 4; offset++)
@@ -1534,7 +1535,27 @@ module dogpf_tb;
     repeat (idle_cycles) @(negedge clk);
   endtask
 
-  // A write whose data phase ends in the last cycle of the internal reset is applied at the first
+  // A write issued while rst_n is still low completes in the reset and is discarded.
+  task automatic write_before_release();
+    int errors_before = test_errors();
+    align();
+    ahb_idle();
+    rst_n = 1'b0;
+    stop_at_reset = 1'b1;
+    repeat (RESET_CYCLES - 1) @(negedge clk);
+    fork
+      ahb_write(REG_PREDICT, 32'h0000_3155);
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    expect_register("DR7 write issued before rst_n rises", REG_PREDICT, PREDICT_RESET);
+    if (test_errors() == errors_before)
+      $display("DR7 write issued before rst_n rises: check passed, completed in the reset and discarded");
+  endtask
+
+  // A write whose data phase ends at the last edge of the internal reset is applied at the first
   // edge after it, and the data phase then in progress waits one cycle.
   task automatic writes_after_reset(int offset);
     logic [31:0] first = 32'h0000_3100 | 32'(offset);
@@ -1565,8 +1586,8 @@ module dogpf_tb;
                      read_data[4], second & PREDICT_MASK));
     if (read_data[5] !== seed)
       fail($sformatf("%s: SEED returns %08h, expected %08h", what, read_data[5], seed));
-    if (waits > (offset == 0 ? 1 : 0))
-      fail($sformatf("%s: %0d wait states, at most %0d allowed", what, waits, offset == 0 ? 1 : 0));
+    if (waits != (offset == 0 ? 1 : 0))
+      fail($sformatf("%s: %0d wait states, expected %0d", what, waits, offset == 0 ? 1 : 0));
     if (test_errors() == errors_before)
       $display("%s: check passed, writes applied in order, reads return the new values, wait states %0d",
                what, waits);
@@ -1783,9 +1804,9 @@ module dogpf_tb;
     dogpf_tb_pkg::fault_on = 1'b1;
   endtask
 
-  // MBIST_STATUS is a register of the register block, so a read shows a change of the BIST's flags
-  // one cycle after it. A start written in one data phase must read busy from the second read after
-  // it on, and a start while busy must read refused there. The first read may show either value.
+  // A read of MBIST_STATUS returns the BIST's flags as they were one cycle before its data phase.
+  // The read right after a start write shows busy 0 and the next one busy 1, and refused follows a
+  // start while busy in the same way.
   task automatic mbist_status_latency();
     transfer_t items[$];
     logic [31:0] read_data[$];
@@ -1801,14 +1822,18 @@ module dogpf_tb;
     for (int index = 0; index < 3; index++)
       items.push_back(transfer(1'b0, REG_MBIST_STATUS));
     ahb_sequence(items, read_data);
-    for (int index = 1 + STATUS_READ_DELAY; index < 4; index++)
-      if (read_data[index] !== MBIST_BUSY)
+    for (int index = 1; index < 4; index++) begin
+      logic [31:0] expected = index < 1 + STATUS_READ_DELAY ? 32'h0 : MBIST_BUSY;
+      if (read_data[index] !== expected)
         fail($sformatf("MBIST_STATUS read %0d after the start write reads %08h, expected %08h", index,
-                       read_data[index], MBIST_BUSY));
-    for (int index = 5 + STATUS_READ_DELAY; index < 8; index++)
-      if (read_data[index] !== (MBIST_BUSY | MBIST_REFUSED))
+                       read_data[index], expected));
+    end
+    for (int index = 5; index < 8; index++) begin
+      logic [31:0] expected = index < 5 + STATUS_READ_DELAY ? MBIST_BUSY : MBIST_BUSY | MBIST_REFUSED;
+      if (read_data[index] !== expected)
         fail($sformatf("MBIST_STATUS read %0d after a start while busy reads %08h, expected %08h",
-                       index - 4, read_data[index], MBIST_BUSY | MBIST_REFUSED));
+                       index - 4, read_data[index], expected));
+    end
 
     // busy falls in the read in which done rises
     ahb_watch(REG_MBIST_STATUS, 4000, MBIST_DONE, MBIST_DONE, 1'b1, samples, found);
@@ -1821,7 +1846,7 @@ module dogpf_tb;
       end
     end
     if (test_errors() == errors_before)
-      $display("MBIST_STATUS check passed: busy and refused read back from the read %0d after the start, busy and done change together",
+      $display("MBIST_STATUS check passed: busy and refused read back from the read %0d after the start on, busy and done change together",
                1 + STATUS_READ_DELAY);
   endtask
 

@@ -166,8 +166,9 @@ Icarus Verilog and Python 3.
 - Synthesis merges identical registers unless they carry a keep attribute,
   as the per-lane merge-flag copies do. The scatter stall and the divisors
   still drive every lane from one register each.
-- The bench does not yet start the BIST through a deferred AHB-Lite write at
-  the end of a reset, nor hold a power-up write through a reset.
+- A four-state simulation cannot show the `clk`-side request synchronizer
+  known after `rst_n` alone (DR22), because without `tap_trst_n` the TAP's
+  test mode, and with it the `clk` domain's reset, is unknown too.
 - The kit's fast-corner SIMPLE RVT library names itself with another date
   (STA-1111), so a few fast-corner arcs do not match the slow-corner cells.
 - Two mutants survive, and no test written from the specification can catch
