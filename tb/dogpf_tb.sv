@@ -1556,9 +1556,10 @@ module dogpf_tb;
   endtask
 
   // A write whose data phase ends at the last edge of the internal reset is applied at the first
-  // edge after it, and the data phase then in progress waits one cycle.
+  // edge after it, and the data phase then in progress waits one cycle. The first write carries
+  // bit 0 set, so a deferred write that is taken for a BIST start shows in MBIST_STATUS.
   task automatic writes_after_reset(int offset);
-    logic [31:0] first = 32'h0000_3100 | 32'(offset);
+    logic [31:0] first = 32'h0000_3101 | 32'(offset << 1);
     logic [31:0] second = 32'h0001_2200 | 32'(offset);
     logic [31:0] seed = 32'h7000_0000 | 32'(offset);
     transfer_t items[$];
@@ -1574,6 +1575,7 @@ module dogpf_tb;
     items.push_back(transfer(1'b1, REG_PREDICT, second));
     items.push_back(transfer(1'b0, REG_PREDICT));
     items.push_back(transfer(1'b0, REG_SEED));
+    items.push_back(transfer(1'b0, REG_MBIST_STATUS));
     waits = wait_states;
     ahb_sequence(items, read_data);
     waits = wait_states - waits;
@@ -1586,6 +1588,8 @@ module dogpf_tb;
                      read_data[4], second & PREDICT_MASK));
     if (read_data[5] !== seed)
       fail($sformatf("%s: SEED returns %08h, expected %08h", what, read_data[5], seed));
+    if (read_data[6] !== 32'h0)
+      fail($sformatf("%s: MBIST_STATUS reads %08h after writes to PREDICT and SEED", what, read_data[6]));
     if (waits != (offset == 0 ? 1 : 0))
       fail($sformatf("%s: %0d wait states, expected %0d", what, waits, offset == 0 ? 1 : 0));
     if (test_errors() == errors_before)
