@@ -34,7 +34,9 @@ ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_gating.tcl design.json
+# design.json gives synthesis only its file list, whose files are digested themselves, so a change
+# of the testbench's entries there leaves synthesis alone.
+SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_gating.tcl
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl
 PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl flow/clock_regions.tcl
 CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
