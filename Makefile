@@ -240,19 +240,106 @@ mbist-tap-fault: mbist-tap
 	grep -q "^FAIL macro $(MBIST_FAULT) " $(MBIST_DIR)/mbist_fault.log
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own, because with both corners loaded the fast
-# view takes the slow corner's clock-to-output and hides hold misses at the next level.
-VIEWS := $(CURDIR)/build/views
+# Every view comes from the database that sign-off reads, the ECO variant, and is read back by the
+# tool that will use it. Each timing model is written in a session of its own, because with both
+# corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at
+# the next level. Sign-off extracts once and times SS, TT and FF on that one SPEF.
+VIEWS         := $(CURDIR)/build/views
+VIEWS_CORES   ?= 4
+VIEWS_MODELS  := func_SS func_TT func_FF shift_SS shift_FF
+VIEWS_MODES   := func shift capture mbist tap
+VIEWS_SDC     := $(addprefix $(VIEWS)/constraints/,$(notdir $(filter-out %_flow.sdc,$(SDC_FILES))))
+VIEWS_FILES   := $(VIEWS)/dogpf.gds $(VIEWS)/dogpf.lef $(VIEWS)/dogpf.v $(VIEWS)/dogpf_physical.v \
+	$(VIEWS)/dogpf.spef $(VIEWS_MODELS:%=$(VIEWS)/dogpf_%.lib) $(VIEWS_SDC) $(VIEWS)/dogpf.chains
+VIEWS_LOGS    := $(addprefix $(LOGS)/views_,chains.log check_layout.log check_gds.log \
+	$(VIEWS_MODELS:%=check_%.log) $(VIEWS_MODES:%=check_sdc_%.log))
+VIEWS_RUN      = $(LAYOUT_ORFS) NUM_CORES=$(VIEWS_CORES) run VIEWS_DIR=$(VIEWS)
 
-views: $(ECO)/6_final.gds final-chains
-	$(LAYOUT_ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
-	$(LAYOUT_ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	mkdir -p $(VIEWS)
-	cp $(ECO)/6_final.gds $(VIEWS)/dogpf.gds
-	cp $(ECO)/6_final.v $(VIEWS)/dogpf.v
-	cp $(ECO)/6_final.spef $(VIEWS)/dogpf.spef
-	cp $(ECO)/dogpf.lef $(ECO)/dogpf_fast.lib $(ECO)/dogpf_slow.lib $(VIEWS)/
-	cp constraints/dogpf_*.sdc build/scan/dogpf.chains $(VIEWS)/
+.PHONY: views-check-layout views-check-gds views-check-liberty views-check-sdc views-fault
+
+views: $(VIEWS_FILES) views-check-layout views-check-gds views-check-liberty views-check-sdc
+	grep -h -E "^(PASS|FAIL|NOTE|BUDGET|VIEWS|SCAN) " $(VIEWS_LOGS) > $(VIEWS)/readback.txt
+	cat $(VIEWS)/readback.txt
+
+$(VIEWS)/dogpf.gds: $(ECO)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# do-finish extracts the final database into 6_final.spef beside it.
+$(VIEWS)/dogpf.spef: $(ECO)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(ECO)/6_final.spef $@
+
+$(VIEWS)/dogpf.lef $(VIEWS)/dogpf.v $(VIEWS)/dogpf_physical.v &: $(ECO)/6_final.odb scripts/views_layout.tcl
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_layout.tcl VIEWS_ODB=$< RUN_LOG_NAME_STEM=views_layout
+
+$(VIEWS)/dogpf_%.lib: $(ECO)/6_final.odb $(VIEWS)/dogpf.spef scripts/views_timing.tcl $(SDC_FILES)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl VIEWS_ODB=$< VIEWS_SPEF=$(VIEWS)/dogpf.spef \
+		VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) RUN_LOG_NAME_STEM=views_$*
+
+$(VIEWS)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS)/dogpf.chains: $(ECO)/6_final.odb scripts/scan_chains.tcl
+	@mkdir -p $(VIEWS)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl CHAIN_ODB=$< CHAIN_FILE=$@ RUN_LOG_NAME_STEM=views_chains
+	grep -q "^SCAN CHAIN CHECK PASSED" $(LOGS)/views_chains.log
+
+# READ-BACK
+views-check-layout: $(VIEWS)/dogpf.lef $(VIEWS)/dogpf.v $(VIEWS)/dogpf_physical.v
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_layout.tcl RUN_LOG_NAME_STEM=views_check_layout
+	grep -q "^VIEWS LAYOUT PASSED" $(LOGS)/views_check_layout.log
+
+views-check-gds: $(VIEWS)/dogpf.gds $(VIEWS)/dogpf.lef
+	@mkdir -p $(LOGS)
+	$${PYTHON_EXE:-python3} scripts/views_check_gds.py $(VIEWS)/dogpf.gds $(VIEWS)/dogpf.lef > $(LOGS)/views_check_gds.log; \
+		status=$$?; cat $(LOGS)/views_check_gds.log; exit $$status
+
+views-check-liberty: $(VIEWS_MODELS:%=$(VIEWS)/dogpf_%.lib) $(VIEWS)/dogpf.v $(VIEWS_SDC)
+	for model in $(VIEWS_MODELS); do \
+		$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_liberty.tcl VIEWS_LIBERTY=$(VIEWS)/dogpf_$$model.lib \
+			VIEWS_MODE=$${model%_*} VIEWS_NETLIST=$(VIEWS)/dogpf.v VIEWS_CONSTRAINTS=$(VIEWS)/constraints \
+			VIEWS_SCRATCH=$(VIEWS)/scratch/$$model RUN_LOG_NAME_STEM=views_check_$$model || exit 1; \
+		grep -q "^VIEWS LIBERTY PASSED" $(LOGS)/views_check_$$model.log || exit 1; \
+	done
+
+views-check-sdc: $(VIEWS)/dogpf.v $(VIEWS_SDC)
+	for mode in $(VIEWS_MODES); do \
+		$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_sdc.tcl VIEWS_MODE=$$mode VIEWS_NETLIST=$(VIEWS)/dogpf.v \
+			VIEWS_CONSTRAINTS=$(VIEWS)/constraints VIEWS_FLOW_SDC=$(CURDIR)/constraints/dogpf_flow.sdc \
+			RUN_LOG_NAME_STEM=views_check_sdc_$$mode || exit 1; \
+		grep -q "^VIEWS SDC PASSED" $(LOGS)/views_check_sdc_$$mode.log || exit 1; \
+	done
+
+# views-fault spoils a copy of one view for each read-back and passes only if every read-back then
+# fails: the M3 obstruction left out, the outline one micron wider, the model's mean clock arrival
+# left out, and the func constraints with a misspelt pin and a flow-only exception.
+VIEWS_FAULT := $(VIEWS)/fault
+
+views-fault: $(VIEWS_FILES)
+	rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)/constraints
+	ln -s $(VIEWS)/dogpf.v $(VIEWS)/dogpf_physical.v $(VIEWS_FAULT)/
+	awk '/^    LAYER M3 ;/ { skip = 1; next } skip { skip = 0; next } { print }' $(VIEWS)/dogpf.lef > $(VIEWS_FAULT)/dogpf.lef
+	! $(VIEWS_RUN) VIEWS_DIR=$(VIEWS_FAULT) RUN_SCRIPT=$(CURDIR)/scripts/views_check_layout.tcl RUN_LOG_NAME_STEM=views_fault_layout
+	grep -q "^FAIL  obstructions" $(LOGS)/views_fault_layout.log
+	sed 's/^\( *SIZE \)333\.936/\1334.936/' $(VIEWS)/dogpf.lef > $(VIEWS_FAULT)/wider.lef
+	! $${PYTHON_EXE:-python3} scripts/views_check_gds.py $(VIEWS)/dogpf.gds $(VIEWS_FAULT)/wider.lef > $(LOGS)/views_fault_gds.log
+	grep -q "^FAIL  outline" $(LOGS)/views_fault_gds.log
+	sed 's/ Mean register clock arrival[^"]*//' $(VIEWS)/dogpf_func_SS.lib > $(VIEWS_FAULT)/dogpf_func_SS.lib
+	! $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_liberty.tcl VIEWS_LIBERTY=$(VIEWS_FAULT)/dogpf_func_SS.lib \
+		VIEWS_MODE=func VIEWS_NETLIST=$(VIEWS)/dogpf.v VIEWS_CONSTRAINTS=$(VIEWS)/constraints \
+		VIEWS_SCRATCH=$(VIEWS_FAULT)/scratch RUN_LOG_NAME_STEM=views_fault_liberty
+	grep -q "^FAIL  insertion" $(LOGS)/views_fault_liberty.log
+	cp $(VIEWS_SDC) $(VIEWS_FAULT)/constraints/
+	sed -i 's/u_test_mode\.u_cell/u_test_mode.u_cel/; $$a set_multicycle_path -setup 10 -from [get_ports scan_en]' \
+		$(VIEWS_FAULT)/constraints/dogpf_func.sdc
+	! $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_sdc.tcl VIEWS_MODE=func VIEWS_NETLIST=$(VIEWS)/dogpf.v \
+		VIEWS_CONSTRAINTS=$(VIEWS_FAULT)/constraints VIEWS_FLOW_SDC=$(CURDIR)/constraints/dogpf_flow.sdc \
+		RUN_LOG_NAME_STEM=views_fault_sdc
+	grep -q "^FAIL  flow-only" $(LOGS)/views_fault_sdc.log
+	grep -q "^FAIL  read" $(LOGS)/views_fault_sdc.log
+	grep -h "^FAIL" $(LOGS)/views_fault_*.log
 
 # IR ESTIMATE
 # ir-grid reads IR_ODB, a placed database of any run, and replaces its grid and bump pins with those
