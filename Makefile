@@ -341,6 +341,16 @@ views-fault: $(VIEWS_FILES)
 	grep -q "^FAIL  read" $(LOGS)/views_fault_sdc.log
 	grep -h "^FAIL" $(LOGS)/views_fault_*.log
 
+# DROP MAP
+# The map of runs/ir-drop.png is drawn from the drop analysis of a complete sign-off run.
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff
+
+.PHONY: ir-map
+
+ir-map:
+	$${PYTHON_EXE:-python3} scripts/ir_map.py $(SIGNOFF_OUT)/ir signoff/dogpf.power.toml $(SIGNOFF_OUT)/layout/final.def \
+		runs/ir-drop.png
+
 # IR ESTIMATE
 # ir-grid reads IR_ODB, a placed database of any run, and replaces its grid and bump pins with those
 # of flow/pdn.tcl and flow/bumps.tcl before the estimate, so that a grid change is judged without a
