@@ -1,0 +1,321 @@
+=============================
+dogpf integration notes
+=============================
+
+``dogpf`` is the particle filter of the dynamic occupancy grid, hardened flat
+in ASAP7 with its 12 SRAM macros. It takes tiles on a 256-bit stream at its
+west edge, sends resampled particles and cell occupancy from its east edge,
+and is controlled over AHB-Lite on the fabric clock ``clk`` at 1.066 GHz. Scan
+and memory BIST are reached through its own IEEE 1149.1 TAP. The ports,
+registers and stream rules are in the interface specification, and the TAP
+instructions in the TAP instruction set.
+
+These notes give what the SoC needs to place, connect, time and test the
+block. Every figure is taken from the hand-off views of run eco1 (commit
+39ed619, the threshold-voltage ECO of run route3) or from that run's complete
+sign-off, unless another run is named. The block is not signed off (see
+Known limitations).
+
+Hand-off views
+==============
+
+``make views`` writes every view into ``build/views`` from the ECO variant of
+the final database, the one that sign-off reads, and reads each one back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - read back by
+   * - ``dogpf.gds``
+     - layout, stream of the final database
+     - KLayout: one top cell ``dogpf``, bounding box equal to the outline, 46
+       layers drawn
+   * - ``dogpf.lef``
+     - abstract: pins as placed, VDD and VSS on every M8 and M9 strap,
+       obstructions on M1 to M9
+     - OpenROAD: pin count against the netlist, supply layers, obstructions
+       covering the outline
+   * - ``dogpf.v``
+     - routed netlist without taps, fill and decap, for simulation and timing
+     - OpenSTA, linked with the SS libraries
+   * - ``dogpf_physical.v``
+     - routed netlist with every instance and its VDD and VSS pins
+     - OpenROAD, linked against the kit's LEF, every supply pin on its net
+   * - ``dogpf.spef``
+     - parasitics of the final database, the platform's extraction rules
+     - OpenSTA, every loaded net annotated
+   * - ``dogpf_func_SS.lib``, ``dogpf_func_TT.lib``, ``dogpf_func_FF.lib``
+     - timing models in functional mode
+     - OpenSTA, with the block as a black box in a wrapper netlist
+   * - ``dogpf_shift_SS.lib``, ``dogpf_shift_FF.lib``
+     - timing models in scan shift
+     - as above
+   * - ``constraints/``
+     - the five mode SDCs with the clock and port files that they source
+     - OpenSTA on ``dogpf.v``, each mode alone
+   * - ``dogpf.chains``
+     - scan chain definition
+     - the chain check, which traces every chain in the final database
+   * - ``readback.txt``
+     - every read-back line of the last ``make views``
+     -
+
+Sign-off's LVS compares the GDS with the connectivity of the database itself,
+every pin of every instance with the supplies, so ``dogpf_physical.v`` is the
+netlist that it compared. Sign-off extracts the layout once with the platform's
+rules and times SS, TT and FF on that one SPEF. The flow's extraction in
+``dogpf.spef`` is the same file apart from its date line (compared on run
+eco1).
+
+Placement
+=========
+
+The outline is 333.936 x 208.710 um (1.600:1), long axis west to east, and the
+12 RAMs stand along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - position (um from the south-west corner)
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_data[255:0]``
+     - M4, M6
+     - y 88.4 to 206.5
+   * - east
+     - ``rs_valid``, ``rs_ready``, ``rs_data[255:0]``
+     - M4, M6
+     - y 88.4 to 206.5
+   * - east
+     - ``oc_valid``, ``oc_ready``, ``oc_data[63:0]``
+     - M4, M6
+     - y 6.8 to 85.6
+   * - north
+     - AHB-Lite
+     - M5
+     - x 94.9 to 160.0
+   * - north
+     - ``scan_en``, ``clk``, ``rst_n``
+     - M7
+     - x 164.9, 167.0, 169.0
+   * - north
+     - TAP
+     - M5
+     - x 174.9 to 185.4
+   * - north
+     - ``scan_in[k]``, ``scan_out[k]``
+     - M7
+     - one pair above each sixteenth of the core, x 12.0 to 322.0
+
+Every signal pin is a 0.24 um stub of the layer's minimum width at the die
+edge. The abstract obstructs M1 to M7 over the whole outline, so the SoC
+routes no signal across the block, and leaves only the supply straps open on
+M8 and M9.
+
+Power
+=====
+
+The block has one supply, VDD at 0.63 V at the SS corner, and VSS. Its mesh on
+M8 and M9 is made of 1.6 um straps that repeat every 50/9 um for each net, and
+every strap is a supply pin in the abstract. The bumps are 20 um pads on a
+50 um pitch for each rail. VDD pads are centred at x = 16.97 + 50i um
+(i = 0 to 6) and y = 10, 60, 110 and 160 um. VSS pads are offset by 25 um in
+both axes, at x = 41.97 + 50i um (i = 0 to 5) and y = 35, 85, 135 and 185 um.
+The SoC's bump map must put a pad of the same net on each of these sites.
+
+At full rate the block takes 159.9 mW at SS (sign-off's power on the sustained
+workload, 72.3 mW of it in the RAMs with their estimates). Its static drop is
+1.08% on VDD and 0.91% on VSS at that power. The block keeps 1.5% of the 3%
+that the specification allows at 1.25 times this power, and the SoC may add
+1.5% above the M9 pins (Static IR drop of run eco1, section Share of the SoC).
+
+Clocks and timing
+=================
+
+``clk`` is the fabric clock, 938 ps, and ``tap_tck`` the TAP clock, 20 ns and
+asynchronous to ``clk``. In scan shift ``clk`` runs at 10 ns.
+
+The timing models hold the insertion delay from each clock pin as clock tree
+paths. They were written with an ideal edge at the pin, without a driving
+cell, so the SoC's own clock buffer and its slew come on top.
+
+.. list-table:: ``clk`` insertion from the pin, functional mode
+   :header-rows: 1
+
+   * - corner
+     - earliest register (ps)
+     - latest register (ps)
+     - mean of all registers (ps)
+   * - SS
+     - 444.9
+     - 704.9
+     - 520.2
+   * - TT
+     - 330.0
+     - 528.8
+     - 388.3
+   * - FF
+     - 266.0
+     - 429.4
+     - 314.4
+
+The port budgets of the interface specification count from the mean clock
+arrival at the block's registers, not from the ``clk`` pin. The SoC must clock
+the registers that face the block at that mean, which is 520.2 ps after the
+block's ``clk`` pin at SS, and meet the budgets from there. Sign-off measured
+a mean of 582.0 ps at SS, because its constraints drive ``clk`` through a
+BUFx2, and the skew at the port registers was 160.0 ps against its limit of
+46.9 ps, so the SoC must also allow for the spread of the block's own port
+registers (Known limitations).
+
+The read-back times each model in a wrapper with exactly this arrangement:
+virtual clocks for the SoC registers with the mean as latency, and the
+budgets of the port constraints. At SS in functional mode the worst slacks
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup (ps)
+     - hold (ps)
+   * - west stream in
+     - 138.4
+     - 97.2
+   * - east readies in
+     - 134.0
+     - 152.6
+   * - AHB-Lite in
+     - 87.4
+     - 129.7
+   * - ``in_ready`` out
+     - 23.9
+     - 439.0
+   * - east streams out
+     - 20.6
+     - 268.0
+   * - AHB-Lite out
+     - 0.4
+     - 331.4
+
+The models give one value a pin for setup and hold, with no dependence on the
+input slew, and their output tables follow the load. They are not a
+sign-off: sign-off read an output setup miss of 13.2 ps at ``ahb_hrdata`` where
+the model shows 0.4 ps of slack, since its budget counts from a register near
+the mean with the driver in place. Flat timing of the SoC with ``dogpf.v`` and
+``dogpf.spef`` is the check that holds.
+
+The constraint files in ``constraints/`` are those that sign-off reads, one
+for each mode (``func``, ``shift``, ``capture``, ``mbist``, ``tap``), each
+sourcing ``dogpf_clocks.sdc`` and ``dogpf_ports.sdc``. The port file sources
+``sdc.tcl`` of the sign-off installation, whose ``at_mean_arrival`` names the
+register clock pin nearest the mean arrival as the reference of every port
+budget. Flat timing needs that file, or the reference pins that it chose
+(``u_front.g_lane[1].u_arrival.arr_addr[2]$_DFF_P_/CLK`` for ``clk`` at SS in
+run eco1's sign-off). The flow's own SDC is not part of the hand-off.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n``, active low
+     - the ``clk`` domain: datapath, registers and a running BIST
+     - 3 ``clk`` cycles with ``clk`` running
+   * - ``tap_trst_n``, active low
+     - the TAP, its instruction and test mode
+     - 1 ``tap_tck`` period, released with ``tap_tms`` high or ``tap_tck``
+       stopped
+
+At power-up the SoC holds both resets low for at least their minimum length,
+with ``clk`` running, and releases them in either order. ``rst_n`` passes a
+two-stage synchronizer: the internal reset asserts two ``clk`` edges after
+``rst_n`` is first sampled low and ends two edges after it rises. While it is
+asserted, ``in_ready``, ``rs_valid`` and ``oc_valid`` are low and a captured
+AHB-Lite transfer waits with ``ahb_hreadyout`` low. A transfer in the first
+cycle after ``rst_n`` rises completes once the internal reset ends. Either
+reset may be applied alone at any time, and leaves the other domain running.
+
+Scan test
+=========
+
+Every ``clk`` register is a scan flop on one of 16 chains, except the stages of
+the synchronizers and the TAP registers. The chains hold 1,862 or 1,863 flops
+each, with 1,978 lockup latches where a chain crosses clock-gate groups.
+
+1. Reset the TAP and load SCAN_MODE (instruction 0x4). Test mode turns on at
+   Update-IR and stays on while that instruction is current. In test mode the
+   internal reset follows ``rst_n`` directly.
+2. Shift with ``scan_en`` high and ``clk`` at up to 100 MHz. ``scan_en`` is
+   also the test enable of every clock gate, so every flop is clocked. Chain
+   ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and the tester has 40%
+   of the ``clk`` period on each side of the scan pins.
+3. Capture with ``scan_en`` low and ``clk`` pulses at 938 ps. The tester holds
+   ``rst_n`` steady around every capture pulse.
+
+The scan flops capture on the rising edge of ``clk`` and the lockup latches
+are transparent while ``clk`` is low. ASAP7's scan flop has only an inverted
+output, so a chain inverts at every flop. ``dogpf.chains`` lists for each
+chain its pins, length and overall inversion, then every element in shift
+order: flop, lockup latch or buffer, its cell, clock group (the clock gate or
+port that clocks it), its own inversion and the inversion from ``scan_in`` to
+its output. The chain check traces the chains from the final database, and
+the shift simulation through all 16 chains passes on the routed netlist of
+run eco1.
+
+Memory BIST
+===========
+
+The BIST runs March C- over all 12 RAMs in parallel at ``clk`` speed and gives
+one fail bit a macro. It is refused while a tile is in flight, and
+``in_ready`` is low while it runs.
+
+- Through the TAP: the sequence is given step by step in the TAP instruction
+  set. On the routed netlist of run eco1, the first status poll that saw done
+  came 2,857 ``clk`` cycles after the request, with all 12 macros passing.
+- Through AHB-Lite: write 1 to MBIST_CTRL (0x00C) while STATUS[0] is 0, then
+  poll MBIST_STATUS (0x010) until bit 17 (done) is 1. Bits 11:0 are the fail
+  bits, bit 16 busy and bit 18 refused. A run takes under 3,000 ``clk``
+  cycles from the write.
+
+SRAM models
+===========
+
+The 12 macros are the platform's ``fakeram_256x128`` and ``fakeram_256x64``.
+Their LEF is an abstract, their Liberty has a typical view only (sign-off
+derates it by 10% each way at every corner), and they have no layout: they
+are empty cells in ``dogpf.gds``. Every figure that rests on them is
+therefore an estimate: RAM timing paths, the RAM power (4 mW and 2.5 mW a
+macro, added by hand), the drop, and the area. Real memories must replace them
+before tape-out, with a new layout of the block.
+
+Known limitations
+=================
+
+- The block is not signed off. Run eco1 misses setup by 34.7 ps at SS on 72
+  endpoints, output setup by 13.2 ps at ``ahb_hrdata``, hold by 3.9 ps at FF
+  on 15 endpoints, and the port-register skew limit (160.0 ps against
+  46.9 ps). Every open item stands in the repository's list of pending items
+  with its figure.
+- The repository's head carries a new ECO margin (run eco2) and timed
+  balancing of the clock tree, which no complete sign-off has read. The views
+  are those of run eco1.
+- The TAP is a block TAP: it has no boundary-scan register and no EXTEST or
+  SAMPLE/PRELOAD, its TDO is driven low outside the shift states instead of
+  being released, and the IDCODE manufacturer field is a placeholder.
+- In run eco1's netlist the TAP's BIST request rises at the rising TCK edge
+  that leaves Update-DR. The RTL is being changed to set it in Update-DR, on
+  the falling edge.
+- The AHB-Lite address-phase register has no reset. A transfer pending at
+  power-up could complete after reset, so the SoC should hold ``ahb_hsel`` low
+  and ``ahb_hready`` high while ``rst_n`` is low.
+- The timing models are scalar in their setup and hold, and their clock
+  insertion does not follow the slew at the ``clk`` pin.

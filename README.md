@@ -95,7 +95,8 @@ Icarus Verilog and Python 3.
 | `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
 | `make layout-figures`, `make clock-tree` | SLVT share, hold-buffer area and outline; skew, insertion delay and RAM clocks; the `-fault` targets show each failing on a spoilt copy |
 | `make -k signoff` | everything to GDS, then `signoff run` and every own check |
-| `make views` | hand-off GDS, netlist, SPEF, LEF, Liberty per corner, SDCs and chain definition |
+| `make views` | hand-off views of the ECO database in `build/views` (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, mode SDCs, chain definition), each read back by the tool that uses it; `make views-fault` shows every read-back failing on a spoilt copy |
+| `make ir-map` | the drop map of the IR report, from sign-off's drop analysis |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 `build/` is the output folder and is not committed.
@@ -112,7 +113,7 @@ Icarus Verilog and Python 3.
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
 | `scripts/` | flow checks, IR estimate, layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review, integration notes, TAP instruction set and release notes |
 | `runs/` | run table and run records |
 
 ## Open work
