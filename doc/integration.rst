@@ -166,9 +166,9 @@ cell, so the SoC's own clock buffer and its slew come on top.
 The port budgets of the interface specification count from the mean clock
 arrival at the block's registers, not from the ``clk`` pin. The SoC must clock
 the registers that face the block at that mean, which is 520.2 ps after the
-block's ``clk`` pin at SS, and meet the budgets from there. Sign-off measured
-a mean of 582.0 ps at SS, because its constraints drive ``clk`` through a
-BUFx2, and the skew at the port registers was 160.0 ps against its limit of
+block's ``clk`` pin at SS, and meet the budgets from there. Sign-off, whose
+constraints drive ``clk`` through a BUFx2, measured a mean of 582.0 ps at SS,
+and the skew at the port registers was 160.0 ps against its limit of
 46.9 ps, so the SoC must also allow for the spread of the block's own port
 registers (Known limitations).
 
@@ -263,7 +263,8 @@ each, with 1,978 lockup latches where a chain crosses clock-gate groups.
 
 The scan flops capture on the rising edge of ``clk`` and the lockup latches
 are transparent while ``clk`` is low. ASAP7's scan flop has only an inverted
-output, so a chain inverts at every flop. ``dogpf.chains`` lists for each
+output, so a chain inverts at every flop. The four chains of 1,863 flops (3, 7,
+11 and 15) invert from ``scan_in`` to ``scan_out``, and the others do not. ``dogpf.chains`` lists for each
 chain its pins, length and overall inversion, then every element in shift
 order: flop, lockup latch or buffer, its cell, clock group (the clock gate or
 port that clocks it), its own inversion and the inversion from ``scan_in`` to
