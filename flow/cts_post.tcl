@@ -132,12 +132,15 @@ utl::report "Builder delay buffers taken out: $removed"
 estimate_parasitics -placement
 
 # GATE OUTPUTS
-# An ICGx1 driving the root buffers of its own tree and of its nested gates' tree read 203 ps of
-# slew and 91 ps of delay (lane 3), so each gate gets a buffer of its own at its output.
+# An ICGx1 that drives more than the root buffer of its own tree (a gate whose few registers the
+# builder left unbuffered) gets a buffer of its own at its output. Before the gates were regrouped,
+# a lane gate driving its own and its nested gates' trees read 203 ps of slew.
 set gate_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set output [[$inst findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not [lmap load [$output getITerms] {$load isInputSignal}] 0]
+  if {[llength $loads] <= 1} continue
   set buffer [odb::dbInst_create $block $gate_buffer "[$inst getName]_output"]
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
@@ -151,14 +154,35 @@ foreach inst [$block getInsts] {
   [$buffer findITerm A] connect $output
   [$buffer findITerm Y] connect $net
 }
+
+# CLOCK ROOT
+# The port's driver model drove the wire to the builder's first buffer, 92 ps with 178 ps of slew
+# at the pin in trial rg1. A BUFx16f at the pin drives that wire instead.
+set clock_port [$block findBTerm clk]
+set port_box [$clock_port getBBox]
+set core [$block getCoreArea]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_root]
+$root_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$core yMax] - 2700}]
+$root_buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+foreach load [[$block findNet clk] getITerms] {
+  if {![$load isInputSignal]} continue
+  $load disconnect
+  $load connect $root_net
+}
+[$root_buffer findITerm A] connect [$block findNet clk]
+[$root_buffer findITerm Y] connect $root_net
 estimate_parasitics -placement
 
 # Each group is the root or a clock gate. A branch of its top net that leads to registers alone is
 # padded at its top, and a gate is padded at its clock pin, which also delays the groups below it.
 set ::clock_groups {}
-set top_nets [list root [$block findNet clk]]
+set top_nets [list root $root_net]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend top_nets [$inst getName] [[[$block findInst "[$inst getName]_output"] findITerm Y] getNet] }
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$block findInst "[$inst getName]_output"]
+  lappend top_nets [$inst getName] [expr {$output eq "NULL" ? [[$inst findITerm GCLK] getNet] : [[$output findITerm Y] getNet]}]
 }
 set ::clock_chains {}
 set branches {}
@@ -433,12 +457,19 @@ dict for {name flops} $::macro_flops {
   utl::report [format "%s lead set again from %.0f ps" $name [expr {$macro_lead + $error}]]
 }
 # HOLD MARGIN
-# From this stage to the extracted route of run route3 the RAM inputs lost up to 25.6 ps of hold
-# and every other class up to 21 ps (runs/hold-margin.rst). The flow's margin covers the others,
-# and the RAM clock pins get 10 ps more hold uncertainty on top of the clock's 8 ps.
+# From this stage to the extracted route of run route3 the RAM inputs lost up to 25.6 ps of hold,
+# the other functional endpoints up to 21 ps, and the chain hops into SI at most 12.6 ps
+# (runs/hold-margin.rst). Every endpoint is first repaired to the flow's margin. The functional
+# endpoints are then repaired to 20 ps with the shift hops' hold check moved a period earlier,
+# because at 20 ps the hops alone took 25,797 hold buffers in trial rg2. The hops get their own
+# check back afterwards. The RAM clock pins carry 10 ps more hold
+# uncertainty than the clock's 8 ps throughout.
 set_clock_uncertainty -hold 18 [get_pins {u_ram_*.u_macro/clk}]
 estimate_parasitics -placement
 repair_timing_helper -hold
+set_multicycle_path -hold 10 -to $shift_pins
+repair_timing -hold -hold_margin 20 -skip_last_gasp -verbose
+set_multicycle_path -hold 9 -to $shift_pins
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -21,7 +21,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # Repair after the tree and after global routing aims 25% under the 320 ps slew limit. In run
 # route1 a 106-load net that met the limit on global-route estimates read 412 ps once routed.
 export SLEW_MARGIN            = 25
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 # Setup repair after the tree and at global route works on the worst 10% of failing endpoints and
 # skips the last pass over all of them: at 100% the global-route repair of run grt3 had not ended
