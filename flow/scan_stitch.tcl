@@ -183,6 +183,56 @@ for {set chain 0} {$chain < $::scan_chain_count - 1} {incr chain} {
   lset chains $chain+1 $east
 }
 
+# GAP BRIDGES
+# A strip can hold no flop over a long stretch of its height, as the easternmost strip did beside
+# the packer in run rb1 (62 um), and the walk then crosses that stretch twice. The west neighbour's
+# eastmost flops in the stretch are taken over one step at a time, and the strip gives back as many
+# of its westmost flops, so that the lengths stay equal.
+set ::scan_bridge_gap 15.0        ;# um, the largest stretch of a strip left without a flop
+set bridged 0
+for {set chain 1} {$chain < $::scan_chain_count} {incr chain} {
+  set east [lindex $chains $chain]
+  set west [lindex $chains $chain-1]
+  set ys [lsort -real [lmap record $east {lindex $record 2}]]
+  set taken [dict create]
+  for {set index 1} {$index < [llength $ys]} {incr index} {
+    set low [lindex $ys $index-1]
+    set high [lindex $ys $index]
+    set position $low
+    while {$high - $position > $::scan_bridge_gap} {
+      set best ""
+      foreach record $west {
+        set y [lindex $record 2]
+        if {$y <= $position || $y > $position + $::scan_bridge_gap || $y >= $high} continue
+        if {[dict exists $taken [lindex $record 0]]} continue
+        if {$best eq "" || [lindex $record 1] > [lindex $best 1]} { set best $record }
+      }
+      if {$best eq ""} break
+      dict set taken [lindex $best 0] $best
+      set position [lindex $best 2]
+    }
+  }
+  if {![dict size $taken]} continue
+  set count [dict size $taken]
+  set back [lrange [lsort -real -index 1 $east] 0 $count-1]
+  set giving [dict create]
+  foreach record $back { dict set giving [lindex $record 0] 1 }
+  set kept_west {}
+  foreach record $west {
+    if {![dict exists $taken [lindex $record 0]]} { lappend kept_west $record }
+  }
+  set kept_east {}
+  foreach record $east {
+    if {![dict exists $giving [lindex $record 0]]} { lappend kept_east $record }
+  }
+  set west [concat $kept_west $back]
+  set east [concat $kept_east [dict values $taken]]
+  lset chains $chain-1 $west
+  lset chains $chain $east
+  incr bridged $count
+}
+utl::report "Scan stitch: $bridged flops moved to bridge gaps in their strips"
+
 # PINS
 proc scan_pin_location {name} {
   set block [ord::get_db_block]
