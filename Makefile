@@ -23,9 +23,9 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
 # ROUTE_CORES pins the router's thread count, so that a route repeats exactly. Memory does not
-# follow the thread count: run route1 held 47 GB resident and 16 GB in swap in its first iteration
-# at 6 threads (runs/route-first-pass.rst), so the machine needs about 64 GB with swap. Run route2
-# ran at 12 threads.
+# follow the thread count but the router's batch of workers, which flow/route_pre.tcl shrinks by
+# doubling the router's tiles: 32.9 GB against 47.7 GB in the first iteration on route3's block
+# (runs/route-memory.rst).
 ROUTE_CORES ?= 12
 ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
@@ -42,6 +42,7 @@ PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_stitch.tc
 CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 ECO_INPUTS       := flow/layout.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_pins.tcl
+ROUTE_INPUTS     := flow/route_pre.tcl
 
 .PHONY: synth floorplan place cts grt route eco final gds power-sources signoff signoff-run final-chains final-shift layout-figures layout-figures-fault \
 	clock-tree clock-tree-fault views ci-flow check-flow check-floorplan early ir-estimate ir-grid \
@@ -72,6 +73,7 @@ $(STAMPS)/place.sha: STAMP_INPUTS = $(PLACE_INPUTS)
 $(STAMPS)/cts.sha: STAMP_INPUTS = $(CTS_INPUTS)
 $(STAMPS)/finish.sha: STAMP_INPUTS = $(FINISH_INPUTS)
 $(STAMPS)/eco.sha: STAMP_INPUTS = $(ECO_INPUTS)
+$(STAMPS)/route.sha: STAMP_INPUTS = $(ROUTE_INPUTS)
 
 # STAGES
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
@@ -89,8 +91,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(LAYOUT_ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	$(ROUTE_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_pre.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO: threshold-voltage swaps on the extracted routed block, for setup and then for hold, with no
 # cell moved and no wire changed (flow/eco.tcl, which holds the margins).
