@@ -9,8 +9,10 @@ ECO       := $(WORK_HOME)/results/asap7/dogpf/eco
 LOGS      := $(WORK_HOME)/logs/asap7/dogpf/base
 STAMPS    := $(WORK_HOME)/stamps
 
-# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin. The scan
+# flops are free for sizing. No mapper takes an SDF cell for a plain flop, and the resizer swaps an
+# SDFH only for another SDFH.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
@@ -36,7 +38,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_gating.tcl design.json
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl
-PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl
+PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_enable.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl
 CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 ECO_INPUTS       := flow/layout.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_pins.tcl

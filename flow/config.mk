@@ -59,7 +59,7 @@ export RAM_BANK_GAP          = 0.096
 # PLACEMENT
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 export IO_PLACER_H       = M4 M6
 export IO_PLACER_V       = M5 M7

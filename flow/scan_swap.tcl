@@ -53,9 +53,11 @@ foreach inst $gates {
 }
 
 # SCAN-ENABLE TREE
-# The resizer builds a Steiner tree of every net it repairs, which takes hours for a net with
-# 30,000 pins. The scan enable is therefore given a buffer tree of fanout 32 here, in name order,
-# so that the bits of one register share a leaf. Placement and repair then treat small nets.
+# Every resize of a flop makes the resizer estimate each net on the flop again, so with one scan_en
+# net of 30,000 pins a repair that sizes flops does not finish. The scan enable gets a buffer tree
+# of fanout 32 here, in name order, and its nets are held, so that timing-driven placement neither
+# removes it with the other buffers nor repairs it. The tree is built again by location after
+# global placement (flow/scan_enable.tcl).
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sinks [lmap name [lsort -dictionary $scan_names] {[$block findInst $name] findITerm SE}]
 lappend sinks {*}$gate_pins
@@ -72,6 +74,9 @@ for {set level 0} {[llength $sinks] > 32} {incr level} {
   set sinks $drivers
 }
 foreach sink $sinks { $sink connect $scan_enable }
+foreach net [$block getNets] {
+  if {[string match scan_enable_* [$net getName]]} { $net setDoNotTouch 1 }
+}
 
 set kept 0
 foreach inst [$block getInsts] {
