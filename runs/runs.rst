@@ -341,3 +341,33 @@ Rows after the merge of clock gating and the timing fixes:
      - not run
      - not read
      - eco-first-pass.rst
+   * - free1
+     - scan branch, SDF* usable, no other change
+     - global placement, stopped after 22 minutes in its first repair
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - not run
+     - not read
+     - scan-resize.rst
+   * - scan3
+     - scan branch, re-synthesized netlist
+     - scan-enable tree by placement, stitch and detailed placement, 4 threads
+     - -14.6
+     - -0.056
+     - not run
+     - not read
+     - not run
+     - 25,064 (53.9% with the RAMs), 636 flops sized
+     - scan-resize.rst
+   * - scan3
+     - scan branch, hooks of variant bal4
+     - clock tree, stopped in hold repair
+     - -323.5 (after setup repair)
+     - -73.7
+     - -245 ps when stopped, 20,233 endpoints at the start
+     - not run
+     - not run
+     - not read
+     - scan-resize.rst

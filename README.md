@@ -154,9 +154,13 @@ Icarus Verilog and Python 3.
 - The four-state reset check elaborates the RTL with Yosys first, because
   Icarus Verilog does not read the RTL's packed-array parameters and
   concurrent assertions.
-- The scan-enable tree is built at the scan swap in name order, not by
-  placement, and its buffers are not counted when the die is sized.
-- Scan flops are kept out of resizing, because resizing them stalled placement.
+- The scan-enable tree is built on the global placement (963 BUFx4, two
+  levels of fanout 32), but its buffers are not counted when the die is sized.
+  Counting them would make the die one row taller.
+- Scan flops are sized in placement (636 of 29,796 in run scan3) and after the
+  tree. The clock-tree stage on that placement left one clock-gate group
+  unbalanced and was stopped in hold repair, so no routed database has sized
+  flops yet (runs/scan-resize.rst).
 - Several strips have no flop within 25 um of their scan pins, so the stitch
   draws up to three end flops of such a chain towards its pins (25 flops, up
   to about 34 um), which costs some of them up to 59 ps of slack.
