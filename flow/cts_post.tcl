@@ -58,6 +58,8 @@ proc tree_below {net} {
         lappend registers $sink
       } elseif {[string match ICG* $master]} {
         if {[[$sink getMTerm] getName] eq "CLK"} { lappend gates $inst }
+      } elseif {[string match clock_tap_* [$inst getName]]} {
+        lappend gates $inst
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
@@ -180,6 +182,10 @@ estimate_parasitics -placement
 set ::clock_groups {}
 set top_nets [list root $root_net]
 foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    lappend top_nets [$inst getName] [[$inst findITerm Y] getNet]
+    continue
+  }
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set output [$block findInst "[$inst getName]_output"]
   lappend top_nets [$inst getName] [expr {$output eq "NULL" ? [[$inst findITerm GCLK] getNet] : [[$output findITerm Y] getNet]}]
@@ -195,7 +201,7 @@ foreach {group net} $top_nets {
     set inst [$sink getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^(SDFH|DFF|DLL)} $master]} { lappend registers $sink; continue }
-    if {[string match ICG* $master]} { lappend children $inst; continue }
+    if {[string match ICG* $master] || [string match clock_tap_* [$inst getName]]} { lappend children $inst; continue }
     set output [$inst getFirstOutput]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     lassign [tree_below [$output getNet]] below gates
@@ -207,7 +213,7 @@ foreach {group net} $top_nets {
       lappend registers {*}$below
     }
   }
-  if {[llength $registers] == 0} continue
+  if {[llength $registers] == 0 && $group ne "root"} continue
   set index 0
   foreach sink $register_branches {
     dict set ::clock_chains "${group}_registers_$index" [list $net $sink {}]
@@ -215,7 +221,7 @@ foreach {group net} $top_nets {
     incr index
   }
   if {$group ne "root"} {
-    set clock_pin [[$block findInst $group] findITerm CLK]
+    set clock_pin [[$block findInst $group] findITerm [expr {[string match clock_tap_* $group] ? "A" : "CLK"}]]
     dict set ::clock_chains "${group}_clock" [list [$clock_pin getNet] $clock_pin {}]
   }
   dict set ::clock_groups $group [list $registers [lsort -unique $children]]
@@ -223,7 +229,9 @@ foreach {group net} $top_nets {
 
 proc group_means {} {
   set means {}
-  dict for {group figures} $::clock_groups { dict set means $group [mean_arrival [lindex $figures 0]] }
+  dict for {group figures} $::clock_groups {
+    if {[llength [lindex $figures 0]]} { dict set means $group [mean_arrival [lindex $figures 0]] }
+  }
   return $means
 }
 
@@ -297,7 +305,7 @@ proc balance_groups {rounds} {
   }
 }
 
-set ::stage_delay 18.0
+set ::stage_delay 24.0
 balance_groups 3
 set chain_buffers 0
 dict for {name chain} $::clock_chains { incr chain_buffers [llength [lindex $chain 2]] }

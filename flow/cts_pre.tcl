@@ -13,3 +13,47 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::report "Clock pins of [dict size $::macro_clock_nets] RAMs taken off the clock before the tree"
+
+# UNGATED REGISTERS BY REGION
+# The builder's single tree for the ungated registers, sparse over the whole die, spread them by
+# 84 ps at SS in run rb1, the most of any group. Each region of the clock gates (see
+# flow/clock_regions.tcl) gets a tap buffer for its ungated registers instead, which the builder
+# hangs on the trunk beside the gates and which the balancing pads like a gate.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set region_columns 4
+set region_rows 3
+set region_width [expr {([$core xMax] - [$core xMin]) / double($region_columns)}]
+set region_height [expr {([$core yMax] - [$core yMin]) / double($region_rows)}]
+set clock_net [$block findNet clk]
+set shares {}
+foreach sink [$clock_net getITerms] {
+  if {![$sink isInputSignal]} continue
+  if {![regexp {^(SDFH|DFF|DLL)} [[[$sink getInst] getMaster] getName]]} continue
+  lassign [[$sink getInst] getLocation] x y
+  set column [expr {min($region_columns - 1, int(($x - [$core xMin]) / $region_width))}]
+  set row [expr {min($region_rows - 1, int(($y - [$core yMin]) / $region_height))}]
+  dict lappend shares [expr {$row * $region_columns + $column}] $sink
+}
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+dict for {region sinks} $shares {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set tap [odb::dbInst_create $block $tap_master clock_tap_r$region]
+  $tap setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
+  $tap setPlacementStatus PLACED
+  set tapped [odb::dbNet_create $block clock_tap_r$region]
+  $tapped setSigType CLOCK
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $tapped
+  }
+  [$tap findITerm A] connect $clock_net
+  [$tap findITerm Y] connect $tapped
+}
+utl::report "Ungated registers on [dict size $shares] region taps"
