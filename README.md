@@ -58,13 +58,19 @@ setup by 13.2 ps, hold by 3.9 ps at FF on 15 endpoints, and port-register skew
 reads 160.0 ps against 46.9 ps. Every open item stands in `signoff/pending`
 with its figure.
 
-The head of the repository carries two changes that have not yet been through
-a complete sign-off: the ECO's smaller setup margin for hold swaps (run eco2,
-measured by sign-off's slack check alone at -2.5 ps of hold) and timed
-balancing of the clock-gate groups after the tree (runs/cts-skew-trials.rst,
-judged at the clock-tree stage only: register skew 148.1 ps against 249.7 ps,
-port-register skew 43.9 ps against 155.3 ps, by the project's own estimate).
-The next full run from the clock tree on carries both.
+The figures above are those of run eco1. The head of the repository has not
+yet been routed. It carries the RTL change after freeze (design review DR19 to
+DR23), clock gates by region with taps for the ungated registers
+(runs/clock-regions.rst), the hold margins of runs/hold-margin.rst, sized scan
+flops and a scan-enable tree by placement (runs/scan-resize.rst), gap bridges
+in the stitch, and the detailed route on larger router tiles
+(runs/route-memory.rst). At the clock-tree stage on trial rg4 every own clock
+target is met (skew 70.8 ps at SS and 53.7 ps at FF, insertion 452 ps, port
+registers 18.5 ps by the project's own estimate, 12 of 12 RAM leads), and
+setup reads -19.2 ps. The rebuild rb3 passed the placement checks (chains,
+floorplan, flow) and its clock-tree stage read -38.2 ps of setup. Its global
+route and the detailed route were not run in this state, so no sign-off
+figure of the head exists yet.
 
 ## RTL freeze
 
