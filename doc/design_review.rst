@@ -10,7 +10,10 @@ plusargs (``test=...``); each prints the finding's name when its check passes.
 Rows DR13 to DR18 come from a second reading of the plan, made after the
 first RTL, and their fixes are in the RTL and the layout flow. Rows DR19 to DR23
 come from the routed design of runs route3 and eco1, and their fixes are the
-one RTL change after freeze.
+one RTL change after freeze. Rows DR24 and DR30 to DR33 come from the same
+routed design and are fixed in the layout flow. Rows DR25 to DR29 come from a
+reading of the regional clock plan by a reviewer with no part in it, made
+before the rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +221,97 @@ one RTL change after freeze.
      - bench ``test=tap`` (with ``tck`` stopped in Exit1-DR no run starts,
        with ``tck`` stopped after the falling edge in Update-DR a run starts),
        ``test=mbist_tap``
+   * - DR24
+     - Each lane and core gate drove registers across the whole die and the
+       synthesis gates below them added a second tree, so insertion at SS was
+       about 750 ps, OCV cost about 60 ps on paths whose clocks part near the
+       root, and port-register skew read 160.0 ps against 46.9 ps.
+     - serious
+     - Clock gates by region (specification, section Clock distribution):
+       nested gates combined by the AND of their enables, one gate per
+       enable and region, region taps for the ungated registers, a root
+       buffer at the pin, and timed group balancing.
+     - ``scripts/clock_tree.tcl`` (skew, insertion, gates in series, RAM
+       leads); trial rg4 at the clock-tree stage (runs/clock-regions.rst);
+       sign-off's clocks and equivalence checks on the routed block, not yet
+       run
+   * - DR25
+     - The regional plan put the four lane gates and the core gate under one
+       gate a region, so no gate in the layout belonged to a lane, against
+       the requirements' clock gates per lane.
+     - serious
+     - The grouping key keeps the top gate, so each lane and the core keep
+       gates of their own in every region.
+     - trial rg2 (128 gates in 60 enables), ``scripts/check_floorplan.tcl``
+       (every gate on ``scan_en``)
+   * - DR26
+     - The new enable nets were created after the placement repair and
+       reached up to 40 gates across the die unrepaired, and the plan gave the
+       gate enables no setup budget though each gate is clocked about 140 ps
+       before its registers.
+     - moderate
+     - An AND beside each combined gate, and a repair of slew and load right
+       after the regrouping. The enables are repaired for setup at the
+       clock-tree stage.
+     - trials rg2 and rg3 (gate enables lead setup before repair, none after)
+   * - DR27
+     - The builder treated the gates as macro sinks clustered four at a time
+       over 168 um and built a separate die-wide tree for the ungated
+       registers, so the trunk was not balanced to the regions.
+     - moderate
+     - Gate clusters of at most 30 um (``CTS_ARGS``), and a tap buffer per
+       region for the ungated registers, so one trunk reaches all 146 sinks.
+     - trials rg2 and rg4 (balancing target 573, 540 and 418 ps)
+   * - DR28
+     - A chain hop between ungated registers on different branches of the
+       trunk gets no lockup latch, because both belong to the group of the
+       root.
+     - moderate
+     - Not changed. The skew between region taps is balanced like that of the
+       gates, and hold in shift mode is repaired and signed off at FF.
+     - sign-off's hold check in shift mode on the routed block, not yet run
+   * - DR29
+     - The plan's targets were stated at SS only, the fast-corner skew target
+       did not match the check, the cycle budget left out the clock's share,
+       the clock-pin slew limit was missing, and two statements (every gate
+       drives only its region, every gate enable forced on in reset) no
+       longer held.
+     - minor
+     - The specification's Clock distribution and Clocks and resets sections
+       now give skew at both corners, port registers at every corner, the
+       slew limit, the clock's share of the cycle, and the exceptions.
+     - document reading; ``scripts/clock_tree.tcl`` checks 75 ps at SS and FF
+   * - DR30
+     - The detailed route peaked at 47.7 GB on a 48 GB machine and finished
+       only with a swap file added by hand.
+     - serious
+     - The router keeps each batch of up to 1,024 workers until the batch
+       ends, so the route runs on tiles of twice the global router's step
+       (``flow/route_pre.tcl``), and the swap file is removed.
+     - route probe on route3's block (runs/route-memory.rst): 32.9 GB in the
+       first iteration against 47.7 GB; the full route of the rebuilt block
+       not yet run
+   * - DR31
+     - Hold could be mended after the route only by slowing cells, so the RAM
+       inputs and the router pick flags kept -3.9 ps of hold at FF.
+     - moderate
+     - Measured losses from the clock tree to the route (up to 25.6 ps at the
+       RAM inputs, 21 ps elsewhere, 12.6 ps at chain hops): functional
+       endpoints are repaired to 20 ps at the clock-tree stage, the RAM clock
+       pins to 30 ps, the chain hops to 10 ps.
+     - runs/hold-margin.rst; sign-off's FF hold on the routed block, not yet
+       run
+   * - DR32
+     - Scan flops were barred from every repair, because resizing them had
+       stalled placement, so no flop could be sized.
+     - moderate
+     - The stall came from the flat 29,856-pin scan-enable net left after
+       the placer removed its buffers. The tree is rebuilt by location after
+       global placement, and the bar is lifted.
+     - runs/scan-resize.rst (961 scan flops sized, no stall)
+   * - DR33
+     - A lockup latch's clock slew read 61.0 ps at TT against 60 ps.
+     - minor
+     - Open. The regional tree changes every leaf net, and the flow has no TT
+       corner to read it before sign-off.
+     - sign-off's clocks check on the routed block, not yet run

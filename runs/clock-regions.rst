@@ -11,7 +11,7 @@ that delay from their setup, which is the size of route3's remaining setup
 miss, and the same padding set its port-register skew (160.0 ps at SS against
 46.9 ps). The specification, section Clock distribution, now gives the plan
 and its targets. A reviewer with no part in it read the plan against the
-requirements before the rebuild, and its findings are rows DR24 to DR28 of
+requirements before the rebuild, and its findings are rows DR25 to DR29 of
 the design review.
 
 What the flow does now
@@ -46,9 +46,9 @@ early and late.
 
 - rg1: regional gates with the five RTL gates under one key, on route3's
   placement and RTL.
-- rg2: each lane and the core keep their own gates (review finding DR24), an
-  AND beside each combined gate and the enable nets repaired (DR25), gate
-  clusters of 30 um (DR26), and a hold margin of 20 ps for every endpoint.
+- rg2: each lane and the core keep their own gates (review finding DR25), an
+  AND beside each combined gate and the enable nets repaired (DR26), gate
+  clusters of 30 um (DR27), and a hold margin of 20 ps for every endpoint.
 - rg3: rg2's placement with the clock root buffer and fewer gate output
   buffers. It stopped at the second hold pass (``reset_path`` does not exist
   in this OpenSTA), so it has no check figures.
@@ -156,5 +156,5 @@ Not checked
 - Equivalence of the regrouped gates is proved by sign-off's equivalence check
   on the routed block, which has not run on them.
 - The ungated registers of different regions are one scan clock group, so a
-  chain hop between them gets no lockup latch (review finding DR27). Their
+  chain hop between them gets no lockup latch (review finding DR28). Their
   skew is covered by hold repair in shift mode.
