@@ -48,7 +48,7 @@ ECO_INPUTS       := flow/layout.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_pins
 ROUTE_INPUTS     := flow/route_pre.tcl
 
 .PHONY: synth floorplan place cts grt route eco final gds power-sources signoff signoff-run final-chains final-shift layout-figures layout-figures-fault \
-	clock-tree clock-tree-fault views ci-flow check-flow check-floorplan early ir-estimate ir-grid \
+	clock-tree clock-tree-fault views ci-flow ci-place ci-chains check-flow check-floorplan early ir-estimate ir-grid \
 	scan-chains scan-chains-fault scan-shift scan-shift-fault final-mbist mbist-tap mbist-tap-fault \
 	function xcheck cases ci picture FORCE
 
@@ -115,18 +115,37 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb
 	$(LAYOUT_ORFS) FLOW_VARIANT=eco do-gds
 
 # FLOW CHECKS
+# CI places only as far as global placement. scripts/ci_stitch.tcl legalizes that placement and runs
+# the flow's detailed-placement hook on it (clock-gate regions, chains, supplies), so the checks
+# below judge the stitch without placement repair. make place and the later stages are unaffected.
+CI_GP_ODB := $(RESULTS)/3_3_place_gp.odb
+CI_ODB    := $(CURDIR)/build/ci/placed.odb
+
+$(CI_GP_ODB): $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(CI_ODB): $(CI_GP_ODB) scripts/ci_stitch.tcl
+	@mkdir -p $(dir $@)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ci_stitch.tcl CI_ODB=$@ RUN_LOG_NAME_STEM=ci_stitch
+	grep -q "^CI PLACEMENT WRITTEN" $(LOGS)/ci_stitch.log
+	test -s $@
+
 # check_flow fails on a constraint that matches nothing, an unconstrained
 # endpoint, an illegal macro or an unconnected supply; check_floorplan holds the
 # placed design to the floorplan and scan targets.
-check-flow: $(RESULTS)/3_place.odb
+check-flow: $(CI_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=check_flow
 	grep -q "^CI FLOW CHECK PASSED" $(LOGS)/check_flow.log
 
-check-floorplan: $(RESULTS)/3_place.odb
+check-floorplan: $(CI_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=check_floorplan
 	grep -q "^FLOORPLAN CHECK PASSED" $(LOGS)/check_floorplan.log
 
-ci-flow: check-flow check-floorplan scan-chains
+ci-chains: $(CI_ODB)
+	$(MAKE) scan-chains CHAIN_ODB=$< CHAIN_FILE=$(CURDIR)/build/ci/dogpf.chains
+
+ci-flow: check-flow check-floorplan ci-chains
 
 # SCAN CHAINS
 # scan-chains traces every chain of CHAIN_ODB and writes the chain definition. scan-chains-fault
@@ -371,8 +390,10 @@ ir-grid: $(IR_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl CHECK_ODB=$(abspath $<) IR_REBUILD_GRID=1 \
 		RUN_LOG_NAME_STEM=ir_grid
 
-early: $(RESULTS)/3_place.odb
-	signoff run signoff/dogpf.toml --early $< --out build/ci/early
+EARLY_ODB ?= $(CI_ODB)
+
+early: $(EARLY_ODB)
+	signoff run signoff/dogpf.toml -j $(SIGNOFF_CORES) --early $< --out build/ci/early
 
 picture: $(RESULTS)/3_place.odb
 	mkdir -p build/picture
@@ -380,15 +401,31 @@ picture: $(RESULTS)/3_place.odb
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/picture/place.def runs/layout-place.png
 
 # FUNCTION
+SIGNOFF_CORES ?= $(shell nproc)
+
 cases:
 	python3 model/gen_cases.py
 
 function:
-	signoff run signoff/dogpf.toml --only lock,design,bench,mutants,coverage --out build/ci/function
+	signoff run signoff/dogpf.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/function
 
 xcheck:
 	bash tb/xcheck/run.sh check
 	bash tb/xcheck/run.sh negative
 
 # CONTINUOUS INTEGRATION
-ci: function xcheck ci-flow early
+# The function checks run beside the flow, which keeps few of its threads busy, and xcheck takes the
+# one core left. The checks of the placed database then share the machine, early taking all but
+# the cores of the other three. The flow's steps are goals of one ORFS make, which must not run
+# them in parallel, so the placement is built by a serial make.
+CI_CORES          ?= $(shell nproc)
+CI_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) / 3 )))
+CI_FLOW_CORES     := $(shell echo $$(( $(CI_CORES) - $(CI_FUNCTION_CORES) - 1 )))
+CI_EARLY_CORES    := $(shell echo $$(( $(CI_CORES) - 3 )))
+
+ci:
+	$(MAKE) --jobs=3 --output-sync=line function xcheck ci-place SIGNOFF_CORES=$(CI_FUNCTION_CORES) NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --jobs=4 --output-sync=line ci-flow early SIGNOFF_CORES=$(CI_EARLY_CORES) NUM_CORES=1
+
+ci-place:
+	$(MAKE) --jobs=1 $(CI_ODB)
