@@ -417,7 +417,8 @@ xcheck:
 # The function checks run beside the flow, which keeps few of its threads busy, and xcheck takes the
 # one core left. The checks of the placed database then share the machine, early taking all but
 # the cores of the other three. The flow's steps are goals of one ORFS make, which must not run
-# them in parallel, so the placement is built by a serial make.
+# them in parallel, so the placement is built by a serial make. Its steps skip the metrics reports,
+# which only report and took 187 s after global placement alone.
 CI_CORES          ?= $(shell nproc)
 CI_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) / 3 )))
 CI_FLOW_CORES     := $(shell echo $$(( $(CI_CORES) - $(CI_FUNCTION_CORES) - 1 )))
@@ -428,4 +429,4 @@ ci:
 	$(MAKE) --jobs=4 --output-sync=line ci-flow early SIGNOFF_CORES=$(CI_EARLY_CORES) NUM_CORES=1
 
 ci-place:
-	$(MAKE) --jobs=1 $(CI_ODB)
+	$(MAKE) --jobs=1 $(CI_ODB) FLOW_ARGS=SKIP_REPORT_METRICS=1
