@@ -94,12 +94,12 @@ Icarus Verilog and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the four-state reset simulation, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the four-state reset simulation, the flow through global placement with its checks, and `signoff run --early` on that placement; the function checks run beside the flow (`CI_CORES` sets the cores shared out) |
 | `make function` | `signoff run signoff/dogpf.toml --only lock,design,bench,mutants,coverage` |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset, and the same check failing on a copy with one reset removed |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when its inputs' content changes |
-| `make ci-flow` | placement plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
-| `make early` | `signoff run --early` on the placed database, all five modes |
+| `make ci-flow` | CI's placement (global placement, then `scripts/ci_stitch.tcl`, which legalizes it and runs the detailed-placement hook with the stitch) plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
+| `make early` | `signoff run --early` on CI's placement, all five modes (`EARLY_ODB` names another database) |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`) |
 | `make eco` | threshold-voltage swaps for setup and hold on the extracted routed block (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
 | `make mbist-tap`, `make mbist-tap-fault` | memory BIST through the TAP on a netlist, and the same run rejecting a planted RAM fault |
@@ -110,6 +110,24 @@ Icarus Verilog and Python 3.
 | `make views` | hand-off views of the ECO database in `build/views` (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, mode SDCs, chain definition), each read back by the tool that uses it; `make views-fault` shows every read-back failing on a spoilt copy |
 | `make ir-map` | the drop map of the IR report, from sign-off's drop analysis |
 | `make cases` | regenerates `tests/cases` from the reference model |
+
+CI runs `make ci` in two steps. The function checks, the four-state reset
+simulation and the flow up to global placement run side by side. The placement
+is legalized and stitched, and then the flow check, the floorplan check, the
+chain check and `signoff run --early` read it together. `make place` and the
+later stages are unchanged. Times in seconds, on a machine shared with other
+layout runs (runs/ci-time.rst):
+
+| part | before, one at a time, 6 threads (run ci0) | after, `make ci` with `CI_CORES=6` (run ci2) |
+|---|---|---|
+| function checks | 425 | 886 on 2 cores, beside the flow |
+| reset simulation | 9 | 10, beside the flow |
+| synthesis | 311 | 389 |
+| floorplan | 235 | 106 |
+| placement | 1,594 to detailed placement | 745 to global placement, 112 to legalize and stitch |
+| flow, floorplan and chain checks | 225 | 243, side by side |
+| early run | 461 | 821 on 3 cores, beside the checks |
+| whole | 3,260 (the last CI run of the old `make ci`: 2,641) | 2,226 |
 
 `build/` is the output folder and is not committed.
 
@@ -188,7 +206,11 @@ Icarus Verilog and Python 3.
   the second cycle of any reset of the specified length and changes only
   `oc_data` while `oc_valid` is low. The run record on the mutant survivors
   gives the reasoning and the simulations.
-- `make ci` takes about 45 minutes at this size, over the 20-minute aim.
+- `make ci` took 2,226 s (37 minutes) from a clean clone with 6 of the
+  machine's 15 cores (run ci2, runs/ci-time.rst), and we expect about 32
+  minutes with all 15, over the 20-minute aim. Synthesis, floorplan and global
+  placement follow one another on one or two busy threads (23 minutes), and
+  the early run's timing sessions take another 8.
 - The two SRAM wrappers repeat each other apart from their width.
 - The ECO mends hold only by slowing cells, so paths whose cells are all RVT
   already (the RAM address and write-data inputs of `u_ram_a2`) keep their
