@@ -371,3 +371,23 @@ Rows after the merge of clock gating and the timing fixes:
      - not run
      - not read
      - scan-resize.rst
+   * - ci1
+     - e1429a0 on 41cf12b, CI placement
+     - global placement, legalized and stitched; chain check failed (4 hops over 25 um)
+     - not measured
+     - not measured
+     - not run
+     - not read
+     - not run
+     - not read
+     - ci-time.rst
+   * - ci2
+     - a6d17c7, CI placement
+     - global placement, legalized and stitched; make ci passed from a clean clone
+     - not measured
+     - not measured
+     - not run
+     - 0.099 (global placement)
+     - not run
+     - 25,053 without RAMs
+     - ci-time.rst
