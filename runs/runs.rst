@@ -389,5 +389,5 @@ Rows after the merge of clock gating and the timing fixes:
      - not run
      - 0.099 (global placement)
      - not run
-     - 25,053 without RAMs
+     - 25,053 with taps, without RAMs
      - ci-time.rst
