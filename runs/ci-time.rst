@@ -1,6 +1,6 @@
-===========================
-CI time (runs ci0, ci1, ci2)
-===========================
+=================================
+CI time (runs ci0, ci1, ci2, ci3)
+=================================
 
 The last CI run of the old ``make ci`` took 2,641 s against an aim of 20
 minutes. It ran the function checks, the reset simulation, the whole placement
@@ -153,20 +153,40 @@ took the rest. Its closing lines in ci2::
 On ci2's database, alone and with ``-j 6``, the early run took 494 s. Its
 timing sessions ran two modes at a time at ``-j 3`` and ``-j 6`` alike (the
 session logs' times), so we expect about 8 minutes with the 12 cores that CI
-gives it. With the flow at about 1,400 s, a CI machine of 15 cores should
-take about 1,900 s, or 32 minutes. We have not run it with 15 cores.
+gives it. With the flow at 1,100 to 1,400 s (runs ci3 and ci2), a CI machine
+of 15 cores should take 1,600 to 1,900 s, or 27 to 32 minutes. We have not run
+it with 15 cores.
+
+Planted fault (ci3)
+-------------------
+
+A scratch clone of a6d17c7, not committed, had ``scan_en`` misspelt in the
+flow constraints::
+
+    set_multicycle_path -setup 10 -from [get_ports scan_enable]
+
+Synthesis, floorplan and placement only warn about it. ``.ci/run`` exited 2
+after 1,881 s, with the function, chain, floorplan and early checks passing::
+
+    [WARNING STA-0366] port 'scan_enable' not found.
+    FAIL  names: 1 names in dogpf_flow.sdc match nothing
+    CI FLOW CHECK FAILED: 1 checks
+    make[1]: *** [Makefile:135: check-flow] Error 2
+
+The machine was quieter during ci3, and its placed database was ready after
+1,098 s against 1,400 s in ci2 (global placement 574 s against 714 s).
 
 What is left
 ------------
 
 - The 20-minute aim is not met. Synthesis (ABC alone 3 to 4 minutes),
   floorplan and global placement run one after another on one or two busy
-  threads for about 23 minutes before any placed check can start. Going
+  threads for 18 to 23 minutes before any placed check can start. Going
   further needs a cheaper global placement, which CI can only take from the
   flow's own settings.
 - The early run's two-mode sessions are sign-off's own behaviour, and we did
   not find a setting for them.
-- CI's placement has no placement repair, so its utilization reads 54.0%
-  against the full placement's figure, and repair buffers are not seen by
-  the floorplan, supply and chain checks until ``make place``.
+- CI's placement has no placement repair, so the floorplan, supply and chain
+  checks see no repair buffers. ``make place`` has them, and its database was
+  checked only for the chains here (run ci1).
 - No time was taken on an idle machine.
