@@ -1,6 +1,6 @@
-=================================
-CI time (runs ci0, ci1, ci2, ci3)
-=================================
+========================
+CI time (runs ci0 to ci4)
+========================
 
 The last CI run of the old ``make ci`` took 2,641 s against an aim of 20
 minutes. It ran the function checks, the reset simulation, the whole placement
@@ -175,6 +175,15 @@ after 1,881 s, with the function, chain, floorplan and early checks passing::
 
 The machine was quieter during ci3, and its placed database was ready after
 1,098 s against 1,400 s in ci2 (global placement 574 s against 714 s).
+
+Head of the branch (ci4)
+------------------------
+
+After main's scan-enable tree on the global placement (POST_GLOBAL_PLACE_TCL)
+and sized scan flops, a clean clone of 66f37b3 on main 594c035 passed
+``.ci/run`` in 2,224 s with ``CI_CORES=6``. The placed database was ready after
+1,495 s (global placement 809 s, ``global_placement`` 769 s), and the early
+run took 726 s on 3 cores. The chain check read a worst hop of 20.2 um.
 
 What is left
 ------------

@@ -391,3 +391,13 @@ Rows after the merge of clock gating and the timing fixes:
      - not run
      - 25,053 with taps, without RAMs
      - ci-time.rst
+   * - ci4
+     - 66f37b3 on 594c035, CI placement
+     - global placement, legalized and stitched; make ci passed from a clean clone
+     - not measured
+     - not measured
+     - not run
+     - not read
+     - not run
+     - not read
+     - ci-time.rst
