@@ -207,10 +207,11 @@ layout runs (runs/ci-time.rst):
   `oc_data` while `oc_valid` is low. The run record on the mutant survivors
   gives the reasoning and the simulations.
 - `make ci` took 2,226 s and 2,224 s (37 minutes) from a clean clone with 6
-  of the machine's 15 cores (runs ci2 and ci4, runs/ci-time.rst), and we expect 27 to 32
-  minutes with all 15, over the 20-minute aim. Synthesis, floorplan and global
-  placement follow one another on one or two busy threads (18 to 23 minutes),
-  and the early run's timing sessions take another 8.
+  of the machine's 15 cores (runs ci2 and ci4, runs/ci-time.rst), and we
+  expect 27 to 32 minutes with all 15, over the 20-minute aim. Synthesis,
+  floorplan and global placement follow one another on one or two busy
+  threads (18 to 23 minutes), and the early run's timing sessions take
+  another 8.
 - The two SRAM wrappers repeat each other apart from their width.
 - The ECO mends hold only by slowing cells, so paths whose cells are all RVT
   already (the RAM address and write-data inputs of `u_ram_a2`) keep their
