@@ -205,8 +205,10 @@ power-sources: $(RESULTS)/2_floorplan.odb
 signoff: signoff-run final-chains final-shift final-mbist layout-figures layout-figures-fault clock-tree \
 	clock-tree-fault xcheck
 
+# --record writes this run's main figures to runs/signoff.csv, which the record check of later runs
+# compares against; the file is committed from the run that made it.
 signoff-run: $(ECO)/6_final.gds
-	signoff run signoff/dogpf.toml --out build/signoff
+	signoff run signoff/dogpf.toml --record --out build/signoff
 
 # The final checks run each own check on the routed database and then on its spoilt copy.
 final-chains: $(ECO)/6_final.odb

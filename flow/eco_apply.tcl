@@ -38,6 +38,28 @@ while {[gets $in line] >= 0} {
   incr count
 }
 close $in
+# NET NAMES
+# The clock hooks name some nets after the instance that drives them (clock_root, the region taps,
+# the delay and enable cells: 519 on the global route of rebuild rb3). A Verilog netlist may not
+# use one name for a wire and an instance, and Yosys refused sign-off's netlist of that database
+# for it. Each such net takes the suffix _net; names, not connections, change.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new "${name}_net"
+  set k 0
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} { set new "${name}_net[incr k]" }
+  if {![$net rename $new]} { utl::error FLW 926 "ECO apply: net $name could not be renamed" }
+  incr renamed
+}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    utl::error FLW 927 "ECO apply: net [$net getName] still shares its name with an instance"
+  }
+}
+utl::report "ECO apply: $renamed nets renamed that shared a name with an instance"
+
 set wired_after [wired_nets]
 if {$wired_after != $wired_before} {
   utl::error FLW 925 "ECO apply: $wired_before nets had wires before the swaps and $wired_after after"
