@@ -351,7 +351,8 @@ views-fault: $(VIEWS_FILES)
 	awk '/^    LAYER M3 ;/ { skip = 1; next } skip { skip = 0; next } { print }' $(VIEWS)/dogpf.lef > $(VIEWS_FAULT)/dogpf.lef
 	! $(VIEWS_RUN) VIEWS_DIR=$(VIEWS_FAULT) RUN_SCRIPT=$(CURDIR)/scripts/views_check_layout.tcl RUN_LOG_NAME_STEM=views_fault_layout
 	grep -q "^FAIL  obstructions" $(LOGS)/views_fault_layout.log
-	sed 's/^\( *SIZE \)333\.936/\1334.936/' $(VIEWS)/dogpf.lef > $(VIEWS_FAULT)/wider.lef
+	awk '/^ *SIZE / && !done { $$2 = sprintf("%.3f", $$2 + 1); done = 1 } { print }' $(VIEWS)/dogpf.lef > $(VIEWS_FAULT)/wider.lef
+	! cmp -s $(VIEWS)/dogpf.lef $(VIEWS_FAULT)/wider.lef
 	! $${PYTHON_EXE:-python3} scripts/views_check_gds.py $(VIEWS)/dogpf.gds $(VIEWS_FAULT)/wider.lef > $(LOGS)/views_fault_gds.log
 	grep -q "^FAIL  outline" $(LOGS)/views_fault_gds.log
 	sed 's/ Mean register clock arrival[^"]*//' $(VIEWS)/dogpf_func_SS.lib > $(VIEWS_FAULT)/dogpf_func_SS.lib

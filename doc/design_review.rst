@@ -10,7 +10,8 @@ plusargs (``test=...``); each prints the finding's name when its check passes.
 Rows DR13 to DR18 come from a second reading of the plan, made after the
 first RTL, and their fixes are in the RTL and the layout flow. Rows DR19 to DR23
 come from the routed design of runs route3 and eco1, and their fixes are the
-one RTL change after freeze. Rows DR24 and DR30 to DR33 come from the same
+one RTL change after freeze. Rows DR34 and DR35 come from rebuild rb3 and its
+sign-off run so4. Rows DR24 and DR30 to DR33 come from the same
 routed design and are fixed in the layout flow. Rows DR25 to DR29 come from a
 reading of the regional clock plan by a reviewer with no part in it, made
 before the rebuild.
@@ -190,7 +191,7 @@ before the rebuild.
        MBIST_STATUS reads one cycle late.
      - bench ``test=mbist_ahb`` (the read right after a start shows busy 0
        and the next busy 1, refused likewise, busy and done change in one
-       read); sign-off slack on the next layout from synthesis
+       read); sign-off run so4: output setup at ``ahb_hrdata`` met
    * - DR21
      - Setup from ``merge_same`` to ``mass6`` in the cell table missed by
        34.7 ps at SS on SLVT cells, because one register fanned out to the
@@ -198,8 +199,9 @@ before the rebuild.
      - moderate
      - Each lane reads its own register copy of its three same-cell flags,
        kept apart in synthesis by a keep attribute (12 flops in place of 6).
-     - bench ``test=workload``, ``test=random``; sign-off slack on the next
-       layout from synthesis
+     - bench ``test=workload``, ``test=random``; sign-off run so4: the path
+       no longer appears among the failing ones (worst func setup -6.8 ps, in
+       the router)
    * - DR22
      - The ``clk``-side synchronizer of the TAP's BIST request had no reset,
        so a four-state simulation without a ``tap_trst_n`` pulse saw it
@@ -233,8 +235,8 @@ before the rebuild.
        buffer at the pin, and timed group balancing.
      - ``scripts/clock_tree.tcl`` (skew, insertion, gates in series, RAM
        leads); trial rg4 at the clock-tree stage (runs/clock-regions.rst);
-       sign-off's clocks and equivalence checks on the routed block, not yet
-       run
+       sign-off run so4: equivalence passes, port-register skew met; own
+       skew 100.1 ps at SS against 75 after routing (open, listed)
    * - DR25
      - The regional plan put the four lane gates and the core gate under one
        gate a region, so no gate in the layout belonged to a lane, against
@@ -269,7 +271,8 @@ before the rebuild.
      - moderate
      - Not changed. The skew between region taps is balanced like that of the
        gates, and hold in shift mode is repaired and signed off at FF.
-     - sign-off's hold check in shift mode on the routed block, not yet run
+     - sign-off run so4: hold in shift mode met at every corner; the hops
+       still have no lockup latch (open)
    * - DR29
      - The plan's targets were stated at SS only, the fast-corner skew target
        did not match the check, the cycle budget left out the clock's share,
@@ -288,9 +291,9 @@ before the rebuild.
      - The router keeps each batch of up to 1,024 workers until the batch
        ends, so the route runs on tiles of twice the global router's step
        (``flow/route_pre.tcl``), and the swap file is removed.
-     - route probe on route3's block (runs/route-memory.rst): 32.9 GB in the
-       first iteration against 47.7 GB; the full route of the rebuilt block
-       not yet run
+     - route probe on route3's block (runs/route-memory.rst); run route4:
+       the full route of the rebuilt block peaked at 37.1 GB with no swap, 0
+       violations
    * - DR31
      - Hold could be mended after the route only by slowing cells, so the RAM
        inputs and the router pick flags kept -3.9 ps of hold at FF.
@@ -299,8 +302,8 @@ before the rebuild.
        RAM inputs, 21 ps elsewhere, 12.6 ps at chain hops): functional
        endpoints are repaired to 20 ps at the clock-tree stage, the RAM clock
        pins to 30 ps, the chain hops to 10 ps.
-     - runs/hold-margin.rst; sign-off's FF hold on the routed block, not yet
-       run
+     - runs/hold-margin.rst; sign-off run so4: hold met at every corner and
+       mode (+4.9 ps), hold buffers 2.30% of cell area
    * - DR32
      - Scan flops were barred from every repair, because resizing them had
        stalled placement, so no flop could be sized.
@@ -312,6 +315,26 @@ before the rebuild.
    * - DR33
      - A lockup latch's clock slew read 61.0 ps at TT against 60 ps.
      - minor
-     - Open. The regional tree changes every leaf net, and the flow has no TT
-       corner to read it before sign-off.
-     - sign-off's clocks check on the routed block, not yet run
+     - Open. The regional tree changed every leaf net. The worst pins are now
+       the RAM-side flops on leaves shared with lockup latches (DR35).
+     - sign-off run so4: 76.2 ps at ``u_ram_s2_1.read_pending``, 16 pins over
+       (open, listed)
+   * - DR34
+     - Sign-off's equivalence check could not read the netlist of rebuild rb3:
+       519 nets made by the clock hooks carry the name of the instance that
+       drives them, which Verilog does not allow.
+     - serious
+     - The ECO stage renames each such net with the suffix ``_net`` and stops
+       if one is left. The hooks are unchanged until the next layout from
+       placement.
+     - sign-off run so4: equivalence and gate-level simulation pass on the
+       renamed netlist
+   * - DR35
+     - The RAM wrappers' ``read_pending`` flops share leaves of the region-tap
+       trees with lockup latches and the flops of other RAMs (one BUFx8, 7
+       sinks at three RAMs for ``u_ram_s2_1``), and read 76.2 ps of clock
+       slew at TT against 60 ps.
+     - minor
+     - Open: leaves kept to one RAM's flops need a new clock-tree stage and
+       route.
+     - sign-off's clocks check (listed in the pending items)

@@ -11,9 +11,9 @@ registers and stream rules are in the interface specification, and the TAP
 instructions in the TAP instruction set.
 
 These notes give what the SoC needs to place, connect, time and test the
-block. Every figure is taken from the hand-off views of run eco1 (commit
-39ed619, the threshold-voltage ECO of run route3) or from that run's complete
-sign-off, unless another run is named. The block is not signed off (see
+block. Every figure is taken from the hand-off views of run eco3 (commit
+e558573, the threshold-voltage ECO of run route4) or from sign-off run so4 on
+that database, unless another run is named. The block is not signed off (see
 Known limitations).
 
 Hand-off views
@@ -66,14 +66,16 @@ Sign-off's LVS compares the GDS with the connectivity of the database itself,
 every pin of every instance with the supplies, so ``dogpf_physical.v`` is the
 netlist that it compared. Sign-off extracts the layout once with the platform's
 rules and times SS, TT and FF on that one SPEF. The flow's extraction in
-``dogpf.spef`` is the same file apart from its date line (compared on run
-eco1).
+``dogpf.spef`` was the same file apart from its date line when the two were
+compared on run eco1; on eco3 they were not compared.
 
 Placement
 =========
 
-The outline is 333.936 x 208.710 um (1.600:1), long axis west to east, and the
-12 RAMs stand along the south edge.
+The outline is 333.504 x 208.440 um (1.600:1), long axis west to east, and the
+12 RAMs stand along the south edge. The specification fixes the outline at
+333.94 x 208.71 um; this release solved it from the netlist, 0.43 um narrower
+and 0.27 um lower (Known limitations).
 
 .. list-table::
    :header-rows: 1
@@ -85,11 +87,11 @@ The outline is 333.936 x 208.710 um (1.600:1), long axis west to east, and the
    * - west
      - ``in_valid``, ``in_ready``, ``in_data[255:0]``
      - M4, M6
-     - y 88.4 to 206.5
+     - y 88.4 to 206.2
    * - east
      - ``rs_valid``, ``rs_ready``, ``rs_data[255:0]``
      - M4, M6
-     - y 88.4 to 206.5
+     - y 88.4 to 206.2
    * - east
      - ``oc_valid``, ``oc_ready``, ``oc_data[63:0]``
      - M4, M6
@@ -97,19 +99,19 @@ The outline is 333.936 x 208.710 um (1.600:1), long axis west to east, and the
    * - north
      - AHB-Lite
      - M5
-     - x 94.9 to 160.0
+     - x 94.7 to 159.8
    * - north
      - ``scan_en``, ``clk``, ``rst_n``
      - M7
-     - x 164.9, 167.0, 169.0
+     - x 164.8, 166.7, 168.8
    * - north
      - TAP
      - M5
-     - x 174.9 to 185.4
+     - x 174.6 to 185.2
    * - north
      - ``scan_in[k]``, ``scan_out[k]``
      - M7
-     - one pair above each sixteenth of the core, x 12.0 to 322.0
+     - one pair above each sixteenth of the core, x 11.9 to 321.6
 
 Every signal pin is a 0.24 um stub of the layer's minimum width at the die
 edge. The abstract obstructs M1 to M7 over the whole outline, so the SoC
@@ -127,11 +129,11 @@ every strap is a supply pin in the abstract. The bumps are 20 um pads on a
 both axes, at x = 41.97 + 50i um (i = 0 to 5) and y = 35, 85, 135 and 185 um.
 The SoC's bump map must put a pad of the same net on each of these sites.
 
-At full rate the block takes 159.9 mW at SS (sign-off's power on the sustained
+At full rate the block takes 155.8 mW at SS (sign-off's power on the sustained
 workload, 72.3 mW of it in the RAMs with their estimates). Its static drop is
-1.08% on VDD and 0.91% on VSS at that power. The block keeps 1.5% of the 3%
+1.07% on VDD and 0.89% on VSS at that power. The block keeps 1.5% of the 3%
 that the specification allows at 1.25 times this power, and the SoC may add
-1.5% above the M9 pins (Static IR drop of run eco1, section Share of the SoC).
+1.5% above the M9 pins (Static IR drop of run eco3, section Share of the SoC).
 
 Clocks and timing
 =================
@@ -151,26 +153,24 @@ cell, so the SoC's own clock buffer and its slew come on top.
      - latest register (ps)
      - mean of all registers (ps)
    * - SS
-     - 444.9
-     - 704.9
-     - 520.2
+     - 317.6
+     - 434.1
+     - 382.8
    * - TT
-     - 330.0
-     - 528.8
-     - 388.3
+     - 237.0
+     - 335.5
+     - 287.0
    * - FF
-     - 266.0
-     - 429.4
-     - 314.4
+     - 190.9
+     - 279.0
+     - 232.2
 
 The port budgets of the interface specification count from the mean clock
 arrival at the block's registers, not from the ``clk`` pin. The SoC must clock
-the registers that face the block at that mean, which is 520.2 ps after the
+the registers that face the block at that mean, which is 382.8 ps after the
 block's ``clk`` pin at SS, and meet the budgets from there. Sign-off, whose
-constraints drive ``clk`` through a BUFx2, measured a mean of 582.0 ps at SS,
-and the skew at the port registers was 160.0 ps against its limit of
-46.9 ps, so the SoC must also allow for the spread of the block's own port
-registers (Known limitations).
+constraints drive ``clk`` through a BUFx2, met the port-register skew limit of
+46.9 ps in every mode and corner on this database.
 
 The read-back times each model in a wrapper with exactly this arrangement:
 virtual clocks for the SoC registers with the mean as latency, and the
@@ -184,29 +184,29 @@ were:
      - setup (ps)
      - hold (ps)
    * - west stream in
-     - 138.4
-     - 97.2
+     - 129.0
+     - 105.3
    * - east readies in
-     - 134.0
-     - 152.6
+     - 81.7
+     - 83.5
    * - AHB-Lite in
-     - 87.4
-     - 129.7
+     - 81.9
+     - 110.8
    * - ``in_ready`` out
-     - 23.9
-     - 439.0
+     - 65.7
+     - 395.6
    * - east streams out
-     - 20.6
-     - 268.0
+     - 62.3
+     - 224.7
    * - AHB-Lite out
-     - 0.4
-     - 331.4
+     - 43.3
+     - 298.8
 
 The models give one value a pin for setup and hold, with no dependence on the
 input slew, and their output tables follow the load. They are not a
-sign-off: sign-off read an output setup miss of 13.2 ps at ``ahb_hrdata`` where
-the model shows 0.4 ps of slack, since its budget counts from a register near
-the mean with the driver in place. Flat timing of the SoC with ``dogpf.v`` and
+sign-off: on run eco1, sign-off read an output setup miss of 13.2 ps at
+``ahb_hrdata`` where that run's model showed 0.4 ps of slack, since its budget
+counts from a register near the mean with the driver in place. Flat timing of the SoC with ``dogpf.v`` and
 ``dogpf.spef`` is the check that holds.
 
 The constraint files in ``constraints/`` are those that sign-off reads, one
@@ -215,8 +215,8 @@ sourcing ``dogpf_clocks.sdc`` and ``dogpf_ports.sdc``. The port file sources
 ``sdc.tcl`` of the sign-off installation, whose ``at_mean_arrival`` names the
 register clock pin nearest the mean arrival as the reference of every port
 budget. Flat timing needs that file, or the reference pins that it chose
-(``u_front.g_lane[1].u_arrival.arr_addr[2]$_DFF_P_/CLK`` for ``clk`` at SS in
-run eco1's sign-off). The flow's own SDC is not part of the hand-off.
+(``u_front.u_cell_table.running_high[146]$_DFFE_PP_/CLK`` for ``clk`` in the
+functional model's session at SS on run eco3). The flow's own SDC is not part of the hand-off.
 
 Resets
 ======
@@ -239,17 +239,19 @@ At power-up the SoC holds both resets low for at least their minimum length,
 with ``clk`` running, and releases them in either order. ``rst_n`` passes a
 two-stage synchronizer: the internal reset asserts two ``clk`` edges after
 ``rst_n`` is first sampled low and ends two edges after it rises. While it is
-asserted, ``in_ready``, ``rs_valid`` and ``oc_valid`` are low and a captured
-AHB-Lite transfer waits with ``ahb_hreadyout`` low. A transfer in the first
-cycle after ``rst_n`` rises completes once the internal reset ends. Either
+asserted, ``in_ready``, ``rs_valid`` and ``oc_valid`` are low, and
+``ahb_hreadyout`` is high with an OKAY response, so no transfer is held. A
+transfer issued before ``rst_n`` rises has no effect. A write in the first
+cycles after ``rst_n`` rises completes, with one wait state in the first
+(design review DR19). Either
 reset may be applied alone at any time, and leaves the other domain running.
 
 Scan test
 =========
 
 Every ``clk`` register is a scan flop on one of 16 chains, except the stages of
-the synchronizers and the TAP registers. The chains hold 1,862 or 1,863 flops
-each, with 1,978 lockup latches where a chain crosses clock-gate groups.
+the synchronizers and the TAP registers. The chains hold 1,866 or 1,867 flops
+each, with 1,973 lockup latches where a chain crosses clock-gate groups.
 
 1. Reset the TAP and load SCAN_MODE (instruction 0x4). Test mode turns on at
    Update-IR and stays on while that instruction is current. In test mode the
@@ -263,14 +265,14 @@ each, with 1,978 lockup latches where a chain crosses clock-gate groups.
 
 The scan flops capture on the rising edge of ``clk`` and the lockup latches
 are transparent while ``clk`` is low. ASAP7's scan flop has only an inverted
-output, so a chain inverts at every flop. The four chains of 1,863 flops (3, 7,
+output, so a chain inverts at every flop. The four chains of 1,867 flops (3, 7,
 11 and 15) invert from ``scan_in`` to ``scan_out``, and the others do not. ``dogpf.chains`` lists for each
 chain its pins, length and overall inversion, then every element in shift
 order: flop, lockup latch or buffer, its cell, clock group (the clock gate or
 port that clocks it), its own inversion and the inversion from ``scan_in`` to
 its output. The chain check traces the chains from the final database, and
 the shift simulation through all 16 chains passes on the routed netlist of
-run eco1.
+run eco3.
 
 Memory BIST
 ===========
@@ -280,7 +282,7 @@ one fail bit a macro. It is refused while a tile is in flight, and
 ``in_ready`` is low while it runs.
 
 - Through the TAP: the sequence is given step by step in the TAP instruction
-  set. On the routed netlist of run eco1, the first status poll that saw done
+  set. On the routed netlist of run eco3, the first status poll that saw done
   came 2,857 ``clk`` cycles after the request, with all 12 macros passing.
 - Through AHB-Lite: write 1 to MBIST_CTRL (0x00C) while STATUS[0] is 0, then
   poll MBIST_STATUS (0x010) until bit 17 (done) is 1. Bits 11:0 are the fail
@@ -301,22 +303,23 @@ before tape-out, with a new layout of the block.
 Known limitations
 =================
 
-- The block is not signed off. Run eco1 misses setup by 34.7 ps at SS on 72
-  endpoints, output setup by 13.2 ps at ``ahb_hrdata``, hold by 3.9 ps at FF
-  on 15 endpoints, and the port-register skew limit (160.0 ps against
-  46.9 ps). Every open item stands in the repository's list of pending items
-  with its figure.
-- The repository's head carries a new ECO margin (run eco2) and timed
-  balancing of the clock tree, which no complete sign-off has read. The views
-  are those of run eco1.
+- The block is not signed off. Sign-off run so4 on run eco3 misses setup by
+  6.8 ps at SS in func (10 endpoints in the router) and by 18.9 ps in capture
+  and tap (``u_mbist.busy`` to ``u_ram_s3_1``'s ``ce_in``), clock slew at TT
+  by 16.2 ps at the RAM-side flops, and one net's slew at FF by 2.2 ps. Hold
+  and port-register skew are met. Every open item stands in the repository's
+  list of pending items with its figure.
+- The clock skew inside the block reads 100.1 ps at SS against the
+  specification's own target of 75 ps, so flat timing of the SoC should use
+  ``dogpf.v`` with ``dogpf.spef`` rather than the models' scalar arcs.
+- The outline is 333.504 x 208.440 um, not the fixed 333.94 x 208.71 um of the
+  specification. A later layout on the fixed outline moves the east and north
+  pins by up to 0.43 um and 0.27 um.
 - The TAP is a block TAP: it has no boundary-scan register and no EXTEST or
   SAMPLE/PRELOAD, its TDO is driven low outside the shift states instead of
-  being released, and the IDCODE manufacturer field is a placeholder.
-- In run eco1's netlist the TAP's BIST request rises at the rising TCK edge
-  that leaves Update-DR. The RTL is being changed to set it in Update-DR, on
-  the falling edge.
-- The AHB-Lite address-phase register has no reset. A transfer pending at
-  power-up could complete after reset, so the SoC should hold ``ahb_hsel`` low
-  and ``ahb_hready`` high while ``rst_n`` is low.
+  being released, and the IDCODE manufacturer field is a placeholder that the
+  SoC must set.
 - The timing models are scalar in their setup and hold, and their clock
   insertion does not follow the slew at the ``clk`` pin.
+- The SRAM models are abstract and typical-only, so every RAM figure is an
+  estimate.

@@ -120,9 +120,9 @@ TCK after the synchronized acknowledge is high. An Update-DR while the
 acknowledge is still seen high raises nothing and is lost. The handshake is
 given in full in the interface specification, section TAP.
 
-Note that the routed netlist of run eco1 is built from the frozen RTL, in
-which the request is set on the rising edge of TCK that leaves Update-DR,
-half a TCK period later.
+The routed netlist of run eco3 is built from this RTL (commit 5372191). The
+earlier netlist of run eco1 set the request on the rising edge of TCK that
+leaves Update-DR, half a TCK period later (design review DR23).
 
 BIST through the TAP
 ====================
@@ -167,11 +167,11 @@ netlist testbench (``make mbist-tap``).
 
 A run takes March C- over all 12 macros in parallel, 10 operations on each
 of 256 words. The first poll that sees done came 2,857 ``clk`` cycles after
-the Update-DR of step 6 on the routed netlist of run eco1, with all 12 macros
-passing. That figure includes the IR scan of step 7 and up to one poll of
+the Update-DR of step 6 on the routed netlist of run eco3 (sign-off run so4,
+``make mbist-tap-fault``), with all 12 macros passing. That figure includes the IR scan of step 7 and up to one poll of
 20 TCK cycles (about 430 ``clk`` cycles). A stuck-at bit planted in
-``u_ram_s0_0`` failed that macro alone. The RTL testbench measures 2,590
-cycles for the same sequence (commit 980b13d).
+``u_ram_s0_0`` failed that macro alone. Sign-off's bench measures 2,580
+cycles for the same sequence on the RTL (run so4).
 
 If refused is 1, a tile was in flight or a run was busy when the request
 arrived. The run is then not started, and the request is repeated once the

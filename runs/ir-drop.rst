@@ -1,11 +1,11 @@
 ==================================
-Static IR drop of run eco1
+Static IR drop of run eco3
 ==================================
 
-This is the IR report of the hand-off. Every figure comes from the complete
-sign-off of run eco1 (commit 39ed619, the threshold-voltage ECO of run route3),
-whose ``ir`` check took 5,129 s on the database that the views are written
-from. We ran no drop analysis of our own for this report. The picture is drawn
+This is the IR report of the hand-off. Every figure comes from sign-off run
+so4 (commit e558573) on run eco3, the threshold-voltage ECO of route4
+(runs/route-fourth-pass.rst), the database that the views are written from.
+Its ``ir`` check ended 3,217 s into the run. We ran no drop analysis of our own for this report. The picture is drawn
 from that check's voltage files by ``scripts/ir_map.py`` (``make ir-map``).
 
 Grid and feed
@@ -49,8 +49,8 @@ Power
 
 Sign-off's ``power`` check runs the testbench's sustained workload
 (``test=workload``, one tile every 258 cycles with the outputs ready) on the
-final netlist for 4,498.6 ns with ``clk`` at 938 ps. It takes the activity of
-all 653,782 pins from that simulation, the extracted parasitics and the SS
+final netlist for 4,533.4 ns with ``clk`` at 938 ps. It takes the activity of
+all 634,183 pins from that simulation, the extracted parasitics and the SS
 libraries, in mode ``func``. The RAM models carry no power of their own worth
 counting, so the specification's estimates of 4 mW for each 256x128 and
 2.5 mW for each 256x64 macro are added to each instance (36 mW for the 12).
@@ -61,15 +61,15 @@ counting, so the specification's estimates of 4 mW for each 256x128 and
    * - part
      - power (mW)
    * - internal
-     - 93.5
+     - 90.8
    * - switching
-     - 26.7
+     - 25.4
    * - leakage
-     - 3.8
+     - 3.6
    * - total
-     - 159.9
+     - 155.8
    * - of which clock network
-     - 31.8
+     - 29.3
    * - of which macros, estimates included
      - 72.3
 
@@ -91,23 +91,23 @@ Drop
      - at 1.25 times the power
      - where
    * - VDD
-     - 6.82
-     - 1.08
-     - 1.98
-     - 8.53 mV, 1.35%
-     - ``u_ram_s1_0`` supply pin at (241.2, 23.3) um, midway between two VDD
+     - 6.75
+     - 1.07
+     - 1.91
+     - 8.43 mV, 1.34%
+     - ``u_ram_s1_0`` supply pin at (240.8, 23.3) um, midway between two VDD
        pad columns over the eastern RAM group
    * - VSS
-     - 5.73
-     - 0.91
-     - 1.89
-     - 7.16 mV, 1.14%
-     - ``clkload11`` at (231.3, 70.2) um, just above the eastern RAM group
+     - 5.62
+     - 0.89
+     - 1.85
+     - 7.03 mV, 1.11%
+     - ``u_ram_s2_0`` supply pin at (257.6, 22.9) um, in the eastern RAM group
 
 The sign-off lines::
 
-    drop/VDD  1.083 % (at most 2.4), 6.82 mV at u_ram_s1_0.u_macro (241.154, 23.328)
-    drop/VSS  0.90937 % (at most 2.4), 5.73 mV at clkload11 (231.336, 70.2)
+    drop/VDD  1.0706 % (at most 2.4), 6.75 mV at u_ram_s1_0.u_macro (240.83, 23.328)
+    drop/VSS  0.89159 % (at most 2.4), 5.62 mV at u_ram_s2_0.u_macro (257.57, 22.944)
 
 .. image:: ir-drop.png
 
@@ -123,8 +123,8 @@ Share of the SoC
 The specification allows 3% on each rail at 1.25 times the full-rate power,
 18.9 mV at 0.63 V, for the whole path from the supply to the cells. The block
 keeps 1.5% of it (9.45 mV at 1.25 times, 7.56 mV at the workload's power)
-from its M9 bump landings to its cells, and measures 1.35% on VDD and 1.14% on
-VSS. The SoC's bumps, package and board may add the other 1.5% (9.45 mV at
+from its M9 bump landings to its cells, and measures 1.34% on VDD and 1.11% on
+VSS at 1.25 times the power. The SoC's bumps, package and board may add the other 1.5% (9.45 mV at
 1.25 times the power) above the M9 pins, on each rail.
 
 Note that the block's own sign-off limit is the whole 2.4% at the workload's
@@ -135,11 +135,11 @@ What was not run
 ================
 
 - Only static drop was analysed. Dynamic drop and decap sizing were not.
-- Current density is not judged. The worst branch current was 3.82 mA on VDD
-  and 2.77 mA on VSS, and ASAP7 states no limit.
+- Current density is not judged; ASAP7 states no limit. The branch currents
+  of this run were not read.
 - The RAM power is an estimate and the RAM models are abstract and
   typical-only, so every figure here is an estimate. The drop inside a RAM is
   not modelled.
-- The figures are those of run eco1. The head of the repository changes the
-  ECO's hold margin and the clock tree (runs eco2 and the clock-tree trials),
-  which no complete sign-off has read yet.
+- The figures are those of run eco3. Sign-off run so4 did not pass (see the
+  README), so the drop is that of a database with open timing items. A later
+  ECO changes the power, and its drop was not measured here.

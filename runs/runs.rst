@@ -401,3 +401,43 @@ Rows after the merge of clock gating and the timing fixes:
      - not run
      - not read
      - ci-time.rst
+   * - rb3
+     - 594c035 flow, RTL 5372191
+     - synthesis to global route, 8 threads
+     - -16.0 (global route, after repair; -38.2 after the clock tree)
+     - -0.62 (global route, endpoint TNS)
+     - +7.3 ps after the clock tree
+     - 0
+     - not run
+     - not read
+     - route-fourth-pass.rst
+   * - route4
+     - rb3's global route, flow/route_pre.tcl
+     - detailed route, 12 threads, peak 37.1 GB, no swap
+     - -18.7 (extracted, ECO's view)
+     - -0.41
+     - -2.6 ps (ECO's view)
+     - 0
+     - 0 violations
+     - not read
+     - route-fourth-pass.rst
+   * - eco3
+     - e558573, threshold-voltage ECO of route4
+     - ECO, finish and GDS
+     - +0.6 (ECO's view)
+     - 0
+     - +4.5 ps (ECO's view)
+     - 0
+     - 0 violations
+     - 26,659 without RAMs, fill and taps
+     - route-fourth-pass.rst
+   * - so4
+     - e558573, sign-off of eco3
+     - make -k -j2 signoff from a clean clone; SIGNOFF FAIL (electrical, record), slack and clocks open
+     - -6.8 in func, -18.9 in capture (sign-off)
+     - -0.054 in func, -0.17 in capture
+     - +4.9 ps, met
+     - 0
+     - pass
+     - 26,659 without RAMs, fill and taps
+     - route-fourth-pass.rst
