@@ -26,13 +26,20 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 set eco_dir [file dirname $::env(ECO_SWAP_LIST)]
-# MARGINS, in ps. Setup swaps aim at zero slack on the flow's view, which read the worst output path
-# of run route3 8 ps worse than sign-off. Hold swaps aim at the flow's hold margin, and slow a cell
-# only where every path through it keeps 15 ps of setup slack. On run eco1 sign-off read the
-# register paths' setup exactly as this view did (-34.7 ps).
-set setup_margin 0
+# MARGINS, in ps. On run eco1 sign-off read the register paths' setup exactly as this view did
+# (-34.7 ps). On run eco3, where this view ended at +0.6 ps after swaps to zero slack, sign-off read
+# -6.8 ps in func and -18.9 ps in capture and tap mode (u_mbist.busy through the RAM select tree to
+# u_ram_s3_1's ce_in, whose sign-off clock uncertainty in those modes is 28 ps). Setup swaps
+# therefore aim at 20 ps. Hold swaps aim at the flow's hold margin, which sign-off met at every
+# corner on eco3, and slow a cell only where every path through it keeps 25 ps of setup slack, so
+# that the second setup pass does not undo them.
+set setup_margin 20
 set hold_margin 10
-set hold_setup_margin 15
+set hold_setup_margin 25
+# Slew: the kit's limit is 320 ps on every pin at every corner. Sign-off read 322.2 ps at FF on six
+# loads of one 89-load net (net20112, BUFx10 in LVT) on eco3, where this view read less, so every
+# driver whose load pins come within 300 ps here takes a faster flavour.
+set slew_limit 300
 
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
@@ -139,6 +146,48 @@ report_state "after hold swaps"
 # only paths that the hold step pushed over.
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -verbose
 report_state "after the second setup swaps"
+
+# 4. SLEW
+# The design limit is lowered to the margin for this step only; report_check_types then lists every
+# load pin over it, and the driver of each such net moves one flavour faster.
+proc faster_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} { return "" }
+  set index [lsearch -exact $::flavours $flavour]
+  if {$index <= 0} { return "" }
+  set faster [[ord::get_db] findMaster "$stem[lindex $::flavours [expr {$index - 1}]]"]
+  if {$faster eq "NULL" || [get_lib_cells -quiet */[$faster getName]] eq ""} { return "" }
+  return $faster
+}
+set_max_transition $slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_drivers {}
+set slew_pins 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  incr slew_pins
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
+  if {$pin eq ""} { utl::warn FLW 916 "ECO slew: no pin $pin_name in the report"; continue }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set db_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$db_inst ne "NULL"} { dict set slew_drivers [$db_inst getName] $db_inst }
+  }
+}
+set slew_swaps 0
+dict for {name inst} $slew_drivers {
+  set faster [faster_master [$inst getMaster]]
+  if {$faster eq ""} { utl::report "ECO slew: $name ([[$inst getMaster] getName]) has no faster flavour"; continue }
+  $inst swapMaster $faster
+  incr slew_swaps
+}
+utl::report "ECO slew: $slew_pins load pins over $slew_limit ps, $slew_swaps of [dict size $slew_drivers] drivers made faster"
+set_max_transition 320 [current_design]
+report_state "after the slew swaps"
 
 # SWAP LIST
 # Every changed instance must keep its outline and pin shapes. The resizer's session loses the

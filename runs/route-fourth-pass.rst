@@ -226,3 +226,36 @@ earliest registers are under ``clock_gate_lane0_r10`` (373.6 ps) and
 under ``clock_gate_lane2_r3`` (439.2 to 473.7 ps over 924 registers): the
 spread is inside the largest regional groups, whose leaf nets the router
 lengthened.
+
+ECO eco4 and sign-off run so5, after release 1.0
+================================================
+
+Run eco4 is ``flow/eco.tcl`` with three changes drawn from so4: setup swaps
+aim at 20 ps instead of 0 (sign-off read 7.4 ps worse than the ECO's view in
+func, and 28 ps of clock uncertainty in capture and tap), hold swaps keep
+25 ps of setup slack instead of 15, and a slew step lowers the design's limit
+to 300 ps and makes the driver of every net over it one flavour faster. It ran
+on route4's database in a work folder of its own, with ``eco_apply.tcl``, the
+finishing step and GDS as in ``make eco final gds``.
+
+- ECO view: setup -18.67 ps before, +11.45 ps after the swaps (the 20 ps aim
+  was not reached by threshold swaps alone); hold +4.45 ps; 19 load pins over
+  300 ps, all on ``net20112``, whose one driver went from LVT to SLVT. 627
+  instances changed flavour (R to SL 102, L to SL 97, L to R 425, SL to L 3).
+- Run so5 is ``signoff run signoff/dogpf.toml --record`` from a clean clone of
+  59a64dc whose build folder held only the synthesis netlist and eco4's
+  ``6_final.odb`` and ``6_final.gds``; its pending list had the record row
+  removed. By 3,004 s it read::
+
+      PASS  equiv, gatesim, drc, lvs, power, ir, parasitics, corners (and the function checks)
+      FAIL  electrical   26 of 31 items passed
+            fail slew/func/FF: 1 pins over; worst _208081_/B 0.32 ns (at most 0.32)
+      FAIL  slack        105 of 106 items passed
+            fail pending/*: nothing fails under the pending row dogpf:slack: remove the row
+
+  Setup is met in every mode and corner (worst +11.2 ps at SS) and hold too
+  (+4.9 ps at FF). The one slew pin reads 320.009 ps against 320 ps (322.2 ps
+  on eco3). The slack row is removed from the pending list.
+- The run's clocks, sdc, constrained, exceptions, routing and record items and
+  its verdict had not come in when this record was written, and the own checks
+  did not run on eco4. The hand-off views and release 1.0 stay on eco3.

@@ -441,3 +441,23 @@ Rows after the merge of clock gating and the timing fixes:
      - pass
      - 26,659 without RAMs, fill and taps
      - route-fourth-pass.rst
+   * - eco4
+     - eco.tcl with a 20 ps setup aim and a slew step, on route4
+     - ECO, finish and GDS in a work folder of its own
+     - +11.5 (ECO's view)
+     - 0
+     - +4.5 ps (ECO's view)
+     - 0
+     - 0 violations
+     - not read
+     - route-fourth-pass.rst
+   * - so5
+     - 59a64dc, sign-off of eco4 (partial, see the record)
+     - signoff run with --record; read to its corners check
+     - +11.2 (sign-off, every mode)
+     - 0
+     - +4.9 ps, met
+     - 0
+     - pass
+     - not read
+     - route-fourth-pass.rst

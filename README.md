@@ -72,6 +72,17 @@ the machine without swap. What is open is listed in `signoff/pending` with its
 figure: setup in func and in capture and tap, clock slew at TT at the RAM-side
 flops, one net's slew at FF, and the own skew target.
 
+### After release 1.0
+
+The head of the repository carries a new ECO (`flow/eco.tcl`: setup swaps aimed
+at 20 ps, and a slew step). Its run eco4, on route4's database, was read by
+sign-off run so5 as far as the corners check: setup and hold are met in every
+mode and corner (worst setup +11.2 ps at SS, hold +4.9 ps at FF), and one
+pin's slew at FF reads 320.009 ps against 320 ps. The rest of that run, the
+own checks and the views were not run on eco4 (runs/route-fourth-pass.rst).
+`signoff/pending` is that of the head: it lists electrical from so5, and
+clocks and skew from so4.
+
 ## RTL freeze
 
 The RTL is frozen at commit 5372191, the last change under `rtl/` (the
@@ -148,20 +159,20 @@ layout runs (runs/ci-time.rst):
 
 ## Open work
 
-Each open item stands in `signoff/pending` with its figure, from run so4.
+Each open item stands in `signoff/pending` with its figure.
 
-- Setup misses by 6.8 ps in func (router pick flags to the router queues) and
-  by 18.9 ps in capture and tap (`u_mbist.busy` through the RAM select tree to
-  `u_ram_s3_1`'s `ce_in`). The ECO view read +0.6 ps where sign-off read
-  -6.8 ps, and capture and tap carry 28 ps of clock uncertainty there, so
-  the ECO's setup aim of 0 ps is too small.
+- Release 1.0 (eco3) misses setup by 6.8 ps in func and by 18.9 ps in capture
+  and tap. The head's ECO (eco4) meets setup in sign-off run so5, which has not
+  yet run to its end.
 - Clock slew at TT is 76.2 ps against 60 ps at the RAM-side flops
   (`u_ram_*.read_pending`) and lockup latches beside them. They sit on leaf
   nets of the region-tap trees whose few sinks lie at several RAMs (one BUFx8
   with 7 sinks at three RAMs for `u_ram_s2_1`). Mending it needs a new
   clock-tree stage and route.
-- One net's slew at FF is 322.2 ps against 320 ps (6 of 89 loads of
-  `net20112`).
+- One net's slew at FF is 322.2 ps against 320 ps on eco3 (6 of 89 loads of
+  `net20112`) and 320.009 ps on eco4, after its driver went to SLVT. A
+  threshold swap cannot take more; a stronger driver or a split net needs a
+  routed ECO.
 - Skew reads 100.1 ps at SS and 77.8 ps at FF against the own target of 75 ps
   on the extracted routed database, against 67.4 and 52.7 ps at global route.
   The spread grew inside the largest regional groups (up to 1,363 registers
