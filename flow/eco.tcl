@@ -1,9 +1,12 @@
 # ECO ON THE ROUTED BLOCK
 # Reads the detail-routed database of the base run, extracts it with the platform's rules, and
 # mends timing on the extracted parasitics by threshold-voltage swaps alone:
+#   0. clock skew: cells of the clock tree above the earliest and the latest registers go to a
+#      slower or a faster flavour, until the registers' clock arrivals lie within the skew aim;
 #   1. setup: the resizer swaps cells on failing paths to a faster flavour;
 #   2. hold: cells on paths under the hold margin at either corner go to a slower flavour, where
-#      every path through the cell keeps a setup margin.
+#      every path through the cell keeps a setup margin;
+#   3. setup again, and 4. slew: drivers of loads near the slew limit go to a faster flavour.
 # The flavours of a cell share its outline and pin shapes (checked below for every swap), so no
 # cell moves and no wire changes. A first version of this stage also inserted hold buffers and
 # sized cells; the detailed router then routed the whole block again from its guides (about
@@ -16,6 +19,22 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
+# The clock hooks name some nets after the instance that drives them (519 on rebuild rb3). In a SPEF
+# file the timer takes such a net's nodes for the instance's pins and drops the net's parasitics
+# (STA-1652), which left the clock hooks' nets unextracted in this view up to run eco4. They take
+# the suffix _net in this session before anything is extracted; flow/eco_apply.tcl renames them the
+# same way in the database that it writes.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new "${name}_net"
+  set k 0
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} { set new "${name}_net[incr k]" }
+  if {![$net rename $new]} { utl::error FLW 912 "ECO: net $name could not be renamed" }
+  incr renamed
+}
+utl::report "ECO: $renamed nets renamed that shared a name with an instance"
 set ::clock_tree_built 1
 read_sdc $::env(ECO_INPUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -40,6 +59,10 @@ set hold_setup_margin 25
 # loads of one 89-load net (net20112, BUFx10 in LVT) on eco3, where this view read less, so every
 # driver whose load pins come within 300 ps here takes a faster flavour.
 set slew_limit 300
+# Clock skew: the specification allows 8% of the period (75 ps) over every clk register at SS and
+# at FF. This view read 100.1 ps at SS on run eco3, the same as the own clock-tree check, which reads
+# the same extraction; the aim leaves 7 ps for the later swaps' effects.
+set skew_aim 68.0
 
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
@@ -56,6 +79,20 @@ proc report_state {label} {
   report_tns -min
 }
 
+# Flavours from fast to slow; a swap moves a cell one step.
+set flavours {SL L R}
+proc flavour_master {master step} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} { return "" }
+  set index [expr {[lsearch -exact $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} { return "" }
+  set other [[ord::get_db] findMaster "$stem[lindex $::flavours $index]"]
+  if {$other eq "NULL" || [get_lib_cells -quiet */[$other getName]] eq ""} { return "" }
+  return $other
+}
+proc slower_master {master} { return [flavour_master $master 1] }
+proc faster_master {master} { return [flavour_master $master -1] }
+
 # Each instance's master before the ECO.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
@@ -67,23 +104,145 @@ report_state "before"
 # are not routed again.
 global_route -start_incremental
 
+# 0. CLOCK SKEW
+# Every clk register below the tree, as the own clock-tree check counts them (the TAP's registers
+# run on tck). Each clock cell above a register lists the registers below it. Cells with a RAM
+# below them stay as they are, so that the RAMs' clock lead on their flops holds.
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+  return [$inst findITerm A]
+}
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+    if {$driver eq ""} break
+    lappend path $driver
+    set input [clock_input $driver]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $path
+}
+proc clock_arrival {iterm scene} {
+  set pin_name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  sta::redirect_string_begin
+  report_arrival -scene $scene [get_pins $pin_name]
+  set report [sta::redirect_string_end]
+  if {![regexp {\(clk \^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    utl::error FLW 917 "ECO clock skew: no clk arrival at $pin_name"
+  }
+  return $late
+}
+set sinks {}
+set paths {}
+set below {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]] || [string match u_tap.* [$inst getName]]} continue
+  set index [llength $sinks]
+  lappend sinks [$inst findITerm CLK]
+  set path [clock_path [$inst findITerm CLK]]
+  lappend paths $path
+  foreach cell $path { dict lappend below [$cell getName] $index }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  foreach cell [clock_path [$inst findITerm clk]] { dict set held [$cell getName] 1 }
+}
+# The window of the skew aim that leaves the fewest registers outside, at one corner.
+proc best_window {values} {
+  set sorted [lsort -real $values]
+  set n [llength $sorted]
+  set best_lo [lindex $sorted 0]; set best_out $n; set j 0
+  for {set i 0} {$i < $n} {incr i} {
+    set lo [lindex $sorted $i]
+    while {$j < $n && [lindex $sorted $j] <= $lo + $::skew_aim} { incr j }
+    set out [expr {$i + $n - $j}]
+    if {$out < $best_out} { set best_out $out; set best_lo $lo }
+  }
+  return $best_lo
+}
+# One swap moves a clock cell's registers by about this much (ps, slow and fast); a cell is chosen
+# only where none of its registers leaves the window by that move.
+set clock_step {6.0 4.0}
+set clock_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set arrivals {}
+  foreach scene {slow fast} {
+    dict set arrivals $scene [lmap iterm $sinks {clock_arrival $iterm $scene}]
+  }
+  set done 1
+  set window {}
+  foreach scene {slow fast} {
+    set values [dict get $arrivals $scene]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    utl::report [format "ECO clock skew round %d: %s %.1f ps over %d registers" $round $scene $spread [llength $values]]
+    if {$spread > $skew_aim} { set done 0 }
+    set lo [best_window $values]
+    dict set window $scene [list $lo [expr {$lo + $skew_aim}]]
+  }
+  if {$done} break
+  # Each cell's earliest and latest register at each corner.
+  set extent {}
+  dict for {name indices} $below {
+    set row {}
+    foreach scene {slow fast} {
+      set values [dict get $arrivals $scene]
+      set cell_values [lmap i $indices {lindex $values $i}]
+      lappend row [tcl::mathfunc::min {*}$cell_values] [tcl::mathfunc::max {*}$cell_values]
+    }
+    dict set extent $name $row
+  }
+  set chosen {}
+  set index -1
+  foreach path $paths {
+    incr index
+    set direction 0
+    foreach scene {slow fast} {
+      lassign [dict get $window $scene] lo hi
+      set value [lindex [dict get $arrivals $scene] $index]
+      if {$value < $lo} { set direction 1 }
+      if {$value > $hi} { set direction -1 }
+    }
+    if {$direction == 0} continue
+    # One cell moves a register's clock in a round: a path with a chosen cell on it waits.
+    set taken 0
+    foreach cell $path { if {[dict exists $chosen [$cell getName]]} { set taken 1 } }
+    if {$taken} continue
+    # The highest cell on the path whose registers all stay inside the window after the move.
+    foreach cell [lreverse $path] {
+      set name [$cell getName]
+      if {[dict exists $held $name]} continue
+      if {[flavour_master [$cell getMaster] $direction] eq ""} continue
+      lassign [dict get $extent $name] slow_min slow_max fast_min fast_max
+      lassign [dict get $window slow] slow_lo slow_hi
+      lassign [dict get $window fast] fast_lo fast_hi
+      lassign $clock_step step_slow step_fast
+      if {$direction < 0 && ($slow_min - $step_slow < $slow_lo || $fast_min - $step_fast < $fast_lo)} continue
+      if {$direction > 0 && ($slow_max + $step_slow > $slow_hi || $fast_max + $step_fast > $fast_hi)} continue
+      dict set chosen $name [list $cell $direction]
+      break
+    }
+  }
+  if {[dict size $chosen] == 0} { utl::report "ECO clock skew round $round: no cell can move"; break }
+  dict for {name choice} $chosen {
+    lassign $choice cell direction
+    utl::report "ECO clock skew round $round: $name [[$cell getMaster] getName] [expr {$direction < 0 ? "faster" : "slower"}]"
+    $cell swapMaster [flavour_master [$cell getMaster] $direction]
+    incr clock_swaps
+  }
+}
+utl::report "ECO clock skew: $clock_swaps clock cells swapped"
+report_state "after the clock skew swaps"
+
 # 1. SETUP
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -verbose
 report_state "after setup swaps"
 
 # 2. HOLD
-# Flavours from fast to slow; a cell on a path below the hold margin moves one step to the right.
-set flavours {SL L R}
-proc slower_master {master} {
-  set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} { return "" }
-  set index [lsearch -exact $::flavours $flavour]
-  if {$index < 0 || $index == [llength $::flavours] - 1} { return "" }
-  set slower [[ord::get_db] findMaster "$stem[lindex $::flavours [expr {$index + 1}]]"]
-  if {$slower eq "NULL" || [get_lib_cells -quiet */[$slower getName]] eq ""} { return "" }
-  return $slower
-}
-
 # The worst setup slack of any path through an output pin, over both corners.
 proc setup_slack {pin} {
   set slack [get_property $pin slack_max]
@@ -150,32 +309,31 @@ report_state "after the second setup swaps"
 # 4. SLEW
 # The design limit is lowered to the margin for this step only; report_check_types then lists every
 # load pin over it, and the driver of each such net moves one flavour faster.
-proc faster_master {master} {
-  set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} { return "" }
-  set index [lsearch -exact $::flavours $flavour]
-  if {$index <= 0} { return "" }
-  set faster [[ord::get_db] findMaster "$stem[lindex $::flavours [expr {$index - 1}]]"]
-  if {$faster eq "NULL" || [get_lib_cells -quiet */[$faster getName]] eq ""} { return "" }
-  return $faster
-}
+# On run eco4 sign-off still read 320.009 ps at FF on net20112 after its driver's swap; a trial of
+# this stage that also made the drivers further up that net's input faster, over four rounds, left
+# its 15 loads over 300 ps as they were (the slew is the wire's), so only the net's own driver moves.
 set_max_transition $slew_limit [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} continue
+    lappend pins [list $pin_name $slew]
+  }
+  return $pins
+}
+set violators [slew_violators]
 set slew_drivers {}
-set slew_pins 0
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-  incr slew_pins
+foreach item $violators {
+  lassign $item pin_name slew
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
-  if {$pin eq ""} { utl::warn FLW 916 "ECO slew: no pin $pin_name in the report"; continue }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set db_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {$db_inst ne "NULL"} { dict set slew_drivers [$db_inst getName] $db_inst }
+  if {$pin eq ""} { utl::error FLW 916 "ECO slew: no pin $pin_name in the report" }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set slew_drivers [[$iterm getInst] getName] [$iterm getInst] }
   }
 }
 set slew_swaps 0
@@ -185,7 +343,8 @@ dict for {name inst} $slew_drivers {
   $inst swapMaster $faster
   incr slew_swaps
 }
-utl::report "ECO slew: $slew_pins load pins over $slew_limit ps, $slew_swaps of [dict size $slew_drivers] drivers made faster"
+utl::report "ECO slew: [llength $violators] load pins over $slew_limit ps, $slew_swaps of [dict size $slew_drivers] drivers made faster"
+foreach item [slew_violators] { utl::report "ECO slew: still over $slew_limit ps: $item" }
 set_max_transition 320 [current_design]
 report_state "after the slew swaps"
 
