@@ -45,9 +45,10 @@ PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_enable.tc
 CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 ECO_INPUTS       := flow/layout.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_pins.tcl
+GRT_INPUTS       := flow/grt_pre.tcl
 ROUTE_INPUTS     := flow/route_pre.tcl
 
-.PHONY: synth floorplan place cts grt route eco eco-route final gds power-sources signoff signoff-run final-chains final-shift layout-figures layout-figures-fault \
+.PHONY: synth floorplan place cts grt route eco final gds power-sources signoff signoff-run final-chains final-shift layout-figures layout-figures-fault \
 	clock-tree clock-tree-fault views ci-flow ci-place ci-chains check-flow check-floorplan early ir-estimate ir-grid \
 	scan-chains scan-chains-fault scan-shift scan-shift-fault final-mbist mbist-tap mbist-tap-fault \
 	function xcheck cases ci picture FORCE
@@ -76,6 +77,7 @@ $(STAMPS)/place.sha: STAMP_INPUTS = $(PLACE_INPUTS)
 $(STAMPS)/cts.sha: STAMP_INPUTS = $(CTS_INPUTS)
 $(STAMPS)/finish.sha: STAMP_INPUTS = $(FINISH_INPUTS)
 $(STAMPS)/eco.sha: STAMP_INPUTS = $(ECO_INPUTS)
+$(STAMPS)/grt.sha: STAMP_INPUTS = $(GRT_INPUTS)
 $(STAMPS)/route.sha: STAMP_INPUTS = $(ROUTE_INPUTS)
 
 # STAGES
@@ -91,7 +93,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(LAYOUT_ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(LAYOUT_ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
@@ -108,17 +110,6 @@ $(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
 	$(LAYOUT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl ECO_INPUT_ODB=$< \
 		ECO_SWAP_LIST=$(ECO)/eco_swaps.txt ECO_OUTPUT_ODB=$(ECO)/5_route.odb.new RUN_LOG_NAME_STEM=5_5_eco_apply
 	mv $(ECO)/5_route.odb.new $@
-
-# ECO TRIAL WITH MOVED AND NEW CELLS (not part of the flow above)
-# flow/eco_route.tcl moves the leaf clock buffers whose registers stand across a RAM from them and
-# splits data nets near the slew limit, then routes again. In a fresh session the detailed router
-# does not route only the changed nets (runs/eco-fifth-pass.rst), so this target writes a variant of
-# its own, which nothing reads.
-eco-route: $(RESULTS)/5_route.odb
-	mkdir -p $(WORK_HOME)/results/asap7/dogpf/eco_route
-	$(ROUTE_ORFS) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT_ODB=$< \
-		ECO_INPUT_SDC=$(RESULTS)/5_route.sdc ECO_OUTPUT_ODB=$(WORK_HOME)/results/asap7/dogpf/eco_route/5_3_eco_route.odb \
-		RUN_LOG_NAME_STEM=5_3_eco_route
 
 $(ECO)/6_final.odb: $(ECO)/5_route.odb $(STAMPS)/finish.sha
 	$(LAYOUT_ORFS) FLOW_VARIANT=eco do-finish

@@ -10,8 +10,8 @@ plusargs (``test=...``); each prints the finding's name when its check passes.
 Rows DR13 to DR18 come from a second reading of the plan, made after the
 first RTL, and their fixes are in the RTL and the layout flow. Rows DR19 to DR23
 come from the routed design of runs route3 and eco1, and their fixes are the
-one RTL change after freeze. Rows DR34 and DR35 come from rebuild rb3 and its
-sign-off run so4. Rows DR24 and DR30 to DR33 come from the same
+one RTL change after freeze. Rows DR34 to DR36 come from rebuild rb3, its
+sign-off runs so4 and so5, the ECO runs eco4 and eco5 and rebuild rb4. Rows DR24 and DR30 to DR33 come from the same
 routed design and are fixed in the layout flow. Rows DR25 to DR29 come from a
 reading of the regional clock plan by a reviewer with no part in it, made
 before the rebuild.
@@ -325,16 +325,39 @@ before the rebuild.
        drives them, which Verilog does not allow.
      - serious
      - The ECO stage renames each such net with the suffix ``_net`` and stops
-       if one is left. The hooks are unchanged until the next layout from
-       placement.
+       if one is left. The same names made the ECO's own view drop those
+       nets' parasitics (STA-1652) up to run eco4, so the clock taps, delay
+       and enable cells timed with no wire there; since eco5 the view renames
+       them before it extracts. The hooks are unchanged until the next layout
+       from placement.
      - sign-off run so4: equivalence and gate-level simulation pass on the
-       renamed netlist
+       renamed netlist; run eco5 (runs/eco-fifth-pass.rst): 519 renamed before
+       extraction, setup in the view -22.39 ps before the swaps where eco4's
+       read -18.67
    * - DR35
      - The RAM wrappers' ``read_pending`` flops share leaves of the region-tap
        trees with lockup latches and the flops of other RAMs (one BUFx8, 7
        sinks at three RAMs for ``u_ram_s2_1``), and read 76.2 ps of clock
        slew at TT against 60 ps.
      - minor
-     - Open: leaves kept to one RAM's flops need a new clock-tree stage and
-       route.
-     - sign-off's clocks check (listed in the pending items)
+     - The cause is wider than the RAM wrappers: leaf buffers (among them
+       ``clock_tap_r3`` and two of ``clock_gate_43``) stand on one side of a
+       RAM and their registers on the other, since the tree builder clusters
+       by distance and does not see the RAMs. A routed ECO that moved them
+       (``flow/eco_route.tcl``, commit 12bf3ba) did not route in the machine.
+       Since rebuild rb4 the global-route stage moves every leaf buffer that
+       stands more than 20 um from its registers' mean there, and cuts a leaf
+       whose registers spread over more than 60 um in two, before the global
+       route (``flow/grt_pre.tcl``): 48 moved and 5 cut on rb4.
+     - sign-off run so7 (runs/rebuild-grt-pre.rst); runs/eco-fifth-pass.rst
+   * - DR36
+     - One net of 89 loads over 44 um (``net20112``) read 322.2 ps of slew at
+       FF against the kit's 320 ps on eco3, and 320.009 ps on eco4 after its
+       driver went to SLVT, where the ECO's view read 308.5 ps.
+     - minor
+     - The slew is the wire's: swaps of the drivers further up its input
+       left its loads where they were (trial of eco5). Since rebuild rb4 the
+       global-route stage gives the farther half of the loads of every data
+       net with more than 64 loads to a new buffer of the driver's kind
+       (``flow/grt_pre.tcl``): 84 nets on rb4, ``net20112`` among them.
+     - sign-off run so7 (runs/rebuild-grt-pre.rst); runs/eco-fifth-pass.rst

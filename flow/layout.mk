@@ -30,6 +30,11 @@ export TNS_END_PERCENT        = 10
 export SKIP_LAST_GASP         = 1
 export SKIP_REPORT_METRICS    = 1
 
+# GLOBAL ROUTING
+# Before the global route, leaf clock buffers that stand away from their registers move to them, and
+# data nets of many loads are split (design review DR35 and DR36).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
 # ROUTING
 # Diodes are placed at global route; after detailed routing one more round of repair is allowed,
 # since each round reruns the router's first passes over the whole block. The router stops after

@@ -111,8 +111,8 @@ Icarus Verilog and Python 3.
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when its inputs' content changes |
 | `make ci-flow` | CI's placement (global placement, then `scripts/ci_stitch.tcl`, which legalizes it and runs the detailed-placement hook with the stitch) plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
 | `make early` | `signoff run --early` on CI's placement, all five modes (`EARLY_ODB` names another database) |
-| `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`) |
-| `make eco` | threshold-voltage swaps for setup and hold on the extracted routed block (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`); ahead of the global route, `flow/grt_pre.tcl` moves leaf clock buffers to their registers, cuts leaves whose registers spread wide, and splits data nets of more than 48 loads |
+| `make eco` | threshold-voltage swaps on the extracted routed block for clock skew, setup, hold and slew (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
 | `make mbist-tap`, `make mbist-tap-fault` | memory BIST through the TAP on a netlist, and the same run rejecting a planted RAM fault |
 | `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
 | `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
