@@ -236,7 +236,9 @@ before the rebuild.
      - ``scripts/clock_tree.tcl`` (skew, insertion, gates in series, RAM
        leads); trial rg4 at the clock-tree stage (runs/clock-regions.rst);
        sign-off run so4: equivalence passes, port-register skew met; own
-       skew 100.1 ps at SS against 75 after routing (open, listed)
+       skew 100.1 ps at SS against 75 after routing; sign-off run so7:
+       port-register skew 29.2 ps, own skew 73.0 ps at SS and 92.7 ps at
+       FF (FF open, listed)
    * - DR25
      - The regional plan put the four lane gates and the core gate under one
        gate a region, so no gate in the layout belonged to a lane, against
@@ -349,7 +351,8 @@ before the rebuild.
        stands more than 20 um from its registers' mean there, and cuts a leaf
        whose registers spread over more than 60 um in two, before the global
        route (``flow/grt_pre.tcl``): 48 moved and 5 cut on rb4.
-     - sign-off run so7 (runs/rebuild-grt-pre.rst); runs/eco-fifth-pass.rst
+     - sign-off run so7 (runs/rebuild-grt-pre.rst): clock slew 37.3 ps at TT,
+       0 of 31,917 clock pins over; runs/eco-fifth-pass.rst
    * - DR36
      - One net of 89 loads over 44 um (``net20112``) read 322.2 ps of slew at
        FF against the kit's 320 ps on eco3, and 320.009 ps on eco4 after its
@@ -360,4 +363,5 @@ before the rebuild.
        global-route stage gives the farther half of the loads of every data
        net with more than 64 loads to a new buffer of the driver's kind
        (``flow/grt_pre.tcl``): 84 nets on rb4, ``net20112`` among them.
-     - sign-off run so7 (runs/rebuild-grt-pre.rst); runs/eco-fifth-pass.rst
+     - sign-off run so7 (runs/rebuild-grt-pre.rst): electrical passes, worst
+       slew 291.4 ps at SS, none over 320 ps; runs/eco-fifth-pass.rst

@@ -461,3 +461,53 @@ Rows after the merge of clock gating and the timing fixes:
      - pass
      - not read
      - route-fourth-pass.rst
+   * - eco5
+     - 12bf3ba, clock-skew swaps and renamed nets before extraction, on route4
+     - ECO, finish and GDS
+     - +10.9 (ECO's view)
+     - 0
+     - +6.9 ps (ECO's view)
+     - 0
+     - 0 violations
+     - not read
+     - eco-fifth-pass.rst
+   * - rb4
+     - 2aaaf64 flow (flow/grt_pre.tcl), RTL 5372191, new machine, empty build folder
+     - synthesis to global route, 8 threads
+     - -23.1 (global route, after repair; -38.2 after the clock tree)
+     - -1.73 (global route, endpoint TNS)
+     - +7.3 ps after the clock tree
+     - 0
+     - not run
+     - not read
+     - rebuild-grt-pre.rst
+   * - route5
+     - rb4's global route, flow/route_pre.tcl
+     - detailed route, 12 threads, peak 37.0 GB, no swap
+     - -34.2 (extracted, ECO's view)
+     - -1.38
+     - -5.6 ps (ECO's view)
+     - 0
+     - 0 violations
+     - not read
+     - rebuild-grt-pre.rst
+   * - eco6
+     - 2aaaf64, threshold-voltage ECO of route5
+     - ECO, finish and GDS
+     - +4.5 (ECO's view)
+     - 0
+     - +1.0 ps (ECO's view)
+     - 0
+     - 0 violations
+     - not read
+     - rebuild-grt-pre.rst
+   * - so7
+     - 378def1, sign-off of eco6
+     - make -k -j2 signoff from a clean clone; SIGNOFF PASS (28 pass, 6 not applicable); own clock-tree check fails (skew at FF, one RAM lead)
+     - +3.0 (sign-off, capture and tap)
+     - 0
+     - +3.3 ps, met
+     - 0
+     - pass
+     - 26,683 without RAMs, fill and taps
+     - rebuild-grt-pre.rst

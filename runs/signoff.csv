@@ -5,17 +5,17 @@ dogpf,bench_latency_spread_cycles,0
 dogpf,bench_mbist_cycles,2580
 dogpf,bench_tile_cells,32
 dogpf,bench_tile_cycles,258
-dogpf,cell_area_um2,26658.6
+dogpf,cell_area_um2,26683.4
 dogpf,core_area_um2,67193
 dogpf,die_area_um2,69515.6
 dogpf,excepted_endpoints,19362
 dogpf,exceptions,19
-dogpf,hold_slack_ns,0.00489
+dogpf,hold_slack_ns,0.003256
 dogpf,max_delays_ns,10.938
 dogpf,period_ns,0.938
-dogpf,power_mw,155.785
-dogpf,setup_slack_ns,-0.01886
+dogpf,power_mw,155.985
+dogpf,setup_slack_ns,0.003011
 dogpf,synth_cells,161605
 dogpf,tile_cycles_over_stream,0
 dogpf,timed_endpoints,347383
-dogpf,wire_length_um,1.16564e+06
+dogpf,wire_length_um,1.16707e+06

@@ -8,11 +8,11 @@ It streams the resampled particles and the occupancy of every cell east. The
 block runs at 1.066 GHz in ASAP7 with 12 SRAM macros, full scan, March C-
 memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
 
-![Routed layout of run eco3](runs/layout-route.png)
+![Routed layout of run eco6](runs/layout-route.png)
 
-The picture is the released database: run eco3, the threshold-voltage ECO of
-the detailed route route4 (commit e558573, `scripts/layout_picture.py` on its
-`6_final.odb`). Macros are dark grey along the south edge, with the arrival
+The picture is the signed-off database: run eco6, the threshold-voltage ECO
+of the detailed route route5 (flow of commit 2aaaf64, `scripts/layout_picture.py`
+on its `6_final.def`). Macros are dark grey along the south edge, with the arrival
 buffers west and the sorted banks east, mirrored pairs standing back to back.
 Red is the cell table, orange the scatter and dividers, purple and pink the
 router and resampler. Most cells lose their unit's name in flat synthesis and
@@ -21,67 +21,70 @@ are drawn olive. `runs/layout-place.png` is the placed database of commit
 
 ## Targets and results
 
-Sign-off run so4 is `make -k -j2 signoff` from a clean clone of commit
-e558573 whose build folder links to the cache that held rebuild rb3, route4
-and eco3, so that no layout stage was built again (runs/route-fourth-pass.rst).
-Every figure below marked so4 comes from that run on the eco3 database.
+Sign-off run so7 is `make -k -j2 signoff` from a clean clone of commit
+378def1 whose build folder links to the cache that held rebuild rb4, route5
+and eco6, built the same day from an empty folder by `make route` and
+`make gds` of that flow, so that no layout stage was built again
+(runs/rebuild-grt-pre.rst). Every figure below marked so7 comes from that run
+on the eco6 database. Release 1.0 (eco3, sign-off run so4) is recorded in
+runs/route-fourth-pass.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, so4, e558573 |
-| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | sign-off bench, so4, e558573 |
-| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 | sign-off bench, so4, e558573 |
-| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | so4 (`make mbist-tap-fault`), e558573 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, so4, e558573 |
-| coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, so4, e558573 |
-| size | 150,000 cells, sign-off allows 1.5 times | 161,600 at sign-off's count | so4, e558573 |
-| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,516 um2, 333.50 x 208.44 um solved from the netlist (met; outline not taken as fixed) | rb3, so4 |
-| utilization, aspect | 53%, 1.6:1 | 56.4% of the core after routing (cells 26,659 um2, RAMs 11,236 um2), 1.600:1 | so4 (`make layout-figures`) |
-| chain balance, hop length | 2%, 25 um | 1,866 to 1,867 flops, worst hop 20.2 um, 1,973 lockup latches | so4 (`make scan-chains` on the routed database) |
-| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | so4 (`make scan-shift-fault`) |
-| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | so4 (`make xcheck`) |
-| SLVT share | at most 25% of instances | 7.0% (12,360 of 176,630) | so4 |
-| hold buffers | at most 8% of cell area | 2.30% (8,403 buffers, 613 of 26,659 um2) | so4 |
-| setup after global route, flow constraints | timing nearly met before detailed routing | -16.0 ps, 111 endpoints, 0 overflow | rb3 |
-| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 7 iterations; peak 37.1 GB (process 38.0 GB), 2 h 6 min at 12 threads | route4 |
-| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 100.1 ps at SS, 77.8 ps at FF (missed); 67.4 and 52.7 ps at global route | so4 (`make clock-tree`), extracted |
-| clock insertion (own target) | mean at most 520 ps at SS | 426.8 ps mean, 473.7 ps latest (met) | so4, extracted |
-| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 12 of 12, 23.6 to 70.8 ps (met) | so4, extracted |
-| port-register clock skew (sign-off) | at most 46.9 ps | met in every mode and corner | so4 |
-| clock slew (sign-off) | at most 60 ps at TT | 76.2 ps at `u_ram_s2_1.read_pending`, 16 of 31,917 clock pins over (missed) | so4 |
-| setup and hold, all modes and corners (sign-off) | met | setup -6.8 ps at SS in func (10 endpoints) and -18.9 ps in capture and tap (29 endpoints) (missed); hold +4.9 ps (met) | so4 |
-| slew and load (sign-off electrical) | within the kit's limits | 322.2 ps at FF against 320 ps on 6 loads of one net (missed) | so4 |
-| static IR drop | 2.4% of the supply at full-rate power | 1.07% VDD (6.75 mV at u_ram_s1_0), 0.89% VSS at 155.8 mW, fed at the 112 VDD and 96 VSS bump points (met) | so4 |
-| hand-off views | every view read back | all read-backs pass; every read-back fails on its spoilt copy | `make views`, `make views-fault` on eco3, e558573 (runs/views-eco3.rst) |
+| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, so7, 378def1 |
+| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | sign-off bench, so7, 378def1 |
+| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 | sign-off bench, so7, 378def1 |
+| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | so7 (`make mbist-tap-fault`), 378def1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, so7, 378def1 |
+| coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, so7, 378def1 |
+| size | 150,000 cells, sign-off allows 1.5 times | 161,605 at sign-off's count | so7, 378def1 |
+| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,516 um2, 333.50 x 208.44 um solved from the netlist (met; outline not taken as fixed) | rb4, so7 |
+| utilization, aspect | 53%, 1.6:1 | 56.4% of the core after routing (cells 26,683 um2, RAMs 11,236 um2), 1.600:1 | so7 (`make layout-figures`) |
+| chain balance, hop length | 2%, 25 um | 1,866 to 1,867 flops, worst hop 20.2 um, 1,973 lockup latches | so7 (`make scan-chains` on the routed database) |
+| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | so7 (`make scan-shift-fault`) |
+| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | so7 (`make xcheck`) |
+| SLVT share | at most 25% of instances | 7.3% (12,886 of 176,918) | so7 |
+| hold buffers | at most 8% of cell area | 2.35% (8,610 buffers, 628 of 26,683 um2) | so7 |
+| setup after global route, flow constraints | timing nearly met before detailed routing | -23.1 ps, 200 endpoints, 0 overflow | rb4 |
+| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 8 iterations; peak 37.0 GB (process 37.9 GB), 1 h 45 min at 12 threads | route5 |
+| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 73.0 ps at SS (met), 92.7 ps at FF (missed); 80.0 and 52.7 ps at global route | so7 (`make clock-tree`), extracted |
+| clock insertion (own target) | mean at most 520 ps at SS | 434.6 ps mean, 475.9 ps latest (met) | so7, extracted |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 11 of 12, 31.9 to 76.8 ps; u_ram_s2_1 12.7 ps (missed) | so7, extracted |
+| port-register clock skew (sign-off) | at most 46.9 ps | 29.2 ps worst in func, capture, mbist and tap (met) | so7 |
+| clock slew (sign-off) | at most 60 ps at TT | 37.3 ps, 0 of 31,917 clock pins over (met) | so7 |
+| setup and hold, all modes and corners (sign-off) | met | setup +3.0 ps (capture and tap at SS), hold +3.3 ps (FF) (met) | so7 |
+| slew and load (sign-off electrical) | within the kit's limits | worst slew 291.4 ps at SS against 320 ps, 0 pins over (met) | so7 |
+| static IR drop | 2.4% of the supply at full-rate power | 1.07% VDD (6.75 mV) at 156.0 mW, fed at the 112 VDD and 96 VSS bump points (met) | so7 |
+| hand-off views | every view read back | all read-backs pass; every read-back fails on its spoilt copy; not yet written from eco6 | `make views`, `make views-fault` on eco3, e558573 (runs/views-eco3.rst) |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
 | CI time | about 20 minutes | 1,808 s (30 minutes) for commit 9bd1a2b on the CI machine | CI |
 
-Sign-off run so4 ends SIGNOFF FAIL: 25 checks pass (lock, design, bench,
+Sign-off run so7 ends **SIGNOFF PASS**: 28 checks pass (lock, design, bench,
 coverage, mutants, gatesim, equivalence, size, RTL, structure, crossings,
 placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics,
-sdc, constrained, exceptions, goals). Slack and clocks are open and listed.
-Electrical failed on one net's slew at FF, 2.2 ps over the limit, and record
-failed because the pending list still held a row for it; both rows are now
-mended in `signoff/pending`. **The block is not signed off.**
+slack, clocks, electrical, sdc, constrained, exceptions, goals), and frozen,
+antenna (the kit has no antenna rules), rebuilt, levels, faults and record
+(figures written with `--record`) have nothing to judge. Of the own checks,
+chains, shift simulation, BIST through the TAP, layout figures and the
+four-state check pass; the clock-tree check fails on skew at FF (92.7 ps
+against 75) and on one RAM clock lead (u_ram_s2_1, 12.7 ps against at least
+20), both listed in `signoff/pending`.
 
-What is closed since run eco1: the setup miss fell from -34.7 to -6.8 ps in
-func, output setup at `ahb_hrdata` and hold at FF are met, port-register skew
-is met (160.0 ps before), every RAM clock lead is met (10 of 12 missed
-before), insertion fell from 817.5 to 426.8 ps, and the detailed route fits
-the machine without swap. What is open is listed in `signoff/pending` with its
-figure: setup in func and in capture and tap, clock slew at TT at the RAM-side
-flops, one net's slew at FF, and the own skew target.
+What closed since release 1.0: setup (-6.8 ps in func and -18.9 ps in capture
+on so4, +3.0 ps now), clock slew at TT (76.2 ps, now 37.3 ps), and the one
+net's slew at FF (322.2 ps, now 291.4 ps worst at SS, none over). What opened:
+skew at FF and u_ram_s2_1's lead, after the leaf moves of `flow/grt_pre.tcl`
+and route5's wires (runs/rebuild-grt-pre.rst).
 
 ### After release 1.0
 
-The head of the repository carries a new ECO (`flow/eco.tcl`: setup swaps aimed
-at 20 ps, and a slew step). Its run eco4, on route4's database, was read by
-sign-off run so5 as far as the corners check: setup and hold are met in every
-mode and corner (worst setup +11.2 ps at SS, hold +4.9 ps at FF), and one
-pin's slew at FF reads 320.009 ps against 320 ps. The rest of that run, the
-own checks and the views were not run on eco4 (runs/route-fourth-pass.rst).
-`signoff/pending` is that of the head: it lists electrical from so5, and
-clocks and skew from so4.
+The head of the repository is rebuild rb4 (runs/rebuild-grt-pre.rst): the
+same RTL from synthesis on, with a step ahead of the global route
+(`flow/grt_pre.tcl`) that moves clock leaf buffers to their registers, cuts
+the widest leaves in two and splits data nets of more than 64 loads. Its
+detailed route is route5, and eco6 is the ECO of `flow/eco.tcl` with
+finishing and GDS. The hand-off views of `make views` were not written again
+from eco6; the committed record of them is of eco3.
 
 ## RTL freeze
 
@@ -159,35 +162,27 @@ layout runs (runs/ci-time.rst):
 
 ## Open work
 
-Each open item stands in `signoff/pending` with its figure.
+Each open item stands in `signoff/pending` with its figure. Sign-off itself
+passes (run so7); what is open are own targets.
 
-- Release 1.0 (eco3) misses setup by 6.8 ps in func and by 18.9 ps in capture
-  and tap. The head's ECO (eco4) meets setup in sign-off run so5, which has not
-  yet run to its end.
-- Clock slew at TT is 76.2 ps against 60 ps at the RAM-side flops
-  (`u_ram_*.read_pending`) and lockup latches beside them. They sit on leaf
-  nets of the region-tap trees whose few sinks lie at several RAMs (one BUFx8
-  with 7 sinks at three RAMs for `u_ram_s2_1`). Mending it needs a new
-  clock-tree stage and route.
-- One net's slew at FF is 322.2 ps against 320 ps on eco3 (6 of 89 loads of
-  `net20112`) and 320.009 ps on eco4, after its driver went to SLVT. A
-  threshold swap cannot take more; a stronger driver or a split net needs a
-  routed ECO.
-- Skew reads 100.1 ps at SS and 77.8 ps at FF against the own target of 75 ps
-  on the extracted routed database, against 67.4 and 52.7 ps at global route.
-  The spread grew inside the largest regional groups (up to 1,363 registers
-  under `clock_gate_lane3_r7`, 378 to 426 ps at SS), whose leaf nets the
-  router lengthened. Three attempts stand behind it: timed group balancing on
-  route3's tree (bal4), clock gates by region (rg1 to rg4), and the region taps
-  with the root buffer (rb3). Smaller clusters for the large groups are the
-  next step.
+- Skew at FF is 92.7 ps against the own target of 75 ps on the extracted
+  routed database (73.0 ps at SS, met). The 924 registers of
+  `clock_gate_lane2_r3` spread from 269.9 to 330.3 ps at FF; that group moved
+  none of its leaves before the global route, so the spread comes from route5's
+  wires. The ECO's skew swaps took the spread from 150.8 and 117.3 ps to 73.0
+  and 87.6 ps in its view and stopped with no cell left that could move alone.
+  Smaller clusters for the large groups, and balancing the moved leaves at the
+  global-route stage, are the next steps.
+- u_ram_s2_1's clock leads its driving flops by 12.7 ps against at least 20 ps
+  (the other 11 RAMs lead by 31.9 to 76.8 ps).
 - The outline is solved from the netlist (333.50 x 208.44 um, within the
   69,700 um2 goal) instead of being taken as the fixed 333.94 x 208.71 um.
 - Scan chain hops between ungated registers of different regions have no
   lockup latch (design review DR28); hold in shift mode is met at sign-off.
 - The clock hooks name some nets after their driving instance; the ECO stage
   renames the 519 such nets (`flow/eco_apply.tcl`). The hooks themselves are
-  not changed, since that would rebuild the layout from placement.
+  not changed.
+- The hand-off views have not been written from eco6.
 
 ## Known weaknesses
 
@@ -216,7 +211,8 @@ Each open item stands in `signoff/pending` with its figure.
 - The two SRAM wrappers repeat each other apart from their width.
 - The ECO mends hold and setup only by threshold swaps. Buffers would need a
   new detailed route, which in this OpenROAD routes the whole block again
-  (about 2 hours at 12 threads).
+  (1 h 45 min at 12 threads on route5); moves and splits for slew are
+  therefore made ahead of the global route (`flow/grt_pre.tcl`).
 - The ECO's report between its hold swaps and its second setup pass read
   -1,355.6 ps of setup on run eco3, which the next timing update did not
   confirm; the cause was not found.
