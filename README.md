@@ -57,7 +57,7 @@ runs/route-fourth-pass.rst.
 | static IR drop | 2.4% of the supply at full-rate power | 1.07% VDD (6.75 mV) at 156.0 mW, fed at the 112 VDD and 96 VSS bump points (met) | so7 |
 | hand-off views | every view read back | all read-backs pass; every read-back fails on its spoilt copy; not yet written from eco6 | `make views`, `make views-fault` on eco3, e558573 (runs/views-eco3.rst) |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
-| CI time | about 20 minutes | 1,808 s (30 minutes) for commit 9bd1a2b on the CI machine | CI |
+| CI time | about 20 minutes | 1,765 s (29 minutes) for commit 523fc5e, `.ci/run` from a clean clone with an empty HOME on the build machine (1,808 s for 9bd1a2b on the CI machine) | local run |
 
 Sign-off run so7 ends **SIGNOFF PASS**: 28 checks pass (lock, design, bench,
 coverage, mutants, gatesim, equivalence, size, RTL, structure, crossings,
