@@ -188,7 +188,7 @@ clock-tree: $(ECO)/6_final.odb
 layout-figures-fault: $(ECO)/6_final.odb
 	! FIGURES_NEGATIVE=1 $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_figures.tcl CHECK_ODB=$< \
 		RUN_LOG_NAME_STEM=layout_figures_fault
-	grep -q "^LAYOUT FIGURES FAILED: 3 checks" $(LOGS)/layout_figures_fault.log
+	grep -q "^LAYOUT FIGURES FAILED: 4 checks" $(LOGS)/layout_figures_fault.log
 
 clock-tree-fault: $(ECO)/6_final.odb
 	! CLOCK_NEGATIVE=1 $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl CHECK_ODB=$< \

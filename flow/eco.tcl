@@ -2,7 +2,9 @@
 # Reads the detail-routed database of the base run, extracts it with the platform's rules, and
 # mends timing on the extracted parasitics by threshold-voltage swaps alone:
 #   0. clock skew: cells of the clock tree above the earliest and the latest registers go to a
-#      slower or a faster flavour, until the registers' clock arrivals lie within the skew aim;
+#      slower or a faster flavour, until the registers' clock arrivals lie within the skew aim,
+#      where no RAM's clock lead on its driving flops leaves its window; a RAM whose lead is
+#      short or long moves its own clock buffer, before and after these swaps;
 #   1. setup: the resizer swaps cells on failing paths to a faster flavour;
 #   2. hold: cells on paths under the hold margin at either corner go to a slower flavour, where
 #      every path through the cell keeps a setup margin;
@@ -106,8 +108,7 @@ global_route -start_incremental
 
 # 0. CLOCK SKEW
 # Every clk register below the tree, as the own clock-tree check counts them (the TAP's registers
-# run on tck). Each clock cell above a register lists the registers below it. Cells with a RAM
-# below them stay as they are, so that the RAMs' clock lead on their flops holds.
+# run on tck). Each clock cell above a register lists the registers below it.
 proc clock_input {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
   return [$inst findITerm A]
@@ -147,11 +148,112 @@ foreach inst [$block getInsts] {
   lappend paths $path
   foreach cell $path { dict lappend below [$cell getName] $index }
 }
-set held {}
+# RAM clock lead. Each RAM is clocked ahead of the mean of its driving flops at the slow corner, by
+# 20 to 80 ps in the own clock-tree check; the ECO keeps 24 to 76. Up to run eco6 the skew swaps
+# left the cells above a RAM as they were and did not see the leads: they made 16 leaves of
+# clock_gate_lane2_r3 faster, which moved u_ram_s2_1's driving flops earlier, and sign-off's
+# extraction read its lead at 12.7 ps. The driving flops are found as the own check finds them.
+# Each clock cell now carries its effect on every lead: a cell above a share of a RAM's driving flops
+# moves the lead with them, a cell above the RAM moves it the other way, and a skew swap is taken
+# only where no lead leaves the window, or where it comes nearer to it.
+set lead_window {24.0 76.0}
+set ram_above {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  foreach cell [clock_path [$inst findITerm clk]] { dict set held [$cell getName] 1 }
+  foreach cell [clock_path [$inst findITerm clk]] { dict lappend ram_above [$cell getName] [$inst getName] }
 }
+set sink_index {}
+set index 0
+foreach iterm $sinks { dict set sink_index [[$iterm getInst] getName] $index; incr index }
+set ram_pins {}
+set ram_flops {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend inputs [get_pins "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set indices {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    if {![regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} continue
+    set flop [[sta::sta_to_db_inst $cell] getName]
+    if {![dict exists $sink_index $flop]} { utl::error FLW 918 "ECO RAM lead: $flop drives $name but is no clk register" }
+    lappend indices [dict get $sink_index $flop]
+  }
+  if {[llength $indices] == 0} { utl::error FLW 919 "ECO RAM lead: $name has no driving flops" }
+  dict set ram_pins $name [$inst findITerm clk]
+  dict set ram_flops $name $indices
+}
+# For each clock cell, the share of each RAM's driving flops that lie below it.
+set flop_rams {}
+dict for {name indices} $ram_flops {
+  foreach i $indices { dict lappend flop_rams $i $name }
+}
+set ram_share {}
+dict for {cell indices} $below {
+  set counts {}
+  foreach i $indices {
+    if {[dict exists $flop_rams $i]} { foreach ram [dict get $flop_rams $i] { dict incr counts $ram } }
+  }
+  dict for {ram count} $counts {
+    dict lappend ram_share $cell [list $ram [expr {double($count) / [llength [dict get $ram_flops $ram]]}]]
+  }
+}
+proc ram_leads {arrivals} {
+  set leads {}
+  set slow [dict get $arrivals slow]
+  dict for {name indices} $::ram_flops {
+    set sum 0.0
+    foreach i $indices { set sum [expr {$sum + [lindex $slow $i]}] }
+    dict set leads $name [expr {$sum / [llength $indices] - [clock_arrival [dict get $::ram_pins $name] slow]}]
+  }
+  return $leads
+}
+proc report_leads {label leads} {
+  set items {}
+  dict for {name lead} $leads { lappend items [format "%s %.1f" [lindex [split $name .] 0] $lead] }
+  utl::report "ECO RAM lead $label (ps): [join $items {, }]"
+}
+# A RAM whose lead is outside lo..hi moves its own clock cells (those with no register below them:
+# its buffer and any delay chain ahead of it), the one nearest the RAM first, one flavour a round:
+# faster where the lead is short, slower where it is long.
+proc repair_leads {lo hi label} {
+  set swaps 0
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [dict create slow [lmap iterm $::sinks {clock_arrival $iterm slow}]]
+    set leads [ram_leads $arrivals]
+    report_leads "$label $round" $leads
+    set moved 0
+    dict for {name lead} $leads {
+      set direction 0
+      if {$lead < $lo} { set direction -1 }
+      if {$lead > $hi} { set direction 1 }
+      if {$direction == 0} continue
+      set cell_moved 0
+      foreach cell [clock_path [dict get $::ram_pins $name]] {
+        if {[dict exists $::below [$cell getName]]} break
+        set other [flavour_master [$cell getMaster] $direction]
+        if {$other eq ""} continue
+        utl::report [format "ECO RAM lead %s: %s at %.1f ps, %s %s %s" $label $name $lead [$cell getName] \
+          [[$cell getMaster] getName] [expr {$direction < 0 ? "faster" : "slower"}]]
+        $cell swapMaster $other
+        incr swaps
+        set cell_moved 1
+        break
+      }
+      if {!$cell_moved} { utl::report [format "ECO RAM lead %s: %s at %.1f ps has no own clock cell left to move" $label $name $lead] }
+      incr moved $cell_moved
+    }
+    if {$moved == 0} break
+  }
+  utl::report "ECO RAM lead $label: $swaps clock cells swapped"
+  return $swaps
+}
+# The leads that the route left below 35 ps are lengthened first, so that the skew swaps have room.
+set lead_swaps [repair_leads 35.0 [lindex $lead_window 1] "before the skew swaps"]
 # The window of the skew aim that leaves the fewest registers outside, at one corner.
 proc best_window {values} {
   set sorted [lsort -real $values]
@@ -184,6 +286,8 @@ for {set round 0} {$round < 10} {incr round} {
     set lo [best_window $values]
     dict set window $scene [list $lo [expr {$lo + $skew_aim}]]
   }
+  set leads [ram_leads $arrivals]
+  report_leads "round $round" $leads
   if {$done} break
   # Each cell's earliest and latest register at each corner.
   set extent {}
@@ -215,7 +319,6 @@ for {set round 0} {$round < 10} {incr round} {
     # The highest cell on the path whose registers all stay inside the window after the move.
     foreach cell [lreverse $path] {
       set name [$cell getName]
-      if {[dict exists $held $name]} continue
       if {[flavour_master [$cell getMaster] $direction] eq ""} continue
       lassign [dict get $extent $name] slow_min slow_max fast_min fast_max
       lassign [dict get $window slow] slow_lo slow_hi
@@ -223,6 +326,30 @@ for {set round 0} {$round < 10} {incr round} {
       lassign $clock_step step_slow step_fast
       if {$direction < 0 && ($slow_min - $step_slow < $slow_lo || $fast_min - $step_fast < $fast_lo)} continue
       if {$direction > 0 && ($slow_max + $step_slow > $slow_hi || $fast_max + $step_fast > $fast_hi)} continue
+      # The cell's effect on each lead, as a share of one step: plus its share of the RAM's driving
+      # flops, minus one where it lies above the RAM. The leads carry this round's earlier choices.
+      set effects {}
+      if {[dict exists $ram_share $name]} {
+        foreach item [dict get $ram_share $name] { lassign $item ram share; dict set effects $ram $share }
+      }
+      if {[dict exists $ram_above $name]} {
+        foreach ram [dict get $ram_above $name] {
+          dict set effects $ram [expr {([dict exists $effects $ram] ? [dict get $effects $ram] : 0.0) - 1.0}]
+        }
+      }
+      set lead_ok 1
+      set new_leads {}
+      lassign $lead_window lead_lo lead_hi
+      dict for {ram share} $effects {
+        set old_lead [dict get $leads $ram]
+        set new_lead [expr {$old_lead + $direction * $step_slow * $share}]
+        set old_out [expr {max($lead_lo - $old_lead, $old_lead - $lead_hi, 0.0)}]
+        set new_out [expr {max($lead_lo - $new_lead, $new_lead - $lead_hi, 0.0)}]
+        if {$new_out > 0.0 && $new_out >= $old_out} { set lead_ok 0 }
+        dict set new_leads $ram $new_lead
+      }
+      if {!$lead_ok} continue
+      set leads [dict merge $leads $new_leads]
       dict set chosen $name [list $cell $direction]
       break
     }
@@ -236,6 +363,11 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 utl::report "ECO clock skew: $clock_swaps clock cells swapped"
+
+# 0b. RAM CLOCK LEAD
+# A lead that the skew swaps left outside the window is mended by the RAM's own clock cells.
+incr lead_swaps [repair_leads {*}$lead_window "after the skew swaps"]
+utl::report "ECO RAM lead: $lead_swaps clock cells swapped"
 report_state "after the clock skew swaps"
 
 # 1. SETUP

@@ -60,10 +60,13 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $ram_area) / $core_area}]
-puts [format "INFO  utilization: %.1f%% of the core (cells %.0f um2, RAMs %.0f um2); the floorplan was sized for 53%%" $utilization $cell_area $ram_area]
+puts [format "INFO  utilization: %.1f%% of the core (cells %.0f um2, RAMs %.0f um2); the outline was fixed at RTL freeze for 53%% of the frozen RTL" $utilization $cell_area $ram_area]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 verdict "aspect" [expr {abs($width / $height - 1.6) > 0.01}] [format "%.2f x %.2f um, %.3f:1" $width $height [expr {$width / $height}]]
+# The outline was fixed at RTL freeze at 333.94 x 208.71 um, put on the site grid by the floorplan.
+verdict "outline" [expr {abs($width - 333.94) > 0.01 || abs($height - 208.71) > 0.01 || $width * $height > 69700.0}] \
+  [format "%.3f x %.3f um, %.1f um2, fixed at 333.94 x 208.71 um, at most 69,700 um2" $width $height [expr {$width * $height}]]
 
 if {$failures > 0} {
   puts "LAYOUT FIGURES FAILED: $failures checks"
