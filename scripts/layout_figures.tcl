@@ -64,7 +64,8 @@ puts [format "INFO  utilization: %.1f%% of the core (cells %.0f um2, RAMs %.0f u
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 verdict "aspect" [expr {abs($width / $height - 1.6) > 0.01}] [format "%.2f x %.2f um, %.3f:1" $width $height [expr {$width / $height}]]
-# The outline was fixed at RTL freeze at 333.94 x 208.71 um, put on the site grid by the floorplan.
+# The outline was fixed at RTL freeze at 333.94 x 208.71 um; on the site grid that is 6,184 sites by
+# 773 rows. The floorplan solves it from the netlist until a layout on it signs off.
 verdict "outline" [expr {abs($width - 333.94) > 0.01 || abs($height - 208.71) > 0.01 || $width * $height > 69700.0}] \
   [format "%.3f x %.3f um, %.1f um2, fixed at 333.94 x 208.71 um, at most 69,700 um2" $width $height [expr {$width * $height}]]
 
