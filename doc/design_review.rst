@@ -11,7 +11,8 @@ Rows DR13 to DR18 come from a second reading of the plan, made after the
 first RTL, and their fixes are in the RTL and the layout flow. Rows DR19 to DR23
 come from the routed design of runs route3 and eco1, and their fixes are the
 one RTL change after freeze. Rows DR34 to DR36 come from rebuild rb3, its
-sign-off runs so4 and so5, the ECO runs eco4 and eco5 and rebuild rb4. Rows DR24 and DR30 to DR33 come from the same
+sign-off runs so4 and so5, the ECO runs eco4 and eco5 and rebuild rb4. Row DR37
+comes from sign-off run so7 and the ECO trials on route5. Rows DR24 and DR30 to DR33 come from the same
 routed design and are fixed in the layout flow. Rows DR25 to DR29 come from a
 reading of the regional clock plan by a reviewer with no part in it, made
 before the rebuild.
@@ -365,3 +366,19 @@ before the rebuild.
        (``flow/grt_pre.tcl``): 84 nets on rb4, ``net20112`` among them.
      - sign-off run so7 (runs/rebuild-grt-pre.rst): electrical passes, worst
        slew 291.4 ps at SS, none over 320 ps; runs/eco-fifth-pass.rst
+   * - DR37
+     - The own clock-tree check read ``u_ram_s2_1``'s clock 12.7 ps ahead of
+       its 72 driving flops on eco6 (sign-off run so7), against at least
+       20 ps; the global route of rb4 had read 42.1 ps.
+     - minor
+     - The ECO's skew swaps froze every clock cell above a RAM and did not
+       read the leads, so they made 16 leaves of ``clock_gate_lane2_r3``
+       faster, with ``u_ram_s2_1``'s driving flops below them. Since commit
+       65d0c43 the ECO carries each clock cell's effect on every RAM's lead,
+       takes a skew swap only where no lead leaves 24 to 76 ps (or where it
+       comes nearer), and moves a RAM's own clock buffer one flavour before
+       and after the swaps where its lead is short or long
+       (``flow/eco.tcl``).
+     - trial eco7d on route5 (runs/rebuild-fixed-outline.rst): leads 37.3 to
+       65.9 ps, skew 67.3 ps at SS and 86.6 ps at FF; sign-off run so8 on eco9:
+       the own check reads every lead at 37.3 to 65.9 ps, and sign-off passes

@@ -11,10 +11,13 @@ registers and stream rules are in the interface specification, and the TAP
 instructions in the TAP instruction set.
 
 These notes give what the SoC needs to place, connect, time and test the
-block. Every figure is taken from the hand-off views of run eco3 (commit
+block. Figures are taken from the hand-off views of run eco3 (commit
 e558573, the threshold-voltage ECO of run route4) or from sign-off run so4 on
-that database, unless another run is named. The block is not signed off (see
-Known limitations).
+that database, unless another run is named. The views in ``build/views`` are
+now written from run eco9 (the ECO of commit 65d0c43 on route5), which
+sign-off run so8 signed off; its read-back is in the repository's run record
+of those views, and its port budgets and insertion delays differ from eco3's
+by up to 30 ps (see Known limitations).
 
 Hand-off views
 ==============
@@ -303,15 +306,16 @@ before tape-out, with a new layout of the block.
 Known limitations
 =================
 
-- The block is not signed off. Sign-off run so4 on run eco3 misses setup by
-  6.8 ps at SS in func (10 endpoints in the router) and by 18.9 ps in capture
-  and tap (``u_mbist.busy`` to ``u_ram_s3_1``'s ``ce_in``), clock slew at TT
-  by 16.2 ps at the RAM-side flops, and one net's slew at FF by 2.2 ps. Hold
-  and port-register skew are met. Every open item stands in the repository's
-  list of pending items with its figure.
-- The clock skew inside the block reads 100.1 ps at SS against the
-  specification's own target of 75 ps, so flat timing of the SoC should use
-  ``dogpf.v`` with ``dogpf.spef`` rather than the models' scalar arcs.
+- Sign-off run so4 on run eco3 did not sign the block off; sign-off run so8
+  on run eco9, whose views ``make views`` now writes, did. The figures of
+  these notes that name eco3 were not measured again on eco9, apart from the
+  views' read-back: on eco9 the functional model's mean ``clk`` insertion is
+  400.0 ps at SS (382.8 on eco3), and the worst port budget slack is 33.5 ps
+  of setup at ``oc_valid`` (62.3 ps on eco3).
+- The clock skew inside the block reads 86.6 ps at FF on eco9 (67.3 ps at SS)
+  against the specification's own target of 75 ps, so flat timing of the SoC
+  should use ``dogpf.v`` with ``dogpf.spef`` rather than the models' scalar
+  arcs.
 - The outline is 333.504 x 208.440 um, not the fixed 333.94 x 208.71 um of the
   specification. A later layout on the fixed outline moves the east and north
   pins by up to 0.43 um and 0.27 um.

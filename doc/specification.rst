@@ -337,8 +337,10 @@ register captures on the flop clock, gains them.
 Floorplan
 ---------
 
-The outline is a rectangle at 1.6:1, long axis west to east, sized from 53%
-utilization of standard cells and macros over the core. The 12 macros stand in
+The outline is a rectangle at 1.6:1, long axis west to east, sized at RTL
+freeze from 53% utilization of standard cells and macros over the core, and
+fixed since then at 333.94 x 208.71 um (at most 69,700 um2); the layout puts it
+on the site grid and does not size it again from a later netlist. The 12 macros stand in
 one row along the south edge in the order of the data flow. ``A0`` to ``A3``
 are in the western part as two mirrored pairs whose pin edges face a shared
 channel. The sorted banks are in the eastern part as two mirrored pairs of

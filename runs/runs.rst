@@ -511,3 +511,63 @@ Rows after the merge of clock gating and the timing fixes:
      - pass
      - 26,683 without RAMs, fill and taps
      - rebuild-grt-pre.rst
+   * - eco7d
+     - 65d0c43, trial ECO of route5 in a clone
+     - ECO swaps and own clock-tree check on the ECO's extraction; not finished or signed off
+     - +4.6 (ECO's view)
+     - 0
+     - +4.9 ps (ECO's view)
+     - 0
+     - not run
+     - not read
+     - rebuild-fixed-outline.rst
+   * - rb5
+     - 65d0c43, outline fixed at 333.94 x 208.71 um
+     - floorplan to global route
+     - -26.0 (global route)
+     - -6.97
+     - met after repair
+     - 0
+     - not run
+     - not read
+     - rebuild-fixed-outline.rst
+   * - route6
+     - rb5's global route
+     - detailed route, 12 threads, peak 37.8 GB, no swap
+     - -35.8 (extracted, ECO's view)
+     - -0.69
+     - -9.6 ps (ECO's view)
+     - 0
+     - 0 violations
+     - not read
+     - rebuild-fixed-outline.rst
+   * - eco8
+     - 65d0c43, threshold-voltage ECO of route6
+     - ECO, finish and GDS; own clock-tree and layout checks pass; signoff run --only slack,electrical fails (setup, slew)
+     - -10.2 (sign-off)
+     - -0.01
+     - +2.8 ps (sign-off; -3.4 in the ECO's view)
+     - 0
+     - 0 violations
+     - 26,649 without RAMs, fill and taps
+     - rebuild-fixed-outline.rst
+   * - eco9
+     - 65d0c43, threshold-voltage ECO of route5, built by so8
+     - ECO, finish and GDS
+     - +4.6 (ECO's view)
+     - 0
+     - +4.9 ps (ECO's view)
+     - 0
+     - 0 violations
+     - not read
+     - rebuild-fixed-outline.rst
+   * - so8
+     - 1343f6a, sign-off of eco9
+     - make -k -j2 signoff from a clean clone; SIGNOFF PASS (28 pass, 6 not applicable); own checks fail on skew at FF and the outline
+     - +0.2 (sign-off, capture and tap)
+     - 0
+     - +4.9 ps, met
+     - 0
+     - pass
+     - 26,683 without RAMs, fill and taps
+     - rebuild-fixed-outline.rst, views-eco9.rst

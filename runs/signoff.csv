@@ -10,11 +10,11 @@ dogpf,core_area_um2,67193
 dogpf,die_area_um2,69515.6
 dogpf,excepted_endpoints,19362
 dogpf,exceptions,19
-dogpf,hold_slack_ns,0.003256
+dogpf,hold_slack_ns,0.004923
 dogpf,max_delays_ns,10.938
 dogpf,period_ns,0.938
-dogpf,power_mw,155.985
-dogpf,setup_slack_ns,0.003011
+dogpf,power_mw,156.002
+dogpf,setup_slack_ns,0.000178
 dogpf,synth_cells,161605
 dogpf,tile_cycles_over_stream,0
 dogpf,timed_endpoints,347383

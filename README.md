@@ -8,11 +8,12 @@ It streams the resampled particles and the occupancy of every cell east. The
 block runs at 1.066 GHz in ASAP7 with 12 SRAM macros, full scan, March C-
 memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
 
-![Routed layout of run eco6](runs/layout-route.png)
+![Routed layout of run eco9](runs/layout-route.png)
 
-The picture is the signed-off database: run eco6, the threshold-voltage ECO
-of the detailed route route5 (flow of commit 2aaaf64, `scripts/layout_picture.py`
-on its `6_final.def`). Macros are dark grey along the south edge, with the arrival
+The picture is the signed-off database: run eco9, the threshold-voltage ECO
+of commit 65d0c43 on the detailed route route5 (flow of commit 2aaaf64,
+`scripts/layout_picture.py` on its `6_final.def`). `runs/layout-route-rb5.png`
+is rebuild rb5 on the fixed outline, which is not signed off. Macros are dark grey along the south edge, with the arrival
 buffers west and the sorted banks east, mirrored pairs standing back to back.
 Red is the cell table, orange the scatter and dividers, purple and pink the
 router and resampler. Most cells lose their unit's name in flat synthesis and
@@ -21,60 +22,62 @@ are drawn olive. `runs/layout-place.png` is the placed database of commit
 
 ## Targets and results
 
-Sign-off run so7 is `make -k -j2 signoff` from a clean clone of commit
-378def1 whose build folder links to the cache that held rebuild rb4, route5
-and eco6, built the same day from an empty folder by `make route` and
-`make gds` of that flow, so that no layout stage was built again
-(runs/rebuild-grt-pre.rst). Every figure below marked so7 comes from that run
-on the eco6 database. Release 1.0 (eco3, sign-off run so4) is recorded in
+Sign-off run so8 is `make -k -j2 signoff` from a clean clone of commit
+1343f6a whose build folder was a copy of the cache that held rebuild rb4 and
+route5 (runs/rebuild-grt-pre.rst), so that no stage up to the detailed route
+was built again; the run itself built the ECO of commit 65d0c43 (run eco9),
+finishing and GDS. Every figure below marked so8 comes from that run on the
+eco9 database. Release 1.0 (eco3, sign-off run so4) is recorded in
 runs/route-fourth-pass.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, so7, 378def1 |
-| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | sign-off bench, so7, 378def1 |
-| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 | sign-off bench, so7, 378def1 |
-| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | so7 (`make mbist-tap-fault`), 378def1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, so7, 378def1 |
-| coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, so7, 378def1 |
-| size | 150,000 cells, sign-off allows 1.5 times | 161,605 at sign-off's count | so7, 378def1 |
-| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,516 um2, 333.50 x 208.44 um solved from the netlist (met; outline not taken as fixed) | rb4, so7 |
-| utilization, aspect | 53%, 1.6:1 | 56.4% of the core after routing (cells 26,683 um2, RAMs 11,236 um2), 1.600:1 | so7 (`make layout-figures`) |
-| chain balance, hop length | 2%, 25 um | 1,866 to 1,867 flops, worst hop 20.2 um, 1,973 lockup latches | so7 (`make scan-chains` on the routed database) |
-| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | so7 (`make scan-shift-fault`) |
-| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | so7 (`make xcheck`) |
-| SLVT share | at most 25% of instances | 7.3% (12,886 of 176,918) | so7 |
-| hold buffers | at most 8% of cell area | 2.35% (8,610 buffers, 628 of 26,683 um2) | so7 |
-| setup after global route, flow constraints | timing nearly met before detailed routing | -23.1 ps, 200 endpoints, 0 overflow | rb4 |
-| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 8 iterations; peak 37.0 GB (process 37.9 GB), 1 h 45 min at 12 threads | route5 |
-| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 73.0 ps at SS (met), 92.7 ps at FF (missed); 80.0 and 52.7 ps at global route | so7 (`make clock-tree`), extracted |
-| clock insertion (own target) | mean at most 520 ps at SS | 434.6 ps mean, 475.9 ps latest (met) | so7, extracted |
-| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | 11 of 12, 31.9 to 76.8 ps; u_ram_s2_1 12.7 ps (missed) | so7, extracted |
-| port-register clock skew (sign-off) | at most 46.9 ps | 29.2 ps worst in func, capture, mbist and tap (met) | so7 |
-| clock slew (sign-off) | at most 60 ps at TT | 37.3 ps, 0 of 31,917 clock pins over (met) | so7 |
-| setup and hold, all modes and corners (sign-off) | met | setup +3.0 ps (capture and tap at SS), hold +3.3 ps (FF) (met) | so7 |
-| slew and load (sign-off electrical) | within the kit's limits | worst slew 291.4 ps at SS against 320 ps, 0 pins over (met) | so7 |
-| static IR drop | 2.4% of the supply at full-rate power | 1.07% VDD (6.75 mV) at 156.0 mW, fed at the 112 VDD and 96 VSS bump points (met) | so7 |
-| hand-off views | every view read back | all read-backs pass; every read-back fails on its spoilt copy; not yet written from eco6 | `make views`, `make views-fault` on eco3, e558573 (runs/views-eco3.rst) |
+| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, so8, 1343f6a |
+| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | sign-off bench, so8, 1343f6a |
+| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 | sign-off bench, so8, 1343f6a |
+| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | so8 (`make mbist-tap-fault`), 1343f6a |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, so8, 1343f6a |
+| coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, so8, 1343f6a |
+| size | 150,000 cells, sign-off allows 1.5 times | 161,605 at sign-off's count | so8, 1343f6a |
+| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,516 um2, 333.50 x 208.44 um solved from the netlist (area met; outline missed, listed); rebuild rb5 on the fixed 333.936 x 208.710 um is not signed off | rb4, so8; rb5 |
+| utilization, aspect | 53%, 1.6:1 | 56.4% of the core after routing (cells 26,683 um2, RAMs 11,236 um2), 1.600:1 | so8 (`make layout-figures`) |
+| chain balance, hop length | 2%, 25 um | 1,866 to 1,867 flops, worst hop 20.2 um, 1,973 lockup latches (1,837 on rb5) | so8 (`make scan-chains` on the routed database) |
+| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | so8 (`make scan-shift-fault`) |
+| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | so8 (`make xcheck`) |
+| SLVT share | at most 25% of instances | 7.3% (12,973 of 176,918) | so8 |
+| hold buffers | at most 8% of cell area | 2.35% (8,610 buffers, 628 of 26,683 um2) | so8 |
+| setup after global route, flow constraints | timing nearly met before detailed routing | -23.1 ps, 200 endpoints, 0 overflow (rb5: -26.0 ps, 134 endpoints, 0 overflow) | rb4, rb5 |
+| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 8 iterations; peak 37.0 GB (process 37.9 GB), 1 h 45 min at 12 threads (route6: 0 after 6, process 37.8 GB, 1 h 46 min) | route5, route6 |
+| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 67.3 ps at SS (met), 86.6 ps at FF (missed); rb5 66.7 and 51.6 ps (met, not signed off) | so8 (`make clock-tree`), extracted |
+| clock insertion (own target) | mean at most 520 ps at SS | 445.4 ps mean, 480.0 ps latest (met) | so8, extracted |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 37.3 to 65.9 ps (met; u_ram_s2_1 read 12.7 ps on so7) | so8, extracted |
+| port-register clock skew (sign-off) | at most 46.9 ps | 27.4 ps worst in func, capture, mbist and tap (met) | so8 |
+| clock slew (sign-off) | at most 60 ps at TT | 37.3 ps, 0 of 31,917 clock pins over (met) | so8 |
+| setup and hold, all modes and corners (sign-off) | met | setup +0.2 ps (capture and tap at SS, `u_mbist.busy` to `u_ram_s3_0`), +4.6 ps in func; hold +4.9 ps (FF) (met) | so8 |
+| slew and load (sign-off electrical) | within the kit's limits | worst slew 291.4 ps at SS against 320 ps, 0 pins over (met) | so8 |
+| static IR drop | 2.4% of the supply at full-rate power | 1.07% VDD (6.75 mV) at 156.0 mW, fed at the 112 VDD and 96 VSS bump points (met) | so8 |
+| hand-off views | every view read back | all read-backs pass; every read-back fails on its spoilt copy | `make views`, `make views-fault` on eco9, 1343f6a (runs/views-eco9.rst) |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
-| CI time | about 20 minutes | 1,765 s (29 minutes) for commit 523fc5e, `.ci/run` from a clean clone with an empty HOME on the build machine (1,808 s for 9bd1a2b on the CI machine) | local run |
+| CI time | about 20 minutes | 2,595 s for commit dfbfb3a, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=6` beside sign-off and the views on the build machine (1,665 s for 06b2e19 on the CI machine) | local run |
 
-Sign-off run so7 ends **SIGNOFF PASS**: 28 checks pass (lock, design, bench,
+Sign-off run so8 ends **SIGNOFF PASS**: 28 checks pass (lock, design, bench,
 coverage, mutants, gatesim, equivalence, size, RTL, structure, crossings,
 placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions, goals), and frozen,
 antenna (the kit has no antenna rules), rebuilt, levels, faults and record
 (figures written with `--record`) have nothing to judge. Of the own checks,
-chains, shift simulation, BIST through the TAP, layout figures and the
-four-state check pass; the clock-tree check fails on skew at FF (92.7 ps
-against 75) and on one RAM clock lead (u_ram_s2_1, 12.7 ps against at least
-20), both listed in `signoff/pending`.
+chains, shift simulation, BIST through the TAP and the four-state check pass;
+the clock-tree check fails on skew at FF (86.6 ps against 75) and the layout
+figures on the outline (solved, not the fixed one), both listed in
+`signoff/pending`. The setup margin is thin: +0.2 ps in capture and tap at SS,
+on `u_mbist.busy` to `u_ram_s3_0`'s write data, whose RAM the ECO now clocks
+earlier to keep its lead (+3.0 ps on so7).
 
-What closed since release 1.0: setup (-6.8 ps in func and -18.9 ps in capture
-on so4, +3.0 ps now), clock slew at TT (76.2 ps, now 37.3 ps), and the one
-net's slew at FF (322.2 ps, now 291.4 ps worst at SS, none over). What opened:
-skew at FF and u_ram_s2_1's lead, after the leaf moves of `flow/grt_pre.tcl`
-and route5's wires (runs/rebuild-grt-pre.rst).
+What closed since so7: every RAM's clock lead (u_ram_s2_1 12.7 ps on so7,
+now 37.3 to 65.9 ps for all 12) and the hand-off views, now written from the
+signed-off database. Skew at FF fell from 92.7 to 86.6 ps and is still open.
+The fixed outline was taken through a full layout (rebuild rb5), which met
+every own clock target but not sign-off's setup and slew, so it stays open.
 
 ### After release 1.0
 
@@ -82,9 +85,12 @@ The head of the repository is rebuild rb4 (runs/rebuild-grt-pre.rst): the
 same RTL from synthesis on, with a step ahead of the global route
 (`flow/grt_pre.tcl`) that moves clock leaf buffers to their registers, cuts
 the widest leaves in two and splits data nets of more than 64 loads. Its
-detailed route is route5, and eco6 is the ECO of `flow/eco.tcl` with
-finishing and GDS. The hand-off views of `make views` were not written again
-from eco6; the committed record of them is of eco3.
+detailed route is route5, and eco9 is the ECO of `flow/eco.tcl` (commit
+65d0c43, which keeps every RAM's clock lead in its window) with finishing and
+GDS, built by sign-off run so8. The hand-off views of `make views` were
+written from eco9 (runs/views-eco9.rst). Rebuild rb5 took the fixed outline
+through the detailed route and its ECO (runs/rebuild-fixed-outline.rst); it
+is not signed off, and the floorplan went back to the solved outline.
 
 ## RTL freeze
 
@@ -114,8 +120,8 @@ Icarus Verilog and Python 3.
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when its inputs' content changes |
 | `make ci-flow` | CI's placement (global placement, then `scripts/ci_stitch.tcl`, which legalizes it and runs the detailed-placement hook with the stitch) plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
 | `make early` | `signoff run --early` on CI's placement, all five modes (`EARLY_ODB` names another database) |
-| `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`); ahead of the global route, `flow/grt_pre.tcl` moves leaf clock buffers to their registers, cuts leaves whose registers spread wide, and splits data nets of more than 48 loads |
-| `make eco` | threshold-voltage swaps on the extracted routed block for clock skew, setup, hold and slew (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`); ahead of the global route, `flow/grt_pre.tcl` moves leaf clock buffers to their registers, cuts leaves whose registers spread wide, and splits data nets of more than 64 loads |
+| `make eco` | threshold-voltage swaps on the extracted routed block for clock skew (keeping every RAM's clock lead in its window), setup, hold and slew (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
 | `make mbist-tap`, `make mbist-tap-fault` | memory BIST through the TAP on a netlist, and the same run rejecting a planted RAM fault |
 | `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
 | `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
@@ -163,26 +169,30 @@ layout runs (runs/ci-time.rst):
 ## Open work
 
 Each open item stands in `signoff/pending` with its figure. Sign-off itself
-passes (run so7); what is open are own targets.
+passes (run so8); what is open are own targets.
 
-- Skew at FF is 92.7 ps against the own target of 75 ps on the extracted
-  routed database (73.0 ps at SS, met). The 924 registers of
-  `clock_gate_lane2_r3` spread from 269.9 to 330.3 ps at FF; that group moved
-  none of its leaves before the global route, so the spread comes from route5's
-  wires. The ECO's skew swaps took the spread from 150.8 and 117.3 ps to 73.0
-  and 87.6 ps in its view and stopped with no cell left that could move alone.
-  Smaller clusters for the large groups, and balancing the moved leaves at the
-  global-route stage, are the next steps.
-- u_ram_s2_1's clock leads its driving flops by 12.7 ps against at least 20 ps
-  (the other 11 RAMs lead by 31.9 to 76.8 ps).
+- Skew at FF is 86.6 ps against the own target of 75 ps on the extracted
+  routed database (67.3 ps at SS, met; 92.7 ps on so7). The 16 leaves below
+  `clkbuf_3_1__f_clock_gate_lane2_r3_clock`, all SLVT already, read 318 to
+  328 ps at FF: their buffer stands 30 um east of them, beside its clock gate,
+  and its net takes 60 ps at both corners, which no flavour swap moves at one
+  corner alone. A dry run that moved such buffers to their loads ahead of the
+  global route made the skew worse on placement estimates (65.0 to 86.0 ps at
+  SS) and was not taken (runs/rebuild-fixed-outline.rst). Rebuild rb5 met
+  the target (66.7 and 51.6 ps) with its own tree, but is not signed off.
 - The outline is solved from the netlist (333.50 x 208.44 um, within the
-  69,700 um2 goal) instead of being taken as the fixed 333.94 x 208.71 um.
+  69,700 um2 goal) instead of being taken as the fixed 333.94 x 208.71 um, and
+  the own layout check fails on it. Rebuild rb5 on the fixed outline routed
+  with no violation and passes the own clock-tree and layout checks, but
+  sign-off of its ECO failed setup by 10.2 ps (from the shared scatter
+  divisor) and slew by up to 27.5 ps on one net of 40 loads, which threshold
+  swaps cannot mend. Splitting data nets by their span ahead of the global
+  route, and a new global and detailed route (about 2 h 10 min), are next.
 - Scan chain hops between ungated registers of different regions have no
   lockup latch (design review DR28); hold in shift mode is met at sign-off.
 - The clock hooks name some nets after their driving instance; the ECO stage
   renames the 519 such nets (`flow/eco_apply.tcl`). The hooks themselves are
   not changed.
-- The hand-off views have not been written from eco6.
 
 ## Known weaknesses
 
