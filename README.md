@@ -196,6 +196,12 @@ passes (run so8); what is open are own targets.
 
 ## Known weaknesses
 
+- Sign-off's setup margin is +0.2 ps (so8, capture and tap at SS, from
+  `u_mbist.busy` into `u_ram_s3_0`). Lengthening a RAM's clock lead takes its
+  input paths' setup, and the ECO's setup swaps aim at 20 ps in its own view
+  but do not read sign-off's larger uncertainty in those modes.
+- CI took 2,595 s locally for dfbfb3a with `CI_CORES=6` beside other runs,
+  over the 20-minute aim; the CI machine took 1,665 s for 06b2e19.
 - The four-state reset check elaborates the RTL with Yosys first, because
   Icarus Verilog does not read the RTL's packed-array parameters and
   concurrent assertions.
@@ -216,8 +222,8 @@ passes (run so8); what is open are own targets.
   (STA-1111), so a few fast-corner arcs do not match the slow-corner cells.
 - Two mutants survive, and no test written from the specification can catch
   them (runs/mutant-survivors.rst).
-- CI took 1,808 s for commit 9bd1a2b, over the 20-minute aim. Synthesis,
-  floorplan and global placement follow one another (runs/ci-time.rst).
+- Synthesis, floorplan and global placement follow one another in CI
+  (runs/ci-time.rst).
 - The two SRAM wrappers repeat each other apart from their width.
 - The ECO mends hold and setup only by threshold swaps. Buffers would need a
   new detailed route, which in this OpenROAD routes the whole block again
