@@ -45,6 +45,7 @@ PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_enable.tc
 CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 ECO_INPUTS       := flow/layout.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_pins.tcl
+ECO_ROUTE_INPUTS := flow/layout.mk flow/eco_route.tcl flow/route_pre.tcl
 GRT_INPUTS       := flow/grt_pre.tcl
 ROUTE_INPUTS     := flow/route_pre.tcl
 
@@ -77,6 +78,7 @@ $(STAMPS)/place.sha: STAMP_INPUTS = $(PLACE_INPUTS)
 $(STAMPS)/cts.sha: STAMP_INPUTS = $(CTS_INPUTS)
 $(STAMPS)/finish.sha: STAMP_INPUTS = $(FINISH_INPUTS)
 $(STAMPS)/eco.sha: STAMP_INPUTS = $(ECO_INPUTS)
+$(STAMPS)/eco_route.sha: STAMP_INPUTS = $(ECO_ROUTE_INPUTS)
 $(STAMPS)/grt.sha: STAMP_INPUTS = $(GRT_INPUTS)
 $(STAMPS)/route.sha: STAMP_INPUTS = $(ROUTE_INPUTS)
 
@@ -99,12 +101,25 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ROUTE_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_pre.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO: threshold-voltage swaps on the extracted routed block, for clock skew, setup, hold and slew,
-# with no cell moved and no wire changed (flow/eco.tcl, which holds the margins), applied by
-# flow/eco_apply.tcl.
-$(ECO)/5_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha
+# ECO, in two steps on the routed block:
+# 1. flow/eco_route.tcl splits data nets whose routed wire fails the slew limit ("select" extracts
+#    and plans) and routes the block again from its guides ("apply", at ROUTE_CORES threads as the
+#    route stage, so that it repeats); with no net to split it takes the routed database as it is.
+# 2. threshold-voltage swaps on the extracted block, for clock skew, setup, hold and slew, with no
+#    cell moved and no wire changed (flow/eco.tcl, which holds the margins), applied by
+#    flow/eco_apply.tcl.
+$(ECO)/5_3_eco_route.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco_route.sha
 	mkdir -p $(ECO)
 	cp $(RESULTS)/5_route.sdc $(ECO)/5_route.sdc
+	$(ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUTE_STEP=select ECO_INPUT_ODB=$< \
+		ECO_INPUT_SDC=$(RESULTS)/5_route.sdc ECO_OUTPUT_ODB=$@ ECO_ROUTE_PLAN=$(ECO)/eco_route_plan.txt \
+		RUN_LOG_NAME_STEM=5_3_eco_route_select
+	$(ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_ROUTE_STEP=apply ECO_INPUT_ODB=$< \
+		ECO_INPUT_SDC=$(RESULTS)/5_route.sdc ECO_OUTPUT_ODB=$@.new ECO_ROUTE_PLAN=$(ECO)/eco_route_plan.txt \
+		RUN_LOG_NAME_STEM=5_3_eco_route_apply
+	mv $@.new $@
+
+$(ECO)/5_route.odb: $(ECO)/5_3_eco_route.odb $(STAMPS)/eco.sha
 	$(LAYOUT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_INPUT_ODB=$< \
 		ECO_INPUT_SDC=$(RESULTS)/5_route.sdc ECO_SWAP_LIST=$(ECO)/eco_swaps.txt RUN_LOG_NAME_STEM=5_4_eco
 	$(LAYOUT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl ECO_INPUT_ODB=$< \

@@ -8,7 +8,10 @@
 #   1. setup: the resizer swaps cells on failing paths to a faster flavour;
 #   2. hold: cells on paths under the hold margin at either corner go to a slower flavour, where
 #      every path through the cell keeps a setup margin;
-#   3. setup again, and 4. slew: drivers of loads near the slew limit go to a faster flavour.
+#   3. setup again; 3b. setup by the clock: an endpoint still under the aim takes a clock cell one
+#      flavour slower above its capture register or one faster above its launch register, where
+#      no other slack, hold or the skew span suffers; and 4. slew: drivers of loads near the slew
+#      limit go to a faster flavour.
 # The flavours of a cell share its outline and pin shapes (checked below for every swap), so no
 # cell moves and no wire changes. A first version of this stage also inserted hold buffers and
 # sized cells; the detailed router then routed the whole block again from its guides (about
@@ -437,6 +440,136 @@ report_state "after hold swaps"
 # only paths that the hold step pushed over.
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -verbose
 report_state "after the second setup swaps"
+
+# 3b. SETUP BY THE CLOCK
+# A path whose cells are all in the fastest flavour already can still fail by a few ps: on rebuild
+# rb5 (eco8) u_front.u_scatter_control.divisor[53] to lane 3's divider step missed by 10.2 ps at SS,
+# every cell SLVT, with its launch clock 73 ps later than its capture clock. Such an endpoint takes
+# a clock swap: a clock cell above the capture register only goes one flavour slower, or one above
+# the launch register only one flavour faster, the cell with the fewest registers below it first.
+# A trial swap stays only where the endpoint gains, no endpoint falls under the setup aim or the hold
+# margin that was not there before, the worst setup and hold slack do not fall, and the registers
+# below the cell stay within the skew span at both corners. Cells above a RAM or above a RAM's
+# driving flops stay as they are, so that the RAM leads hold.
+set clock_setup_aim 5.0
+set clock_setup_max_registers 1000
+proc slack_count {kind limit} {
+  return [llength [find_timing_paths -path_delay $kind -slack_max $limit -group_path_count 5000 -endpoint_path_count 1]]
+}
+proc worst_slack_of {kind} {
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc pin_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} { utl::error FLW 928 "ECO clock setup: no setup slack at [get_property $pin full_name]" }
+  return $slack
+}
+# The clk register that a path starts or ends at, or "" for a port, a RAM or a tck register.
+proc register_of {pin} {
+  if {[catch {get_cells -quiet -of_objects $pin} cells] || $cells eq ""} { return "" }
+  set inst [sta::sta_to_db_inst $cells]
+  if {$inst eq "NULL" || ![dict exists $::sink_index [$inst getName]]} { return "" }
+  return $inst
+}
+proc baseline {} {
+  return [list [slack_count max $::clock_setup_aim] [slack_count min $::hold_margin] [worst_slack_of max] [worst_slack_of min]]
+}
+proc spans {} {
+  set result {}
+  foreach scene {slow fast} {
+    set values [lmap iterm $::sinks {clock_arrival $iterm $scene}]
+    dict set result $scene [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $result
+}
+# The span that the step allows at each corner: the skew aim, or the span before the step where wider.
+set span_before [spans]
+set span_limit {}
+foreach scene {slow fast} {
+  lassign [dict get $span_before $scene] lo hi
+  dict set span_limit $scene [list $lo $hi [expr {max($skew_aim, $hi - $lo)}]]
+  utl::report [format "ECO clock setup: %s clock span %.1f ps before the step" $scene [expr {$hi - $lo}]]
+}
+set clock_setup_swaps 0
+set tried {}
+for {set round 0} {$round < 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $clock_setup_aim -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} break
+  set items {}
+  foreach end $ends {
+    lappend items [list [get_property $end endpoint] [get_property $end startpoint] [get_property $end slack]]
+  }
+  set round_swaps 0
+  lassign [baseline] setup_count hold_count setup_worst hold_worst
+  foreach item $items {
+    lassign $item end_pin start_pin end_slack
+    set end_slack [pin_slack $end_pin]
+    if {$end_slack >= $clock_setup_aim} continue
+    set capture [register_of $end_pin]
+    set launch [register_of $start_pin]
+    set capture_path [expr {$capture eq "" ? {} : [clock_path [$capture findITerm CLK]]}]
+    set launch_path [expr {$launch eq "" ? {} : [clock_path [$launch findITerm CLK]]}]
+    set common {}
+    foreach cell $capture_path { if {[lsearch -exact $launch_path $cell] >= 0} { dict set common [$cell getName] 1 } }
+    set candidates {}
+    foreach {path direction} [list $capture_path 1 $launch_path -1] {
+      foreach cell $path {
+        set name [$cell getName]
+        if {[dict exists $common $name] || [dict exists $tried $name]} continue
+        if {![dict exists $below $name] || [llength [dict get $below $name]] > $clock_setup_max_registers} continue
+        if {[dict exists $ram_above $name] || [dict exists $ram_share $name]} continue
+        if {[flavour_master [$cell getMaster] $direction] eq ""} continue
+        lappend candidates [list [llength [dict get $below $name]] $cell $direction]
+      }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      if {$end_slack >= $clock_setup_aim} break
+      lassign $candidate count cell direction
+      set name [$cell getName]
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set old_master [$cell getMaster]
+      $cell swapMaster [flavour_master $old_master $direction]
+      set new_slack [pin_slack $end_pin]
+      set reason ""
+      if {$new_slack < $end_slack + 1.0} { set reason "endpoint [format %.1f $end_slack] to [format %.1f $new_slack] ps" }
+      if {$reason eq "" && [slack_count max $clock_setup_aim] > $setup_count} { set reason "more endpoints under the setup aim" }
+      if {$reason eq "" && [worst_slack_of max] < $setup_worst - 0.05} { set reason "worst setup falls" }
+      if {$reason eq "" && [slack_count min $hold_margin] > $hold_count} { set reason "more endpoints under the hold margin" }
+      if {$reason eq "" && [worst_slack_of min] < $hold_worst - 0.05} { set reason "worst hold falls" }
+      if {$reason eq ""} {
+        foreach scene {slow fast} {
+          lassign [dict get $span_limit $scene] lo hi limit
+          foreach i [dict get $below $name] {
+            set value [clock_arrival [lindex $sinks $i] $scene]
+            if {$value > $lo + $limit || $value < $hi - $limit} { set reason "register outside the $scene clock span"; break }
+          }
+          if {$reason ne ""} break
+        }
+      }
+      set label [expr {$direction > 0 ? "slower (capture)" : "faster (launch)"}]
+      if {$reason ne ""} {
+        $cell swapMaster $old_master
+        utl::report "ECO clock setup: [get_property $end_pin full_name]: $name $label not taken, $reason"
+        continue
+      }
+      utl::report [format "ECO clock setup: %s: %s (%d registers) %s, %.1f to %.1f ps" [get_property $end_pin full_name] $name \
+        $count $label $end_slack $new_slack]
+      set end_slack $new_slack
+      lassign [baseline] setup_count hold_count setup_worst hold_worst
+      incr clock_setup_swaps
+      incr round_swaps
+    }
+  }
+  if {$round_swaps == 0} break
+}
+utl::report "ECO clock setup: $clock_setup_swaps clock cells swapped"
+report_state "after the setup swaps in the clock"
 
 # 4. SLEW
 # The design limit is lowered to the margin for this step only; report_check_types then lists every

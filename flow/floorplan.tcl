@@ -70,15 +70,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline is the 1.6:1 rectangle, so the core, which is smaller by the margin on each side,
-# is solved for from its area.
-set aspect $::env(FLOORPLAN_ASPECT)
+# The outline is fixed at RTL freeze (the specification's die-area goal): 333.94 x 208.71 um, the
+# 1.6:1 rectangle that 53% utilization gave the frozen RTL. It is put on the site grid (6,184 sites
+# by 773 rows, 69,695.8 um2), and the core lies inside it by the margin on each side. The netlist's
+# own area only reports the utilization that this outline gives.
 set margin $::env(FLOORPLAN_MARGIN)
-set core_area [expr {($cell_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
-set linear [expr {2 * $margin * ($aspect + 1)}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
-set die_height [expr {$row_height * round($die_height / $row_height)}]
-set die_width [expr {$site_width * round($aspect * $die_height / $site_width)}]
+set die_height [expr {$row_height * round(208.71 / $row_height)}]
+set die_width [expr {$site_width * round(333.94 / $site_width)}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 

@@ -12,8 +12,9 @@ verdict "routing layers" [expr {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_
   "signals on M1 in the cells and $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) between them"
 
 # UTILIZATION
-# The die is sized for 53% with the synthesized cells and their scan flops. Taps and the buffers of
-# placement repair come on top, so the placed design may read up to 5 points more.
+# The outline was fixed at RTL freeze at 53% of the synthesized cells and their scan flops; the
+# netlist of today fills 52.9% of its core (rebuild rb5). Taps and the buffers of placement repair
+# come on top, so the placed design may read up to 5 points more.
 set cell_area 0.0
 set ram_area 0.0
 foreach inst [$block getInsts] {
@@ -34,10 +35,8 @@ verdict "utilization" [expr {$utilization < 52.5 || $utilization > 58.0}] \
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 verdict "aspect" [expr {abs($width / $height - 1.6) > 0.01}] [format "%.2f x %.2f um, %.3f:1, long axis west to east" $width $height [expr {$width / $height}]]
-# The outline fixed at RTL freeze is 333.94 x 208.71 um. The floorplan still solves it from the
-# netlist; scripts/layout_figures.tcl fails on that, and it stands in the pending list.
-puts [format "INFO  outline: %.3f x %.3f um, %.1f um2; fixed at RTL freeze at 333.94 x 208.71 um, at most 69,700 um2" \
-  $width $height [expr {$width * $height}]]
+verdict "outline" [expr {abs($width - 333.94) > 0.01 || abs($height - 208.71) > 0.01 || $width * $height > 69700.0}] \
+  [format "%.3f x %.3f um, %.1f um2, fixed at 333.94 x 208.71 um, at most 69,700 um2" $width $height [expr {$width * $height}]]
 
 # RAM ROW
 # Columns west to east: A0 A1 A2 A3, then the sorted-bank columns of lanes 0 to 3, each with its
