@@ -66,11 +66,14 @@ gds: $(ECO)/6_final.gds
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the digest of its inputs changes, so a stage
-# reruns on a change of content and never on a touched date alone.
+# reruns on a change of content and never on a touched date alone. Each make
+# writes its digest to a file of its own: the own checks of `make -j2 signoff`
+# run sub-makes side by side, and with one shared temporary file one of them
+# once moved an unchanged digest over its stamp and rebuilt synthesis.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@cat $(STAMP_INPUTS) | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.$$$$.new; cat $(STAMP_INPUTS) | sha1sum > $$tmp; \
+		if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
 
 $(STAMPS)/synth.sha: STAMP_INPUTS = $(SYNTH_INPUTS)
 $(STAMPS)/floorplan.sha: STAMP_INPUTS = $(FLOORPLAN_INPUTS)

@@ -15,7 +15,8 @@ sign-off runs so4 and so5, the ECO runs eco4 and eco5 and rebuild rb4. Row DR37
 comes from sign-off run so7 and the ECO trials on route5. Rows DR24 and DR30 to DR33 come from the same
 routed design and are fixed in the layout flow. Rows DR25 to DR29 come from a
 reading of the regional clock plan by a reviewer with no part in it, made
-before the rebuild.
+before the rebuild. Rows DR38 and DR39 come from the sign-off checks of
+rebuild rb5 on the fixed outline (eco8) and are fixed in the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +383,36 @@ before the rebuild.
      - trial eco7d on route5 (runs/rebuild-fixed-outline.rst): leads 37.3 to
        65.9 ps, skew 67.3 ps at SS and 86.6 ps at FF; sign-off run so8 on eco9:
        the own check reads every lead at 37.3 to 65.9 ps, and sign-off passes
+   * - DR38
+     - On the fixed outline (rebuild rb5, eco8) sign-off read 333.5 ps of slew
+       at SS and 347.5 ps at FF on the far loads of ``net19310``, a data net
+       of 40 loads, against the kit's 320 ps; its BUFx10 driver's own output
+       slew was 32.8 ps.
+     - minor
+     - The slew is the wire's (28.6 fF over a box of 38 x 26 um), and the
+       global-route stage splits only nets of more than 64 loads (DR36). The
+       ECO now extracts the routed block at TT and splits every data net with
+       a load over 280 ps: the group of loads away from the driver takes a
+       buffer of the driver's kind at its mean location, and the block is
+       routed again from its guides (``flow/eco_route.tcl``). Routing only the
+       changed nets over the wires already there did not converge (tries a
+       and b in runs/eco-route-rb5.rst).
+     - run eco10 (runs/eco-route-rb5.rst): ``net19310`` and ``net19988``
+       split, the block routed again with 0 violations; sign-off's electrical
+       check alone on eco10 (so10p) passes, worst slew 280.9 ps at SS
+   * - DR39
+     - On eco8 sign-off read -10.2 ps of setup at SS from
+       ``u_front.u_scatter_control.divisor[53]`` to lane 3's divider step, a
+       path of 24 SLVT cells that no threshold swap could speed up; its
+       capture clock arrived 73 ps before its launch clock.
+     - minor
+     - The ECO now gives an endpoint still under 5 ps after its setup and
+       hold swaps a clock swap: a cell above the capture register alone one
+       flavour slower, or one above the launch register alone one flavour
+       faster, kept only where no other endpoint falls under the setup aim or
+       the hold margin, the worst setup and hold do not fall, and the
+       registers below stay within the clock span (``flow/eco.tcl``, step 3b).
+     - trial on eco8's database (runs/eco-route-rb5.rst): -10.2 to +5.0 ps
+       with three leaf and branch buffers, hold unchanged; run eco10: three
+       clock cells, ECO view +5.0 ps; sign-off's slack check alone on eco10
+       (so10p): setup +5.0 ps in every mode, hold +5.3 ps

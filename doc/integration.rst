@@ -17,7 +17,9 @@ that database, unless another run is named. The views in ``build/views`` are
 now written from run eco9 (the ECO of commit 65d0c43 on route5), which
 sign-off run so8 signed off; its read-back is in the repository's run record
 of those views, and its port budgets and insertion delays differ from eco3's
-by up to 30 ps (see Known limitations).
+by up to 30 ps (see Known limitations). The layout flow of the repository's head builds run
+eco10 on the fixed outline instead; its views have not been written, and the
+east and north pins move with the outline (see Known limitations).
 
 Hand-off views
 ==============

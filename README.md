@@ -12,8 +12,9 @@ memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
 
 The picture is the signed-off database: run eco9, the threshold-voltage ECO
 of commit 65d0c43 on the detailed route route5 (flow of commit 2aaaf64,
-`scripts/layout_picture.py` on its `6_final.def`). `runs/layout-route-rb5.png`
-is rebuild rb5 on the fixed outline, which is not signed off. Macros are dark grey along the south edge, with the arrival
+`scripts/layout_picture.py` on its `6_final.def`). `runs/layout-route-eco10.png`
+is run eco10, the database that the head of the repository builds on the
+fixed outline; it has not had a whole sign-off run (see below). Macros are dark grey along the south edge, with the arrival
 buffers west and the sorted banks east, mirrored pairs standing back to back.
 Red is the cell table, orange the scatter and dividers, purple and pink the
 router and resampler. Most cells lose their unit's name in flat synthesis and
@@ -30,6 +31,15 @@ finishing and GDS. Every figure below marked so8 comes from that run on the
 eco9 database. Release 1.0 (eco3, sign-off run so4) is recorded in
 runs/route-fourth-pass.rst.
 
+The head of the repository (layout flow of commit f300ee9) takes the outline
+fixed at RTL freeze and builds run eco10 (runs/eco-route-rb5.rst): rebuild
+rb5's detailed route, two data nets split and the block routed again, then
+the swaps. On eco10, `signoff run --only slack,electrical,clocks,drc,lvs`
+(run so10p) passed all five (SIGNOFF PARTIAL, since it left the other
+checks out), and every own check passes on eco10. Figures marked eco10 or
+so10p come from these runs. A whole sign-off run of eco10 has not been made,
+so the signed-off database is still so8's.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, so8, 1343f6a |
@@ -39,26 +49,26 @@ runs/route-fourth-pass.rst.
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, so8, 1343f6a |
 | coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, so8, 1343f6a |
 | size | 150,000 cells, sign-off allows 1.5 times | 161,605 at sign-off's count | so8, 1343f6a |
-| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,516 um2, 333.50 x 208.44 um solved from the netlist (area met; outline missed, listed); rebuild rb5 on the fixed 333.936 x 208.710 um is not signed off | rb4, so8; rb5 |
-| utilization, aspect | 53%, 1.6:1 | 56.4% of the core after routing (cells 26,683 um2, RAMs 11,236 um2), 1.600:1 | so8 (`make layout-figures`) |
-| chain balance, hop length | 2%, 25 um | 1,866 to 1,867 flops, worst hop 20.2 um, 1,973 lockup latches (1,837 on rb5) | so8 (`make scan-chains` on the routed database) |
+| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | so8: 69,516 um2, 333.50 x 208.44 um solved from the netlist (area met; outline missed); eco10: 69,695.8 um2, 333.936 x 208.710 um (met) | so8; eco10 (`make layout-figures`), f300ee9 |
+| utilization, aspect | 53%, 1.6:1 | 56.4% of the core after routing (cells 26,683 um2, RAMs 11,236 um2), 1.600:1; eco10: 56.2% (cells 26,649 um2), 1.600:1 | so8, eco10 (`make layout-figures`) |
+| chain balance, hop length | 2%, 25 um | 1,866 to 1,867 flops, worst hop 20.2 um, 1,973 lockup latches; eco10: worst hop 20.1 um, 1,837 lockup latches | so8, eco10 (`make scan-chains` on the routed database) |
 | scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | so8 (`make scan-shift-fault`) |
 | four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | so8 (`make xcheck`) |
-| SLVT share | at most 25% of instances | 7.3% (12,973 of 176,918) | so8 |
-| hold buffers | at most 8% of cell area | 2.35% (8,610 buffers, 628 of 26,683 um2) | so8 |
+| SLVT share | at most 25% of instances | 7.3% (12,973 of 176,918); eco10: 7.4% (13,099 of 176,495) | so8, eco10 |
+| hold buffers | at most 8% of cell area | 2.35% (8,610 buffers, 628 of 26,683 um2); eco10: 2.16% (7,904 buffers, 576 of 26,649 um2) | so8, eco10 |
 | setup after global route, flow constraints | timing nearly met before detailed routing | -23.1 ps, 200 endpoints, 0 overflow (rb5: -26.0 ps, 134 endpoints, 0 overflow) | rb4, rb5 |
-| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 8 iterations; peak 37.0 GB (process 37.9 GB), 1 h 45 min at 12 threads (route6: 0 after 6, process 37.8 GB, 1 h 46 min) | route5, route6 |
-| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 67.3 ps at SS (met), 86.6 ps at FF (missed); rb5 66.7 and 51.6 ps (met, not signed off) | so8 (`make clock-tree`), extracted |
-| clock insertion (own target) | mean at most 520 ps at SS | 445.4 ps mean, 480.0 ps latest (met) | so8, extracted |
-| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 37.3 to 65.9 ps (met; u_ram_s2_1 read 12.7 ps on so7) | so8, extracted |
-| port-register clock skew (sign-off) | at most 46.9 ps | 27.4 ps worst in func, capture, mbist and tap (met) | so8 |
-| clock slew (sign-off) | at most 60 ps at TT | 37.3 ps, 0 of 31,917 clock pins over (met) | so8 |
-| setup and hold, all modes and corners (sign-off) | met | setup +0.2 ps (capture and tap at SS, `u_mbist.busy` to `u_ram_s3_0`), +4.6 ps in func; hold +4.9 ps (FF) (met) | so8 |
-| slew and load (sign-off electrical) | within the kit's limits | worst slew 291.4 ps at SS against 320 ps, 0 pins over (met) | so8 |
+| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 8 iterations; peak 37.0 GB (process 37.9 GB), 1 h 45 min at 12 threads (route6: 0 after 6, process 37.8 GB, 1 h 46 min; eco10's route again: 0 after 8, peak 38.9 GB, 1 h 47 min) | route5, route6, eco10 |
+| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | so8: 67.3 ps at SS (met), 86.6 ps at FF (missed); eco10: 67.7 and 52.2 ps (met) | so8, eco10 (`make clock-tree`), extracted |
+| clock insertion (own target) | mean at most 520 ps at SS | 445.4 ps mean, 480.0 ps latest (met); eco10: 432.4 ps mean, 466.1 ps latest | so8, eco10, extracted |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 37.3 to 65.9 ps (met; u_ram_s2_1 read 12.7 ps on so7); eco10: 34.1 to 75.1 ps | so8, eco10, extracted |
+| port-register clock skew (sign-off) | at most 46.9 ps | 27.4 ps worst in func, capture, mbist and tap (met); so10p: 21.1 ps (met) | so8; so10p |
+| clock slew (sign-off) | at most 60 ps at TT | 37.3 ps, 0 of 31,917 clock pins over (met); so10p: 37.9 ps, 0 of 31,781 over (met) | so8; so10p |
+| setup and hold, all modes and corners (sign-off) | met | setup +0.2 ps (capture and tap at SS, `u_mbist.busy` to `u_ram_s3_0`), +4.6 ps in func; hold +4.9 ps (FF) (met); so10p: setup +5.0 ps in every mode at SS (`divisor[78]` to lane 2's divider step), hold +5.3 ps (FF) (met) | so8; so10p on eco10, f300ee9 |
+| slew and load (sign-off electrical) | within the kit's limits | worst slew 291.4 ps at SS against 320 ps, 0 pins over (met); so10p: 280.9 ps at SS, 0 over (met) | so8; so10p |
 | static IR drop | 2.4% of the supply at full-rate power | 1.07% VDD (6.75 mV) at 156.0 mW, fed at the 112 VDD and 96 VSS bump points (met) | so8 |
 | hand-off views | every view read back | all read-backs pass; every read-back fails on its spoilt copy | `make views`, `make views-fault` on eco9, 1343f6a (runs/views-eco9.rst) |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
-| CI time | about 20 minutes | 2,595 s for commit dfbfb3a, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=6` beside sign-off and the views on the build machine (1,665 s for 06b2e19 on the CI machine) | local run |
+| CI time | about 20 minutes | 2,075 s for commit f300ee9, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=6` beside the ECO and sign-off runs on the build machine (1,770 s for 827bf66 on the CI machine) | local run |
 
 Sign-off run so8 ends **SIGNOFF PASS**: 28 checks pass (lock, design, bench,
 coverage, mutants, gatesim, equivalence, size, RTL, structure, crossings,
@@ -76,8 +86,11 @@ earlier to keep its lead (+3.0 ps on so7).
 What closed since so7: every RAM's clock lead (u_ram_s2_1 12.7 ps on so7,
 now 37.3 to 65.9 ps for all 12) and the hand-off views, now written from the
 signed-off database. Skew at FF fell from 92.7 to 86.6 ps and is still open.
-The fixed outline was taken through a full layout (rebuild rb5), which met
-every own clock target but not sign-off's setup and slew, so it stays open.
+On the fixed outline, run eco10 mends what kept rebuild rb5 from sign-off:
+two data nets whose routed wire failed the slew limit are split and the block
+routed again (design review DR38), and an all-SLVT divider path that missed
+setup by 10.2 ps takes clock swaps (DR39). Its own checks all pass, skew at FF
+among them (52.2 ps); its whole sign-off run is the open step.
 
 ### After release 1.0
 
@@ -90,7 +103,10 @@ detailed route is route5, and eco9 is the ECO of `flow/eco.tcl` (commit
 GDS, built by sign-off run so8. The hand-off views of `make views` were
 written from eco9 (runs/views-eco9.rst). Rebuild rb5 took the fixed outline
 through the detailed route and its ECO (runs/rebuild-fixed-outline.rst); it
-is not signed off, and the floorplan went back to the solved outline.
+was not signed off. Since commit f300ee9 the floorplan takes the fixed
+outline again and the ECO builds eco10 on rb5's detailed route
+(runs/eco-route-rb5.rst); the views of `make views` have not been written
+from eco10.
 
 ## RTL freeze
 
@@ -121,7 +137,7 @@ Icarus Verilog and Python 3.
 | `make ci-flow` | CI's placement (global placement, then `scripts/ci_stitch.tcl`, which legalizes it and runs the detailed-placement hook with the stitch) plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
 | `make early` | `signoff run --early` on CI's placement, all five modes (`EARLY_ODB` names another database) |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`); ahead of the global route, `flow/grt_pre.tcl` moves leaf clock buffers to their registers, cuts leaves whose registers spread wide, and splits data nets of more than 64 loads |
-| `make eco` | threshold-voltage swaps on the extracted routed block for clock skew (keeping every RAM's clock lead in its window), setup, hold and slew (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
+| `make eco` | `flow/eco_route.tcl`: data nets whose routed wire fails the slew limit at TT are split, and the block is routed again from its guides; then threshold-voltage swaps on the extracted routed block for clock skew (keeping every RAM's clock lead in its window), setup, hold and slew, and clock swaps for setup paths that are all SLVT (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
 | `make mbist-tap`, `make mbist-tap-fault` | memory BIST through the TAP on a netlist, and the same run rejecting a planted RAM fault |
 | `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
 | `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
@@ -169,25 +185,15 @@ layout runs (runs/ci-time.rst):
 ## Open work
 
 Each open item stands in `signoff/pending` with its figure. Sign-off itself
-passes (run so8); what is open are own targets.
+passed on so8 (commit 1343f6a, solved outline); what is open there are two
+own targets, both met on eco10, which has not had a whole sign-off run.
 
-- Skew at FF is 86.6 ps against the own target of 75 ps on the extracted
-  routed database (67.3 ps at SS, met; 92.7 ps on so7). The 16 leaves below
-  `clkbuf_3_1__f_clock_gate_lane2_r3_clock`, all SLVT already, read 318 to
-  328 ps at FF: their buffer stands 30 um east of them, beside its clock gate,
-  and its net takes 60 ps at both corners, which no flavour swap moves at one
-  corner alone. A dry run that moved such buffers to their loads ahead of the
-  global route made the skew worse on placement estimates (65.0 to 86.0 ps at
-  SS) and was not taken (runs/rebuild-fixed-outline.rst). Rebuild rb5 met
-  the target (66.7 and 51.6 ps) with its own tree, but is not signed off.
-- The outline is solved from the netlist (333.50 x 208.44 um, within the
-  69,700 um2 goal) instead of being taken as the fixed 333.94 x 208.71 um, and
-  the own layout check fails on it. Rebuild rb5 on the fixed outline routed
-  with no violation and passes the own clock-tree and layout checks, but
-  sign-off of its ECO failed setup by 10.2 ps (from the shared scatter
-  divisor) and slew by up to 27.5 ps on one net of 40 loads, which threshold
-  swaps cannot mend. Splitting data nets by their span ahead of the global
-  route, and a new global and detailed route (about 2 h 10 min), are next.
+- A whole `make signoff` of the head of the repository (eco10 on the fixed
+  outline) has not been run yet; eco10 passed sign-off's slack,
+  electrical, clocks, DRC and LVS checks run alone (so10p) and every own check.
+- On so8 (solved outline) skew at FF is 86.6 ps against the own target of
+  75 ps, and the outline is not the fixed one. eco10 meets both (52.2 ps at
+  FF, 333.936 x 208.710 um).
 - Scan chain hops between ungated registers of different regions have no
   lockup latch (design review DR28); hold in shift mode is met at sign-off.
 - The clock hooks name some nets after their driving instance; the ECO stage
@@ -196,12 +202,13 @@ passes (run so8); what is open are own targets.
 
 ## Known weaknesses
 
-- Sign-off's setup margin is +0.2 ps (so8, capture and tap at SS, from
-  `u_mbist.busy` into `u_ram_s3_0`). Lengthening a RAM's clock lead takes its
-  input paths' setup, and the ECO's setup swaps aim at 20 ps in its own view
-  but do not read sign-off's larger uncertainty in those modes.
-- CI took 2,595 s locally for dfbfb3a with `CI_CORES=6` beside other runs,
-  over the 20-minute aim; the CI machine took 1,665 s for 06b2e19.
+- Sign-off's setup margin is +0.2 ps on so8 (capture and tap at SS, from
+  `u_mbist.busy` into `u_ram_s3_0`); the ECO's view does not read the
+  capture and tap modes' larger uncertainty. On eco10 sign-off's slack check
+  reads +5.0 ps in every mode (so10p), still a thin margin.
+- CI took 2,075 s locally for f300ee9 with `CI_CORES=6` beside the ECO and
+  sign-off runs, over the 20-minute aim; the CI machine took 1,770 s for
+  827bf66.
 - The four-state reset check elaborates the RTL with Yosys first, because
   Icarus Verilog does not read the RTL's packed-array parameters and
   concurrent assertions.
@@ -225,10 +232,18 @@ passes (run so8); what is open are own targets.
 - Synthesis, floorplan and global placement follow one another in CI
   (runs/ci-time.rst).
 - The two SRAM wrappers repeat each other apart from their width.
-- The ECO mends hold and setup only by threshold swaps. Buffers would need a
-  new detailed route, which in this OpenROAD routes the whole block again
-  (1 h 45 min at 12 threads on route5); moves and splits for slew are
-  therefore made ahead of the global route (`flow/grt_pre.tcl`).
+- The net renaming stands in all three ECO scripts (`flow/eco_route.tcl`,
+  `flow/eco.tcl`, `flow/eco_apply.tcl`) and the extraction procedure in the
+  first two; moving them into one file changes the stamp of the routed ECO
+  and reruns it.
+- The ECO mends hold and setup by threshold and clock swaps only. Its net
+  splits for slew route the whole block again (1 h 47 min at 12 threads on
+  eco10), since routing only the changed nets over the kept wires did not
+  converge (runs/eco-route-rb5.rst). A rebuild from synthesis therefore
+  routes the block twice when a net is split.
+- The global-route stage splits data nets by their load count only (more
+  than 64); nets of fewer loads over a wide box, such as the two that eco10
+  splits, are found only after the route.
 - The ECO's report between its hold swaps and its second setup pass read
   -1,355.6 ps of setup on run eco3, which the next timing update did not
   confirm; the cause was not found.
