@@ -399,7 +399,8 @@ rebuild rb5 on the fixed outline (eco8) and are fixed in the ECO stage.
        and b in runs/eco-route-rb5.rst).
      - run eco10 (runs/eco-route-rb5.rst): ``net19310`` and ``net19988``
        split, the block routed again with 0 violations; sign-off's electrical
-       check alone on eco10 (so10p) passes, worst slew 280.9 ps at SS
+       check alone on eco10 (so10p) passes, worst slew 280.9 ps at SS; the
+       whole sign-off run so10 on eco10 passes with the same figure
    * - DR39
      - On eco8 sign-off read -10.2 ps of setup at SS from
        ``u_front.u_scatter_control.divisor[53]`` to lane 3's divider step, a
@@ -415,4 +416,5 @@ rebuild rb5 on the fixed outline (eco8) and are fixed in the ECO stage.
      - trial on eco8's database (runs/eco-route-rb5.rst): -10.2 to +5.0 ps
        with three leaf and branch buffers, hold unchanged; run eco10: three
        clock cells, ECO view +5.0 ps; sign-off's slack check alone on eco10
-       (so10p): setup +5.0 ps in every mode, hold +5.3 ps
+       (so10p): setup +5.0 ps in every mode, hold +5.3 ps; the whole
+       sign-off run so10 on eco10 passes with the same figures

@@ -11,15 +11,13 @@ registers and stream rules are in the interface specification, and the TAP
 instructions in the TAP instruction set.
 
 These notes give what the SoC needs to place, connect, time and test the
-block. Figures are taken from the hand-off views of run eco3 (commit
-e558573, the threshold-voltage ECO of run route4) or from sign-off run so4 on
-that database, unless another run is named. The views in ``build/views`` are
-now written from run eco9 (the ECO of commit 65d0c43 on route5), which
-sign-off run so8 signed off; its read-back is in the repository's run record
-of those views, and its port budgets and insertion delays differ from eco3's
-by up to 30 ps (see Known limitations). The layout flow of the repository's head builds run
-eco10 on the fixed outline instead; its views have not been written, and the
-east and north pins move with the outline (see Known limitations).
+block. The views in ``build/views`` are written from run eco10 (the routed
+ECO of commit f300ee9 on rebuild rb5's detailed route, on the fixed outline),
+which sign-off run so10 (commit 2074d67) signed off. Outline, pins, power,
+drop, clock insertion and port budgets below are eco10's, from its views'
+read-back and from so10. Figures that name run eco3 (commit e558573, the
+threshold-voltage ECO of run route4, release 1.0) were not measured again on
+eco10.
 
 Hand-off views
 ==============
@@ -77,10 +75,10 @@ compared on run eco1; on eco3 they were not compared.
 Placement
 =========
 
-The outline is 333.504 x 208.440 um (1.600:1), long axis west to east, and the
-12 RAMs stand along the south edge. The specification fixes the outline at
-333.94 x 208.71 um; this release solved it from the netlist, 0.43 um narrower
-and 0.27 um lower (Known limitations).
+The outline is 333.936 x 208.710 um (1.600:1), the one that the
+specification fixes at 333.94 x 208.71 um, long axis west to east, and the
+12 RAMs stand along the south edge. Pin positions are the centres of the pin
+shapes in ``dogpf.lef`` of eco10.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +90,11 @@ and 0.27 um lower (Known limitations).
    * - west
      - ``in_valid``, ``in_ready``, ``in_data[255:0]``
      - M4, M6
-     - y 88.4 to 206.2
+     - y 88.4 to 206.5
    * - east
      - ``rs_valid``, ``rs_ready``, ``rs_data[255:0]``
      - M4, M6
-     - y 88.4 to 206.2
+     - y 88.4 to 206.5
    * - east
      - ``oc_valid``, ``oc_ready``, ``oc_data[63:0]``
      - M4, M6
@@ -104,19 +102,19 @@ and 0.27 um lower (Known limitations).
    * - north
      - AHB-Lite
      - M5
-     - x 94.7 to 159.8
+     - x 94.9 to 160.0
    * - north
      - ``scan_en``, ``clk``, ``rst_n``
      - M7
-     - x 164.8, 166.7, 168.8
+     - x 164.9, 167.0, 169.0
    * - north
      - TAP
      - M5
-     - x 174.6 to 185.2
+     - x 174.9 to 185.4
    * - north
      - ``scan_in[k]``, ``scan_out[k]``
      - M7
-     - one pair above each sixteenth of the core, x 11.9 to 321.6
+     - one pair above each sixteenth of the core, x 12.0 to 322.0
 
 Every signal pin is a 0.24 um stub of the layer's minimum width at the die
 edge. The abstract obstructs M1 to M7 over the whole outline, so the SoC
@@ -134,9 +132,9 @@ every strap is a supply pin in the abstract. The bumps are 20 um pads on a
 both axes, at x = 41.97 + 50i um (i = 0 to 5) and y = 35, 85, 135 and 185 um.
 The SoC's bump map must put a pad of the same net on each of these sites.
 
-At full rate the block takes 155.8 mW at SS (sign-off's power on the sustained
-workload, 72.3 mW of it in the RAMs with their estimates). Its static drop is
-1.07% on VDD and 0.89% on VSS at that power. The block keeps 1.5% of the 3%
+At full rate the block takes 155.5 mW at SS (sign-off's power on the sustained
+workload in run so10, 72.3 mW of it in the RAMs with their estimates). Its
+static drop is 1.06% on VDD and 0.88% on VSS at that power (so10). The block keeps 1.5% of the 3%
 that the specification allows at 1.25 times this power, and the SoC may add
 1.5% above the M9 pins (Static IR drop of run eco3, section Share of the SoC).
 
@@ -158,24 +156,24 @@ cell, so the SoC's own clock buffer and its slew come on top.
      - latest register (ps)
      - mean of all registers (ps)
    * - SS
-     - 317.6
-     - 434.1
-     - 382.8
+     - 311.5
+     - 426.8
+     - 387.8
    * - TT
-     - 237.0
-     - 335.5
-     - 287.0
+     - 233.7
+     - 326.9
+     - 291.9
    * - FF
-     - 190.9
-     - 279.0
-     - 232.2
+     - 188.9
+     - 269.5
+     - 236.9
 
 The port budgets of the interface specification count from the mean clock
 arrival at the block's registers, not from the ``clk`` pin. The SoC must clock
-the registers that face the block at that mean, which is 382.8 ps after the
+the registers that face the block at that mean, which is 387.8 ps after the
 block's ``clk`` pin at SS, and meet the budgets from there. Sign-off, whose
 constraints drive ``clk`` through a BUFx2, met the port-register skew limit of
-46.9 ps in every mode and corner on this database.
+46.9 ps in every mode and corner on eco10 (21.1 ps worst, so10).
 
 The read-back times each model in a wrapper with exactly this arrangement:
 virtual clocks for the SoC registers with the mean as latency, and the
@@ -189,23 +187,23 @@ were:
      - setup (ps)
      - hold (ps)
    * - west stream in
-     - 129.0
-     - 105.3
+     - 104.0
+     - 100.4
    * - east readies in
-     - 81.7
-     - 83.5
+     - 141.5
+     - 53.0
    * - AHB-Lite in
-     - 81.9
-     - 110.8
+     - 91.9
+     - 124.2
    * - ``in_ready`` out
-     - 65.7
-     - 395.6
+     - 124.4
+     - 355.8
    * - east streams out
-     - 62.3
-     - 224.7
+     - 59.5
+     - 217.6
    * - AHB-Lite out
-     - 43.3
-     - 298.8
+     - 57.3
+     - 290.3
 
 The models give one value a pin for setup and hold, with no dependence on the
 input slew, and their output tables follow the load. They are not a
@@ -220,8 +218,8 @@ sourcing ``dogpf_clocks.sdc`` and ``dogpf_ports.sdc``. The port file sources
 ``sdc.tcl`` of the sign-off installation, whose ``at_mean_arrival`` names the
 register clock pin nearest the mean arrival as the reference of every port
 budget. Flat timing needs that file, or the reference pins that it chose
-(``u_front.u_cell_table.running_high[146]$_DFFE_PP_/CLK`` for ``clk`` in the
-functional model's session at SS on run eco3). The flow's own SDC is not part of the hand-off.
+(``u_front.g_lane[0].u_scatter.u_start.g_step[6].digits_in[1]$_DFFE_PP_/CLK``
+for ``clk`` in the functional model's session at SS on run eco10). The flow's own SDC is not part of the hand-off.
 
 Resets
 ======
@@ -308,19 +306,15 @@ before tape-out, with a new layout of the block.
 Known limitations
 =================
 
-- Sign-off run so4 on run eco3 did not sign the block off; sign-off run so8
-  on run eco9, whose views ``make views`` now writes, did. The figures of
-  these notes that name eco3 were not measured again on eco9, apart from the
-  views' read-back: on eco9 the functional model's mean ``clk`` insertion is
-  400.0 ps at SS (382.8 on eco3), and the worst port budget slack is 33.5 ps
-  of setup at ``oc_valid`` (62.3 ps on eco3).
-- The clock skew inside the block reads 86.6 ps at FF on eco9 (67.3 ps at SS)
-  against the specification's own target of 75 ps, so flat timing of the SoC
-  should use ``dogpf.v`` with ``dogpf.spef`` rather than the models' scalar
-  arcs.
-- The outline is 333.504 x 208.440 um, not the fixed 333.94 x 208.71 um of the
-  specification. A later layout on the fixed outline moves the east and north
-  pins by up to 0.43 um and 0.27 um.
+- Sign-off run so4 on run eco3 (release 1.0) did not sign the block off;
+  sign-off run so10 on run eco10, whose views ``make views`` now writes, did.
+  The figures of these notes that name eco3 were not measured again on eco10.
+- The clock skew inside the block reads 67.7 ps at SS and 52.2 ps at FF on
+  eco10 against the specification's own target of 75 ps, and the models'
+  setup and hold are scalar, so flat timing of the SoC should use
+  ``dogpf.v`` with ``dogpf.spef`` rather than the models' arcs.
+- The block's setup and hold margins at sign-off are thin: +5.0 ps of setup
+  at SS and +5.3 ps of hold at FF (so10).
 - The TAP is a block TAP: it has no boundary-scan register and no EXTEST or
   SAMPLE/PRELOAD, its TDO is driven low outside the shift states instead of
   being released, and the IDCODE manufacturer field is a placeholder that the

@@ -39,6 +39,14 @@ From the list of pending items, with the figures of run so4:
 - Slew at FF: 322.2 ps against 320 ps at 6 loads of one net.
 - Own clock skew: 100.1 ps at SS and 77.8 ps at FF against 75 ps.
 
+After release 1.0
+=================
+
+The head of the repository builds run eco10 on the fixed outline of the
+specification, and sign-off run so10 (commit 2074d67) ends SIGNOFF PASS on
+it with every own check passing. The README's targets table gives its
+figures; this release's figures below are those of run eco3 and so4.
+
 Known weaknesses
 ================
 

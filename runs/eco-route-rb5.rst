@@ -246,7 +246,7 @@ The clocks check reads the port-register skew of ``clk`` at 21.1 ps worst
 (func, capture, mbist and tap at SS, against 46.9 ps) and the clock slew at
 37.9 ps at TT, 0 of 31,781 clock pins over 60 ps.
 
-A whole sign-off run of eco10 has not been made.
+The whole sign-off run of eco10 is so10 (below).
 
 While the own checks ran with ``make -k -j2``, two sub-makes rewrote the
 content stamps of the stages at once, and one of them moved an unchanged
@@ -255,3 +255,64 @@ steps of placement ran again in the build folder before they were stopped.
 Their results were byte-identical to the earlier ones (compared with a copy
 of the same stages), the later stages' dates were restored in stage order,
 and the stamp rule now writes each make's digest to a file of its own.
+
+Sign-off run so10
+=================
+
+``make -k -j2 signoff`` from a clean clone of commit 2074d67, whose ``build``
+link named the cache that holds rb5, route6 and eco10, so that every stage up
+to the GDS had matching content stamps and none was built again (the ECO
+results kept their dates of the eco10 run). The run took 1 h 24 min (19:07 to
+20:31), sign-off's slowest check being routing at 4,842 s, beside the own
+checks. Its last line::
+
+    SIGNOFF PASS dogpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check of the target passed, and each ``-fault`` target failed on
+its spoilt copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - so10 on eco10
+   * - setup (sign-off)
+     - +5.0 ps in func, capture, mbist and tap at SS (``divisor[78]`` to
+       lane 2's ``g_step[4].digits_in[0]``); shift +1,806.7 ps
+   * - hold (sign-off)
+     - +5.3 ps at FF (``tiles_scattered[1]`` to ``tiles_scattered[0]``, the
+       scan input), +8.9 ps at TT, +16.6 ps at SS
+   * - output setup and hold (sign-off)
+     - +42.4 ps (capture, SS, ``rst_n`` to ``oc_valid``), +33.9 ps (FF, to
+       ``scan_out[6]``)
+   * - port-register skew (sign-off)
+     - 21.1 ps at SS against 46.9 ps (func, capture, mbist, tap); shift
+       31.5 ps against 500 ps
+   * - clock slew (sign-off)
+     - 37.9 ps at TT, 0 of 31,781 clock pins over 60 ps
+   * - slew and load (sign-off)
+     - worst slew 280.9 ps at SS against 320 ps; worst load 13.3 fF against
+       23.04 fF
+   * - power, IR drop (sign-off)
+     - 155.5 mW on the workload at SS; drop 1.06% on VDD (6.66 mV, at
+       ``u_ram_s1_0``) and 0.88% on VSS against 2.4%
+   * - size, area (sign-off)
+     - 146,862 cells (161,605 at synthesis' count) against 225,000; die
+       69,695.8 um2 against 69,700
+   * - clock tree (own)
+     - skew 67.7 ps at SS and 52.2 ps at FF against 75 ps; mean insertion
+       432.4 ps at SS against 520 ps; RAM leads 34.1 to 75.1 ps; 0 gates
+       in series
+   * - layout figures (own)
+     - outline 333.936 x 208.710 um (the fixed one), 1.600:1; SLVT 7.4%;
+       hold buffers 2.16% of cell area
+   * - scan chains, shift (own)
+     - 16 chains of 1,866 to 1,867 flops, worst hop 20.1 um, 1,837 lockup
+       latches; shift simulation passes through all 16; one flop too long
+       fails one chain
+   * - BIST through the TAP, routed netlist (own)
+     - all 12 macros pass, 2,857 clk cycles after Update-DR; the planted
+       fault fails its macro alone
+   * - four-state reset (own)
+     - 300 cycles after reset with no unknown control output; the copy with
+       one reset removed fails

@@ -573,7 +573,7 @@ Rows after the merge of clock gating and the timing fixes:
      - rebuild-fixed-outline.rst, views-eco9.rst
    * - eco10
      - f300ee9, routed ECO of route6 (rb5, fixed outline): two data nets split, the block routed again from its guides, then threshold and clock swaps
-     - ECO route (0 violations after 8 passes, 1 h 47 min at 12 threads, peak 38.9 GB), swaps, finish and GDS; sign-off's slack, electrical, clocks, DRC and LVS checks run alone (so10p) pass, and every own check passes; no whole sign-off run
+     - ECO route (0 violations after 8 passes, 1 h 47 min at 12 threads, peak 38.9 GB), swaps, finish and GDS; sign-off's slack, electrical, clocks, DRC and LVS checks run alone (so10p) pass, and every own check passes; signed off by so10
      - +5.0 (ECO's view); +5.0 (sign-off, so10p, every mode at SS)
      - 0
      - +4.3 ps (ECO's view); +5.3 ps (sign-off, so10p, FF)
@@ -581,3 +581,13 @@ Rows after the merge of clock gating and the timing fixes:
      - 0 violations
      - 26,649 without RAMs, fill and taps
      - eco-route-rb5.rst
+   * - so10
+     - 2074d67, sign-off of eco10
+     - make -k -j2 signoff from a clean clone, every stage's stamp matching; SIGNOFF PASS (28 pass, 6 not applicable); every own check passes
+     - +5.0 (sign-off, func, capture, mbist and tap at SS)
+     - 0
+     - +5.3 ps, met
+     - 0
+     - pass
+     - 26,649 without RAMs, fill and taps
+     - eco-route-rb5.rst, views-eco10.rst

@@ -8,13 +8,13 @@ It streams the resampled particles and the occupancy of every cell east. The
 block runs at 1.066 GHz in ASAP7 with 12 SRAM macros, full scan, March C-
 memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
 
-![Routed layout of run eco9](runs/layout-route.png)
+![Routed layout of run eco10](runs/layout-route.png)
 
-The picture is the signed-off database: run eco9, the threshold-voltage ECO
-of commit 65d0c43 on the detailed route route5 (flow of commit 2aaaf64,
-`scripts/layout_picture.py` on its `6_final.def`). `runs/layout-route-eco10.png`
-is run eco10, the database that the head of the repository builds on the
-fixed outline; it has not had a whole sign-off run (see below). Macros are dark grey along the south edge, with the arrival
+The picture is the signed-off database: run eco10, the routed ECO of commit
+f300ee9 on rebuild rb5's detailed route on the fixed outline, signed off by
+sign-off run so10 (`scripts/layout_picture.py` on its `6_final.def`).
+`runs/layout-route-eco9.png` is run eco9, signed off by so8 on the outline
+solved from the netlist. Macros are dark grey along the south edge, with the arrival
 buffers west and the sorted banks east, mirrored pairs standing back to back.
 Red is the cell table, orange the scatter and dividers, purple and pink the
 router and resampler. Most cells lose their unit's name in flat synthesis and
@@ -23,90 +23,81 @@ are drawn olive. `runs/layout-place.png` is the placed database of commit
 
 ## Targets and results
 
-Sign-off run so8 is `make -k -j2 signoff` from a clean clone of commit
-1343f6a whose build folder was a copy of the cache that held rebuild rb4 and
-route5 (runs/rebuild-grt-pre.rst), so that no stage up to the detailed route
-was built again; the run itself built the ECO of commit 65d0c43 (run eco9),
-finishing and GDS. Every figure below marked so8 comes from that run on the
-eco9 database. Release 1.0 (eco3, sign-off run so4) is recorded in
-runs/route-fourth-pass.rst.
-
-The head of the repository (layout flow of commit f300ee9) takes the outline
-fixed at RTL freeze and builds run eco10 (runs/eco-route-rb5.rst): rebuild
-rb5's detailed route, two data nets split and the block routed again, then
-the swaps. On eco10, `signoff run --only slack,electrical,clocks,drc,lvs`
-(run so10p) passed all five (SIGNOFF PARTIAL, since it left the other
-checks out), and every own check passes on eco10. Figures marked eco10 or
-so10p come from these runs. A whole sign-off run of eco10 has not been made,
-so the signed-off database is still so8's.
+Sign-off run so10 is `make -k -j2 signoff` from a clean clone of commit
+2074d67 whose `build` link named the cache that held rebuild rb5, its
+detailed route route6 and run eco10 (runs/eco-route-rb5.rst), so that every
+stage up to the GDS had matching content stamps and none was built again.
+eco10 is the layout flow of commit f300ee9 on the outline fixed at RTL
+freeze: rb5's detailed route, two data nets split and the block routed
+again, then threshold and clock swaps. Every figure below marked so10 comes
+from that run, sign-off and own checks, on the eco10 database. No stage was
+rebuilt from synthesis for so10: from an empty build folder the chain would
+take about 6 h 15 min at the stage times of runs/rebuild-fixed-outline.rst
+and runs/eco-route-rb5.rst (synthesis 6 min in CI, floorplan and placement
+22 min, clock tree 11 min, global route 18 min, detailed route 1 h 46 min,
+routed ECO 1 h 47 min, swaps and GDS 18 min on eco8, sign-off 1 h 24 min),
+and it was not run. Release 1.0 (eco3, sign-off run so4) is recorded in
+runs/route-fourth-pass.rst, and the previous whole pass, so8 on eco9 (commit
+1343f6a, outline solved from the netlist), in runs/rebuild-fixed-outline.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, so8, 1343f6a |
-| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | sign-off bench, so8, 1343f6a |
-| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 | sign-off bench, so8, 1343f6a |
-| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | so8 (`make mbist-tap-fault`), 1343f6a |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, so8, 1343f6a |
-| coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, so8, 1343f6a |
-| size | 150,000 cells, sign-off allows 1.5 times | 161,605 at sign-off's count | so8, 1343f6a |
-| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | so8: 69,516 um2, 333.50 x 208.44 um solved from the netlist (area met; outline missed); eco10: 69,695.8 um2, 333.936 x 208.710 um (met) | so8; eco10 (`make layout-figures`), f300ee9 |
-| utilization, aspect | 53%, 1.6:1 | 56.4% of the core after routing (cells 26,683 um2, RAMs 11,236 um2), 1.600:1; eco10: 56.2% (cells 26,649 um2), 1.600:1 | so8, eco10 (`make layout-figures`) |
-| chain balance, hop length | 2%, 25 um | 1,866 to 1,867 flops, worst hop 20.2 um, 1,973 lockup latches; eco10: worst hop 20.1 um, 1,837 lockup latches | so8, eco10 (`make scan-chains` on the routed database) |
-| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | so8 (`make scan-shift-fault`) |
-| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | so8 (`make xcheck`) |
-| SLVT share | at most 25% of instances | 7.3% (12,973 of 176,918); eco10: 7.4% (13,099 of 176,495) | so8, eco10 |
-| hold buffers | at most 8% of cell area | 2.35% (8,610 buffers, 628 of 26,683 um2); eco10: 2.16% (7,904 buffers, 576 of 26,649 um2) | so8, eco10 |
-| setup after global route, flow constraints | timing nearly met before detailed routing | -23.1 ps, 200 endpoints, 0 overflow (rb5: -26.0 ps, 134 endpoints, 0 overflow) | rb4, rb5 |
-| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 8 iterations; peak 37.0 GB (process 37.9 GB), 1 h 45 min at 12 threads (route6: 0 after 6, process 37.8 GB, 1 h 46 min; eco10's route again: 0 after 8, peak 38.9 GB, 1 h 47 min) | route5, route6, eco10 |
-| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | so8: 67.3 ps at SS (met), 86.6 ps at FF (missed); eco10: 67.7 and 52.2 ps (met) | so8, eco10 (`make clock-tree`), extracted |
-| clock insertion (own target) | mean at most 520 ps at SS | 445.4 ps mean, 480.0 ps latest (met); eco10: 432.4 ps mean, 466.1 ps latest | so8, eco10, extracted |
-| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 37.3 to 65.9 ps (met; u_ram_s2_1 read 12.7 ps on so7); eco10: 34.1 to 75.1 ps | so8, eco10, extracted |
-| port-register clock skew (sign-off) | at most 46.9 ps | 27.4 ps worst in func, capture, mbist and tap (met); so10p: 21.1 ps (met) | so8; so10p |
-| clock slew (sign-off) | at most 60 ps at TT | 37.3 ps, 0 of 31,917 clock pins over (met); so10p: 37.9 ps, 0 of 31,781 over (met) | so8; so10p |
-| setup and hold, all modes and corners (sign-off) | met | setup +0.2 ps (capture and tap at SS, `u_mbist.busy` to `u_ram_s3_0`), +4.6 ps in func; hold +4.9 ps (FF) (met); so10p: setup +5.0 ps in every mode at SS (`divisor[78]` to lane 2's divider step), hold +5.3 ps (FF) (met) | so8; so10p on eco10, f300ee9 |
-| slew and load (sign-off electrical) | within the kit's limits | worst slew 291.4 ps at SS against 320 ps, 0 pins over (met); so10p: 280.9 ps at SS, 0 over (met) | so8; so10p |
-| static IR drop | 2.4% of the supply at full-rate power | 1.07% VDD (6.75 mV) at 156.0 mW, fed at the 112 VDD and 96 VSS bump points (met) | so8 |
-| hand-off views | every view read back | all read-backs pass; every read-back fails on its spoilt copy | `make views`, `make views-fault` on eco9, 1343f6a (runs/views-eco9.rst) |
+| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, so10, 2074d67 |
+| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | sign-off bench, so10, 2074d67 |
+| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 | sign-off bench, so10, 2074d67 |
+| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | so10 (`make mbist-tap-fault`), 2074d67 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, so10, 2074d67 |
+| coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, so10, 2074d67 |
+| size | 150,000 cells, sign-off allows 1.5 times | 146,862 cells, buffers and ties aside (161,605 at synthesis) | so10, 2074d67 |
+| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,695.8 um2, 333.936 x 208.710 um (met) | so10 (sign-off goals and `make layout-figures`), 2074d67 |
+| utilization, aspect | 53%, 1.6:1 | 56.2% of the core after routing (cells 26,649 um2, RAMs 11,236 um2; sign-off reads 56.6%), 1.600:1; the outline was fixed for 53% of the frozen RTL | so10 (`make layout-figures`), 2074d67 |
+| chain balance, hop length | 2%, 25 um | 1,866 to 1,867 flops, worst hop 20.1 um, 1,837 lockup latches | so10 (`make scan-chains` on the routed database) |
+| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | so10 (`make scan-shift-fault`) |
+| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | so10 (`make xcheck`) |
+| SLVT share | at most 25% of instances | 7.4% (13,099 of 176,495) | so10 |
+| hold buffers | at most 8% of cell area | 2.16% (7,904 buffers, 576 of 26,649 um2) | so10 |
+| setup after global route, flow constraints | timing nearly met before detailed routing | -26.0 ps, 134 endpoints, 0 overflow | rb5 |
+| detailed routing | no violation, within the 48 GB machine with no swap | route6: 0 violations after 6 iterations, process 37.8 GB, 1 h 46 min at 12 threads; eco10's route again: 0 after 8, peak 38.9 GB, 1 h 47 min | route6, eco10 |
+| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 67.7 ps at SS, 52.2 ps at FF (met) | so10 (`make clock-tree`), extracted |
+| clock insertion (own target) | mean at most 520 ps at SS | 432.4 ps mean, 466.1 ps latest (met) | so10, extracted |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 34.1 to 75.1 ps (met) | so10, extracted |
+| port-register clock skew (sign-off) | at most 46.9 ps | 21.1 ps worst in func, capture, mbist and tap at SS (met) | so10 |
+| clock slew (sign-off) | at most 60 ps at TT | 37.9 ps, 0 of 31,781 clock pins over (met) | so10 |
+| setup and hold, all modes and corners (sign-off) | met | setup +5.0 ps in func, capture, mbist and tap at SS (`divisor[78]` to lane 2's divider step); hold +5.3 ps at FF (met) | so10 |
+| slew and load (sign-off electrical) | within the kit's limits | worst slew 280.9 ps at SS against 320 ps, worst load 13.3 fF against 23.04 fF, 0 pins over (met) | so10 |
+| static IR drop | 2.4% of the supply at full-rate power | 1.06% VDD (6.66 mV) and 0.88% VSS at 155.5 mW, fed at the 112 VDD and 96 VSS bump points (met) | so10 |
+| hand-off views | every view read back | all read-backs pass; every read-back fails on its spoilt copy | `make views`, `make views-fault` on eco10, 2074d67 (runs/views-eco10.rst) |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
-| CI time | about 20 minutes | 2,075 s for commit f300ee9, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=6` beside the ECO and sign-off runs on the build machine (1,770 s for 827bf66 on the CI machine) | local run |
+| CI time | about 20 minutes | 1,405 s for commit 2074d67 on the CI machine; 1,857 s for it locally, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=6` beside the ECO and sign-off runs on the build machine | CI, local run |
 
-Sign-off run so8 ends **SIGNOFF PASS**: 28 checks pass (lock, design, bench,
-coverage, mutants, gatesim, equivalence, size, RTL, structure, crossings,
-placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions, goals), and frozen,
-antenna (the kit has no antenna rules), rebuilt, levels, faults and record
-(figures written with `--record`) have nothing to judge. Of the own checks,
-chains, shift simulation, BIST through the TAP and the four-state check pass;
-the clock-tree check fails on skew at FF (86.6 ps against 75) and the layout
-figures on the outline (solved, not the fixed one), both listed in
-`signoff/pending`. The setup margin is thin: +0.2 ps in capture and tap at SS,
-on `u_mbist.busy` to `u_ram_s3_0`'s write data, whose RAM the ECO now clocks
-earlier to keep its lead (+3.0 ps on so7).
+Sign-off run so10 ends **SIGNOFF PASS**: 28 checks pass (lock, design,
+bench, coverage, mutants, gatesim, equivalence, size, RTL, structure,
+crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals),
+and frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults
+and record (figures written with `--record` to `runs/signoff.csv`) have
+nothing to judge. Every own check of `make signoff` passes: chains, shift
+simulation, BIST through the TAP, the four-state check, the clock tree (skew,
+insertion, RAM leads) and the layout figures (outline, SLVT share, hold
+buffers), and every one of their `-fault` targets fails on its spoilt copy.
+`signoff/pending` is empty.
 
-What closed since so7: every RAM's clock lead (u_ram_s2_1 12.7 ps on so7,
-now 37.3 to 65.9 ps for all 12) and the hand-off views, now written from the
-signed-off database. Skew at FF fell from 92.7 to 86.6 ps and is still open.
-On the fixed outline, run eco10 mends what kept rebuild rb5 from sign-off:
-two data nets whose routed wire failed the slew limit are split and the block
-routed again (design review DR38), and an all-SLVT divider path that missed
-setup by 10.2 ps takes clock swaps (DR39). Its own checks all pass, skew at FF
-among them (52.2 ps); its whole sign-off run is the open step.
+What closed since so8 (eco9, solved outline): skew at FF (86.6 ps on so8,
+52.2 ps now), the fixed outline, and the setup margin (+0.2 ps on so8, +5.0
+ps now). Two data nets whose routed wire failed the slew limit on the fixed
+outline are split and the block routed again (design review DR38), and an
+all-SLVT divider path that missed setup by 10.2 ps takes clock swaps (DR39).
 
 ### After release 1.0
 
-The head of the repository is rebuild rb4 (runs/rebuild-grt-pre.rst): the
-same RTL from synthesis on, with a step ahead of the global route
+Rebuild rb4 (runs/rebuild-grt-pre.rst) added a step ahead of the global route
 (`flow/grt_pre.tcl`) that moves clock leaf buffers to their registers, cuts
-the widest leaves in two and splits data nets of more than 64 loads. Its
-detailed route is route5, and eco9 is the ECO of `flow/eco.tcl` (commit
-65d0c43, which keeps every RAM's clock lead in its window) with finishing and
-GDS, built by sign-off run so8. The hand-off views of `make views` were
-written from eco9 (runs/views-eco9.rst). Rebuild rb5 took the fixed outline
-through the detailed route and its ECO (runs/rebuild-fixed-outline.rst); it
-was not signed off. Since commit f300ee9 the floorplan takes the fixed
-outline again and the ECO builds eco10 on rb5's detailed route
-(runs/eco-route-rb5.rst); the views of `make views` have not been written
-from eco10.
+the widest leaves in two and splits data nets of more than 64 loads; its
+detailed route route5 and ECO eco9 were signed off by so8. Rebuild rb5 took
+the outline fixed at RTL freeze through the detailed route (route6) and its
+ECO (runs/rebuild-fixed-outline.rst). Since commit f300ee9 the ECO builds
+eco10 on route6 (runs/eco-route-rb5.rst); so10 signed it off, and the views
+of `make views` were written from it (runs/views-eco10.rst).
 
 ## RTL freeze
 
@@ -184,16 +175,12 @@ layout runs (runs/ci-time.rst):
 
 ## Open work
 
-Each open item stands in `signoff/pending` with its figure. Sign-off itself
-passed on so8 (commit 1343f6a, solved outline); what is open there are two
-own targets, both met on eco10, which has not had a whole sign-off run.
+`signoff/pending` is empty: sign-off and every own check pass on so10.
 
-- A whole `make signoff` of the head of the repository (eco10 on the fixed
-  outline) has not been run yet; eco10 passed sign-off's slack,
-  electrical, clocks, DRC and LVS checks run alone (so10p) and every own check.
-- On so8 (solved outline) skew at FF is 86.6 ps against the own target of
-  75 ps, and the outline is not the fixed one. eco10 meets both (52.2 ps at
-  FF, 333.936 x 208.710 um).
+- The signed-off database was built stage by stage in one build folder over
+  several runs, and so10 found every stage's content stamp matching; no single
+  `make signoff` has built it from an empty build folder (about 6 h 15 min,
+  see above).
 - Scan chain hops between ungated registers of different regions have no
   lockup latch (design review DR28); hold in shift mode is met at sign-off.
 - The clock hooks name some nets after their driving instance; the ECO stage
@@ -202,13 +189,14 @@ own targets, both met on eco10, which has not had a whole sign-off run.
 
 ## Known weaknesses
 
-- Sign-off's setup margin is +0.2 ps on so8 (capture and tap at SS, from
-  `u_mbist.busy` into `u_ram_s3_0`); the ECO's view does not read the
-  capture and tap modes' larger uncertainty. On eco10 sign-off's slack check
-  reads +5.0 ps in every mode (so10p), still a thin margin.
-- CI took 2,075 s locally for f300ee9 with `CI_CORES=6` beside the ECO and
-  sign-off runs, over the 20-minute aim; the CI machine took 1,770 s for
-  827bf66.
+- Sign-off's setup margin is +5.0 ps (so10, `divisor[78]` into lane 2's
+  divider step at SS) and its hold margin +5.3 ps at FF: thin margins, held
+  by threshold and clock swaps on the routed block.
+- Utilization after routing is 56.2% of the core against the 53% at which
+  the outline was fixed (clock tree, hold and repair buffers added after
+  synthesis).
+- CI took 1,857 s locally for 2074d67 with `CI_CORES=6` beside the ECO and
+  sign-off runs, over the 20-minute aim; the CI machine took 1,405 s.
 - The four-state reset check elaborates the RTL with Yosys first, because
   Icarus Verilog does not read the RTL's packed-array parameters and
   concurrent assertions.
@@ -217,7 +205,8 @@ own targets, both met on eco10, which has not had a whole sign-off run.
 - Several strips have no flop within 25 um of their scan pins, so the stitch
   draws up to three end flops of such a chain towards its pins, which costs
   some of them slack.
-- 1,973 lockup latches (6.6% of the 29,860 scan flops; 1,274 on route3),
+- 1,837 lockup latches on eco10 (6.2% of the 29,860 scan flops; 1,973 on
+  eco9, 1,274 on route3),
   because chains cross region borders as well as clock groups.
 - Synthesis merges identical registers unless they carry a keep attribute,
   as the per-lane merge-flag copies do. The scatter stall and the divisors
