@@ -591,3 +591,13 @@ Rows after the merge of clock gating and the timing fixes:
      - pass
      - 26,649 without RAMs, fill and taps
      - eco-route-rb5.rst, views-eco10.rst
+   * - rb7
+     - a3c4aa5, make route from an empty build folder
+     - detailed route, 0 violations after 5 passes, 1 h 36 min at 12 threads, peak 38.0 GB; synthesis to clock tree the same as rb5's, global route guides about 0.1% different
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 0 violations
+     - same cells as route6
+     - rebuild-empty-rb7.rst

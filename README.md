@@ -180,7 +180,11 @@ layout runs (runs/ci-time.rst):
 - The signed-off database was built stage by stage in one build folder over
   several runs, and so10 found every stage's content stamp matching; no single
   `make signoff` has built it from an empty build folder (about 6 h 15 min,
-  see above).
+  see above). Rebuild rb7 (runs/rebuild-empty-rb7.rst) ran `make route` from
+  an empty folder: synthesis to clock tree came out the same as the cache's,
+  but about 0.1% of the global route's guides differed, so its detailed route
+  (0 violations after 5 passes, 38.0 GB peak) is not route6. The routed ECO
+  and sign-off were not run on it.
 - Scan chain hops between ungated registers of different regions have no
   lockup latch (design review DR28); hold in shift mode is met at sign-off.
 - The clock hooks name some nets after their driving instance; the ECO stage
@@ -230,6 +234,9 @@ layout runs (runs/ci-time.rst):
   eco10), since routing only the changed nets over the kept wires did not
   converge (runs/eco-route-rb5.rst). A rebuild from synthesis therefore
   routes the block twice when a net is split.
+- The global route does not repeat exactly from the same placement at the
+  flow's thread count (rb7), so a rebuild's routed database, and its thin
+  setup margin, can differ from the signed-off one.
 - The global-route stage splits data nets by their load count only (more
   than 64); nets of fewer loads over a wide box, such as the two that eco10
   splits, are found only after the route.
