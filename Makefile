@@ -170,11 +170,13 @@ ci-flow: check-flow check-floorplan ci-chains
 
 # SCAN CHAINS
 # scan-chains traces every chain of CHAIN_ODB and writes the chain definition. scan-chains-fault
-# runs the same check on a copy with one stitching fault (CHAIN_FAULT is swap or lockup), and
-# passes only if the check rejects it.
+# runs the same check on a copy with one stitching fault (CHAIN_FAULT is swap, lockup or branch),
+# and passes only if the check rejects it with the line that the fault script expects. The branch
+# fault takes out a lockup latch between two clock groups of the built tree.
 CHAIN_ODB   ?= $(RESULTS)/3_place.odb
 CHAIN_FILE  ?= $(CURDIR)/build/scan/dogpf.chains
 CHAIN_FAULT ?= swap
+FAULT_STEM   = $(CURDIR)/build/scan/fault_$(CHAIN_FAULT)
 
 scan-chains: $(CHAIN_ODB)
 	@mkdir -p $(dir $(CHAIN_FILE))
@@ -183,11 +185,13 @@ scan-chains: $(CHAIN_ODB)
 
 scan-chains-fault: $(CHAIN_ODB)
 	@mkdir -p build/scan
+	rm -f $(FAULT_STEM).expect
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_fault.tcl CHAIN_ODB=$(abspath $<) CHAIN_FAULT=$(CHAIN_FAULT) \
-		FAULT_ODB=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).odb RUN_LOG_NAME_STEM=scan_fault
-	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl CHAIN_ODB=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).odb \
-		CHAIN_FILE=$(CURDIR)/build/scan/fault_$(CHAIN_FAULT).chains RUN_LOG_NAME_STEM=scan_chains_fault
-	grep -q "^SCAN CHAIN CHECK FAILED" $(LOGS)/scan_chains_fault.log
+		FAULT_ODB=$(FAULT_STEM).odb FAULT_EXPECT=$(FAULT_STEM).expect RUN_LOG_NAME_STEM=scan_fault_$(CHAIN_FAULT)
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl CHAIN_ODB=$(FAULT_STEM).odb \
+		CHAIN_FILE=$(FAULT_STEM).chains RUN_LOG_NAME_STEM=scan_chains_fault_$(CHAIN_FAULT)
+	grep -q "^SCAN CHAIN CHECK FAILED" $(LOGS)/scan_chains_fault_$(CHAIN_FAULT).log
+	grep -qF -f $(FAULT_STEM).expect $(LOGS)/scan_chains_fault_$(CHAIN_FAULT).log
 
 # LAYOUT FIGURES
 # Checks of the final database that sign-off does not make: SLVT share, hold-buffer area and
@@ -234,6 +238,7 @@ signoff-run: $(ECO)/6_final.gds
 # The final checks run each own check on the routed database and then on its spoilt copy.
 final-chains: $(ECO)/6_final.odb
 	$(MAKE) scan-chains scan-chains-fault CHAIN_ODB=$< CHAIN_FILE=$(CURDIR)/build/scan/dogpf.chains
+	$(MAKE) scan-chains-fault CHAIN_ODB=$< CHAIN_FAULT=branch
 
 final-shift: $(ECO)/6_final.odb
 	$(MAKE) scan-shift-fault CHAIN_ODB=$< CHAIN_FILE=$(CURDIR)/build/scan/dogpf.chains

@@ -28,29 +28,68 @@ proc port_centre {bterm} {
 }
 
 # CLOCK GROUPS
-# The group of a clock pin is the clock gate or port reached through buffers and inverters, so
-# the branches of one gate's tree count as one group.
-set group_of [dict create]
-proc clock_group {net} {
-  if {$net eq "NULL"} { return none }
-  if {[dict exists $::group_of [$net getName]]} { return [dict get $::group_of [$net getName]] }
-  set group undriven
-  foreach bterm [$net getBTerms] { set group [$bterm getName] }
+# The group of a clock pin is the clock gate, region tap or port reached through buffers and
+# inverters, so the leaf and branch buffers under one gate or tap count as one group. The taps are
+# buffers themselves and are told apart by name. The delay buffers above a tap share its prefix
+# (clock_tap_r2_clock_delay_1), and the trace passes them.
+set source_of [dict create]
+proc clock_source {net} {
+  if {$net eq "NULL"} { return {none none} }
+  set name [$net getName]
+  if {[dict exists $::source_of $name]} { return [dict get $::source_of $name] }
+  set source {undriven undriven}
+  foreach bterm [$net getBTerms] { set source [list port [$bterm getName]] }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
     set inputs {}
     foreach pin [$driver getITerms] {
       if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs $pin }
     }
-    if {[llength $inputs] == 1 && [regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
-      set group [clock_group [[lindex $inputs 0] getNet]]
+    if {[regexp {^clock_tap_r[0-9]+$} [$driver getName]]} {
+      set source [list tap [$driver getName]]
+    } elseif {[string match ICG* $master]} {
+      set source [list gate [$driver getName]]
+    } elseif {[llength $inputs] == 1 && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set source [clock_source [[lindex $inputs 0] getNet]]
     } else {
-      set group [$driver getName]
+      set source [list cell [$driver getName]]
     }
   }
-  dict set ::group_of [$net getName] $group
-  return $group
+  dict set ::source_of $name $source
+  return $source
+}
+
+# The stitch records the group it used in the clock_group property of each scan flop and lockup
+# latch. Before the tree is built every ungated register reaches the clk port, and the property
+# alone tells the region taps apart. On a built tree the tree decides, and a property naming another
+# gate or tap means that the tree hung the register elsewhere than the stitch assumed. Once the
+# block carries such properties, a chain cell on the port without one fails as well.
+set labelled 0
+foreach inst [$block getInsts] {
+  if {[odb::dbStringProperty_find $inst clock_group] ne "NULL"} { incr labelled }
+}
+set group_counts [dict create gate 0 tap 0 port 0 property 0 other 0]
+set disagreements {}
+set unlabelled {}
+proc element_group {inst} {
+  lassign [clock_source [[$inst findITerm CLK] getNet]] kind source
+  set property [odb::dbStringProperty_find $inst clock_group]
+  if {$kind eq "port" && $property ne "NULL"} {
+    dict incr ::group_counts property
+    return [$property getValue]
+  }
+  dict incr ::group_counts [expr {$kind in {gate tap port} ? $kind : "other"}]
+  if {$kind eq "port" && $::labelled} { lappend ::unlabelled [$inst getName] }
+  if {$kind in {gate tap} && $property ne "NULL" && [$property getValue] ne $source} {
+    lappend ::disagreements "[$inst getName] on $source, property [$property getValue]"
+  }
+  return $source
+}
+
+proc region_tap {group} {
+  regexp {^clock_tap_r[0-9]+$} $group
 }
 
 # SUCCESSORS
@@ -82,7 +121,7 @@ proc successors {net} {
           }
           if {$output eq ""} continue
           set inverting [regexp {^(INV|CKINV)} $master]
-          lappend next_frontier [list $output [expr {$invert ^ $inverting}] [concat $path [list [list $inst $inverting]]]]
+          lappend next_frontier [list $output [expr {$invert ^ $inverting}] [concat $path [list [list $inst $inverting $output]]]]
         }
       }
     }
@@ -92,9 +131,17 @@ proc successors {net} {
 }
 
 # TRACE
+# Spare flops are scan cells with their inputs tied, left for later changes, and belong to no
+# chain.
 set scan_flops [dict create]
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] "" }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    dict set scan_flops [$inst getName] ""
+  }
 }
 
 set chain_file [open $::env(CHAIN_FILE) w]
@@ -109,7 +156,13 @@ set broken {}
 set repeated {}
 set long_hops {}
 set worst_hop 0.0
+set chain_nets [dict create]
+set chained_spares {}
+set hops 0
+set crossings 0
+set tap_crossings 0
 set missing_lockups {}
+set missing_tap_lockups 0
 set wrong_lockups {}
 set total_lockups 0
 set extra_lockups 0
@@ -126,6 +179,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set latch ""
   set end ""
   while {1} {
+    dict set chain_nets [$net getName] $chain
     set found [successors $net]
     if {[llength $found] != 1} {
       lappend broken "chain $chain after [expr {[llength $elements] ? [lindex $elements end 3] : [$scan_in getName]}]: [llength $found] next elements"
@@ -133,9 +187,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lassign [lindex $found 0] kind object invert path
     foreach step $path {
-      lassign $step buffer inverting
+      lassign $step buffer inverting output
+      dict set chain_nets [$output getName] $chain
       set parity [expr {$parity ^ $inverting}]
-      lappend elements [list - [expr {$inverting ? "inverter" : "buffer"}] $buffer [$buffer getName] $inverting $parity]
+      lappend elements [list - [expr {$inverting ? "inverter" : "buffer"}] $buffer [$buffer getName] $inverting $parity -]
     }
     if {$kind eq "port"} {
       set end $object
@@ -151,7 +206,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set worst_hop [expr {max($worst_hop, $hop)}]
     if {$hop > $hop_limit} { lappend long_hops [format "chain %d at %s %.1f um" $chain $name $hop] }
     set position $here
-    set group [clock_group [[$inst findITerm CLK] getNet]]
+    set group [element_group $inst]
 
     if {$kind eq "lockup"} {
       incr lockups
@@ -162,18 +217,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       continue
     }
 
-    if {[dict get $scan_flops $name] ne ""} {
+    if {[string match spare_* $name]} {
+      lappend chained_spares "$name in chain $chain"
+    } elseif {[dict get $scan_flops $name] ne ""} {
       lappend repeated "$name in chains [dict get $scan_flops $name] and $chain"
       break
+    } else {
+      dict set scan_flops $name $chain
     }
-    dict set scan_flops $name $chain
+
+    # Hop judgement
+    # A hop between clock groups needs exactly one latch, clocked from the launch group.
     if {$launch ne ""} {
+      incr hops
       lassign $launch launch_name launch_group
       if {$launch_group ne $group} {
+        incr crossings
+        set between_taps [expr {[region_tap $launch_group] && [region_tap $group]}]
+        incr tap_crossings $between_taps
         if {$latch eq ""} {
           lappend missing_lockups "$launch_name ($launch_group) to $name ($group)"
+          puts "Crossing without a latch: [lindex $missing_lockups end]"
+          incr missing_tap_lockups $between_taps
         } elseif {[lindex $latch 1] ne $launch_group} {
           lappend wrong_lockups "[lindex $latch 0] clocked by [lindex $latch 1], launch from $launch_group"
+          puts "Latch on the wrong clock: [lindex $wrong_lockups end]"
         }
       } elseif {$latch ne ""} {
         incr extra_lockups
@@ -193,14 +261,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $chain_file "chain $chain in [$scan_in getName] out $end length $flops lockups $lockups inversion $parity"
   foreach element $elements {
     lassign $element step kind inst name inverts element_parity group
-    if {$group eq ""} { set group [clock_group [[$inst findITerm [expr {$kind eq "inverter" || $kind eq "buffer" ? "A" : "CLK"}]] getNet]] }
-    if {$kind in {buffer inverter}} { set group - }
     lassign [centre $inst] x y
     puts $chain_file [format "element %d %s %s %s %s %s %d %d %.3f %.3f" $chain $step $kind $name \
       [[$inst getMaster] getName] $group $inverts $element_parity $x $y]
   }
 }
 close $chain_file
+
+# Spare flops
+foreach inst $spare_flops {
+  foreach pin {SI QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [dict exists $chain_nets [$net getName]]} {
+      lappend chained_spares "[$inst getName] $pin on chain [dict get $chain_nets [$net getName]]"
+    }
+  }
+}
 
 # CHECKS
 verdict "chains" [expr {[llength $broken] > 0}] \
@@ -213,6 +289,9 @@ dict for {name chain} $scan_flops {
 verdict "coverage" [expr {[llength $unchained] + [llength $repeated] > 0 || [dict size $scan_flops] == 0}] \
   "[dict size $scan_flops] scan flops, [llength $unchained] on no chain [lrange $unchained 0 2], [llength $repeated] on two [lrange $repeated 0 2]"
 
+verdict "spares" [expr {[llength $chained_spares] > 0}] \
+  "[llength $spare_flops] spare flops, [llength $chained_spares] touching a chain [lrange $chained_spares 0 2]"
+
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 verdict "balance" [expr {$shortest == 0 || $longest - $shortest > $balance_limit * $shortest}] \
@@ -221,8 +300,12 @@ verdict "balance" [expr {$shortest == 0 || $longest - $shortest > $balance_limit
 verdict "hops" [expr {[llength $long_hops] > 0}] \
   [format "worst %.1f um, %d over %.0f um %s" $worst_hop [llength $long_hops] $hop_limit [lrange $long_hops 0 3]]
 
+set port_note [expr {$labelled == 0 && [dict get $group_counts port] ? ", so the cells on a clock port are one group" : ""}]
+verdict "clock groups" [expr {[llength $disagreements] + [llength $unlabelled] > 0}] \
+  "[dict get $group_counts gate] chain cells on clock gates, [dict get $group_counts tap] on region taps, [dict get $group_counts port] on a clock port, [dict get $group_counts property] on the port grouped by property, [dict get $group_counts other] behind other cells, $labelled clock_group properties$port_note, [llength $disagreements] disagreeing with the tree [lrange $disagreements 0 2], [llength $unlabelled] on the port without one [lrange $unlabelled 0 2]"
+
 verdict "lockups" [expr {[llength $missing_lockups] + [llength $wrong_lockups] > 0}] \
-  "$total_lockups latches, $extra_lockups inside one clock group, [llength $missing_lockups] clock-group changes without one [lrange $missing_lockups 0 2], [llength $wrong_lockups] on the wrong clock [lrange $wrong_lockups 0 2]"
+  "$hops hops, $crossings between clock groups ($tap_crossings between region taps), $total_lockups latches, $extra_lockups inside one clock group, [llength $missing_lockups] crossings without a latch ($missing_tap_lockups between region taps) [lrange $missing_lockups 0 2], [llength $wrong_lockups] on the wrong clock [lrange $wrong_lockups 0 2]"
 
 puts "Chain definition: $::env(CHAIN_FILE)"
 if {$failures} {
