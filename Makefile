@@ -14,13 +14,16 @@ STAMPS    := $(WORK_HOME)/stamps
 # SDFH only for another SDFH.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Each stage hands several ORFS goals to one make, which must run them in order. Under `make -j2` a
+# sub-make joins the caller's job server and started do-1_synth beside a Yosys run that had not yet
+# written its netlist, so the ORFS make is always serial.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
 # Stages from the clock tree on read flow/layout.mk, which includes the placement settings, so that
 # a change there leaves synthesis and placement alone.
-LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+LAYOUT_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
@@ -29,7 +32,7 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # doubling the router's tiles: 32.9 GB against 47.7 GB in the first iteration on route3's block
 # (runs/route-memory.rst).
 ROUTE_CORES ?= 12
-ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ROUTE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/layout.mk WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
@@ -41,8 +44,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth_gating.tcl
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.tcl
 PLACE_INPUTS     := flow/config.mk flow/connect_supplies.tcl flow/scan_enable.tcl flow/scan_stitch.tcl flow/detail_place_post.tcl \
-                    flow/clock_regions.tcl
-CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl
+                    flow/clock_regions.tcl flow/clock_grid.tcl flow/spare_cells.tcl
+CTS_INPUTS       := flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_grid.tcl
 FINISH_INPUTS    := flow/layout.mk flow/final_pre.tcl
 ECO_INPUTS       := flow/layout.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_pins.tcl
 ECO_ROUTE_INPUTS := flow/layout.mk flow/eco_route.tcl flow/route_pre.tcl

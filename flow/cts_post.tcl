@@ -224,7 +224,12 @@ foreach {group net} $top_nets {
     set clock_pin [[$block findInst $group] findITerm [expr {[string match clock_tap_* $group] ? "A" : "CLK"}]]
     dict set ::clock_chains "${group}_clock" [list [$clock_pin getNet] $clock_pin {}]
   }
-  dict set ::clock_groups $group [list $registers [lsort -unique $children]]
+  # Children go in order of name. Sorted as database handles they followed the handles' addresses,
+  # so the delay buffers were made in another order from run to run and the global route, which
+  # takes nets in the order of their ids, came out different (rebuild rb7).
+  set named {}
+  foreach child $children { dict set named [$child getName] $child }
+  dict set ::clock_groups $group [list $registers [lmap name [lsort [dict keys $named]] {dict get $named $name}]]
 }
 
 proc group_means {} {

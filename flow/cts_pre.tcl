@@ -20,23 +20,24 @@ utl::report "Clock pins of [dict size $::macro_clock_nets] RAMs taken off the cl
 # flow/clock_regions.tcl) gets a tap buffer for its ungated registers instead, which the builder
 # hangs on the trunk beside the gates and which the balancing pads like a gate.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set region_columns 4
-set region_rows 3
-set region_width [expr {([$core xMax] - [$core xMin]) / double($region_columns)}]
-set region_height [expr {([$core yMax] - [$core yMin]) / double($region_rows)}]
+source [file join [file dirname [info script]] clock_grid.tcl]
 set clock_net [$block findNet clk]
 set shares {}
 foreach sink [$clock_net getITerms] {
   if {![$sink isInputSignal]} continue
-  if {![regexp {^(SDFH|DFF|DLL)} [[[$sink getInst] getMaster] getName]]} continue
-  lassign [[$sink getInst] getLocation] x y
-  set column [expr {min($region_columns - 1, int(($x - [$core xMin]) / $region_width))}]
-  set row [expr {min($region_rows - 1, int(($y - [$core yMin]) / $region_height))}]
-  dict lappend shares [expr {$row * $region_columns + $column}] $sink
+  set inst [$sink getInst]
+  if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]]} continue
+  set kept [odb::dbStringProperty_find $inst clock_group]
+  if {$kept ne "NULL"} {
+    set tap [$kept getValue]
+  } else {
+    lassign [$inst getLocation] x y
+    set tap [clock_region_tap $block $x $y]
+  }
+  dict lappend shares $tap $sink
 }
 set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-dict for {region sinks} $shares {
+dict for {name sinks} $shares {
   set x 0.0
   set y 0.0
   foreach sink $sinks {
@@ -44,10 +45,10 @@ dict for {region sinks} $shares {
     set x [expr {$x + $sink_x}]
     set y [expr {$y + $sink_y}]
   }
-  set tap [odb::dbInst_create $block $tap_master clock_tap_r$region]
+  set tap [odb::dbInst_create $block $tap_master $name]
   $tap setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
   $tap setPlacementStatus PLACED
-  set tapped [odb::dbNet_create $block clock_tap_r$region]
+  set tapped [odb::dbNet_create $block $name]
   $tapped setSigType CLOCK
   foreach sink $sinks {
     $sink disconnect

@@ -82,6 +82,11 @@ proc report_state {label} {
   report_tns -max
   report_worst_slack -min
   report_tns -min
+  # From eco3 to eco10 the state after the hold swaps read near -1,400 ps of setup that the next
+  # timing update did not confirm, so such a reading prints its path.
+  if {[sta::worst_slack_cmd max] < -100e-12} {
+    report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins nets fanout} -digits 1
+  }
 }
 
 # Flavours from fast to slow; a swap moves a cell one step.

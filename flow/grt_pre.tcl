@@ -14,6 +14,11 @@
 #      counted from its driver, to a new buffer of the driver's kind at their mean location. On
 #      the clock-tree database of this flow 84 nets have more than 64 loads and 284 more than 48;
 #      the limit of 64 takes both nets above with the fewest new buffers.
+#   3. Wide data nets of fewer loads. After detailed routing net19310 (40 loads over a placed box of
+#      63.7 um half perimeter) read 334.4 ps at TT and net19988 (36 loads, 59.2 um) 281.6 ps, while
+#      placement estimates gave 143 ps and 161 ps and global-route repair had passed both. Neither
+#      estimate ranks them apart, so every data net of split_wide_fanout loads or more spread over
+#      split_wide_span is split the same way: 71 nets on rb5's clock-tree database.
 # Every other cell stays locked while the legalizer places the moved and new ones. The stage then
 # routes globally and repairs as before.
 set block [ord::get_db_block]
@@ -21,6 +26,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set leaf_move 20.0
 set leaf_span 60.0
 set split_fanout 64
+set split_wide_fanout 32
+set split_wide_span 55.0
 
 proc is_register {inst} { return [regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]] }
 
@@ -137,14 +144,24 @@ set splits {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   set iterms [$net getITerms]
-  if {[llength $iterms] - 1 <= $split_fanout} continue
+  set fanout [expr {[llength $iterms] - 1}]
+  if {$fanout < $split_wide_fanout} continue
   set driver ""
   set enable 0
+  set xs {}
+  set ys {}
   foreach iterm $iterms {
     if {[$iterm isOutputSignal]} { set driver $iterm }
     if {[[$iterm getMTerm] getName] in {SE CLK}} { set enable 1 }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
   if {$enable || $driver eq ""} continue
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  if {$fanout <= $split_fanout && $span < $split_wide_span} continue
   lappend splits [list $net $driver]
 }
 # The resizer inserts into a timed netlist with placement parasitics.
@@ -184,7 +201,7 @@ foreach item $splits {
   $inst setPlacementStatus PLACED
   lappend moved $inst
 }
-utl::report "Wide net: $split_count data nets over $split_fanout loads split"
+utl::report "Wide net: $split_count data nets split, of over $split_fanout loads or of $split_wide_fanout loads over $split_wide_span um"
 
 # LEGALIZATION
 if {[llength $moved]} {

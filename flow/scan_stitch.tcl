@@ -35,6 +35,8 @@ proc scan_clock_group {net} {
   return $group
 }
 
+source [file join [file dirname [info script]] clock_grid.tcl]
+
 proc scan_distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -91,7 +93,15 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
   set free [scan_outside $x $y]
   if {$free ne [list $x $y]} { incr outside }
-  lappend records [list [$inst getName] {*}$free [scan_clock_group $clock]]
+  # An ungated flop belongs to the tap of its region, which the clock tree stage builds from the
+  # group kept here, so that a hop between regions gets a lockup latch.
+  set group [scan_clock_group $clock]
+  if {$group eq "clk"} {
+    lassign [$inst getLocation] origin_x origin_y
+    set group [clock_region_tap $block $origin_x $origin_y]
+    odb::dbStringProperty_create $inst clock_group $group
+  }
+  lappend records [list [$inst getName] {*}$free $group]
 }
 utl::report "Scan stitch: $outside flops over a RAM taken at its edge"
 set records [lsort -real -index 1 [lsort -real -index 2 [lsort -dictionary -index 0 $records]]]
@@ -584,6 +594,9 @@ for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
       set latch_net [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      if {[string match clock_tap_* [lindex $previous 3]]} {
+        odb::dbStringProperty_create $latch clock_group [lindex $previous 3]
+      }
       [$latch findITerm Q] connect $latch_net
       scan_place $latch [expr {([lindex $previous 1] + $x) / 2}] [expr {([lindex $previous 2] + $y) / 2}]
       set net $latch_net
