@@ -253,7 +253,7 @@ Scan test
 =========
 
 Every ``clk`` register is a scan flop on one of 16 chains, except the stages of
-the synchronizers and the TAP registers. The chains hold 1,866 or 1,867 flops
+the synchronizers, the TAP registers and the spare flops. The chains hold 1,866 or 1,867 flops
 each, with 1,973 lockup latches where a chain crosses clock-gate groups.
 
 1. Reset the TAP and load SCAN_MODE (instruction 0x4). Test mode turns on at
@@ -291,6 +291,180 @@ one fail bit a macro. It is refused while a tile is in flight, and
   poll MBIST_STATUS (0x010) until bit 17 (done) is 1. Bits 11:0 are the fail
   bits, bit 16 busy and bit 18 refused. A run takes under 3,000 ``clk``
   cycles from the write.
+
+Spare cells
+===========
+
+The block carries 40 groups of spare cells for a later metal-only ECO, one
+at the centre of each tile of an 8 x 5 grid over the core. The pitch is the
+core's width and height divided by 8 and 5, 41.2 um west to east and 40.9 um
+south to north. A grid point on a RAM, or within 2 um of one, moves to the
+nearest free point outside. On the fixed outline every grid point falls
+between the RAMs or above them, so none moves. The groups are added by the
+detailed-placement hook after the scan stitch and legalized with the lockup
+latches, so global placement is left as it is and no spare flop is on a
+chain.
+
+A group contains the cells below, all RVT. Every input is tied low by the
+group's own tie cell, whose net is ``spare_<row>_<column>_low``, and every
+output is open. The kit has no 2:1 multiplexer, so AO22x1 stands in for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - area (um2)
+   * - ``spare_<row>_<column>_nand``
+     - NAND2x1_ASAP7_75t_R
+     - 0.087
+   * - ``spare_<row>_<column>_nor``
+     - NOR2x1_ASAP7_75t_R
+     - 0.087
+   * - ``spare_<row>_<column>_inv``
+     - INVx1_ASAP7_75t_R
+     - 0.044
+   * - ``spare_<row>_<column>_buf``
+     - BUFx2_ASAP7_75t_R
+     - 0.073
+   * - ``spare_<row>_<column>_mux``
+     - AO22x1_ASAP7_75t_R
+     - 0.131
+   * - ``spare_<row>_<column>_flop``
+     - SDFHx1_ASAP7_75t_R
+     - 0.365
+   * - ``spare_<row>_<column>_tie``
+     - TIELOx1_ASAP7_75t_R
+     - 0.044
+   * - group
+     - 7 cells
+     - 0.831
+
+Row 0 is the southern row and column 0 the western column. The 40 groups
+hold 280 cells and 33.2 um2, and add 0.05 points of utilization. Every spare
+instance and tie net is dont-touch in the database, so repair, resizing and
+the ECO's swaps leave them alone.
+
+Pitch
+-----
+
+An ECO wire runs from the nearest group to the logic that it changes. On the
+test placement below, every point of the core outside the RAMs lies within
+40.7 um of a group, measured along x and y, which is half a pitch each way.
+We timed a spare driving an AO22x1 input at SS (0.63 V, 100 C) with placement
+parasitics, beside it, one pitch away (41 um, 7.1 fF of wire) and two pitches
+away (82 um, 14.2 fF). Rise and fall are given as rise/fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - wire
+     - cell delay (ps)
+     - wire delay (ps)
+     - slew at the load (ps)
+   * - BUFx2
+     - beside
+     - 24.5/26.8
+     - 0.0
+     - 10/10
+   * - BUFx2
+     - 41 um
+     - 48.2/46.2
+     - 5.5
+     - 64/50
+   * - BUFx2
+     - 82 um
+     - 67.5/59.7
+     - 19.9
+     - 129/102
+   * - NOR2x1
+     - 41 um
+     - 70.9/68.9
+     - 5.9
+     - 123/96
+   * - NOR2x1
+     - 82 um
+     - 112.3/99.1
+     - 20.8
+     - 234/180
+   * - SDFHx1 (QN)
+     - 41 um
+     - not measured
+     - 5.2
+     - 123/102
+   * - SDFHx1 (QN)
+     - 82 um
+     - not measured
+     - 19.9
+     - 235/183
+
+At half a pitch each way the weakest spares reach under 40% of the 320 ps
+slew limit, and the NOR2x1 takes about 50 ps more than beside its load (5%
+of the 938 ps period). At twice that length the slew reaches 235 ps before the
+ECO's own loads are added. We chose the pitch so that every spare serves its
+whole tile with a plain wire, and the buffer of the next group can carry a
+longer one.
+
+Places
+------
+
+The places below come from a test run on the placement of rebuild rb5 (the
+centre of each group's cells, in um from the south-west corner). Every group
+landed within 1.1 um of its grid point. The released database has places of
+its own, which replace this table.
+
+=========  ======  ======  =========  ======  ======
+group      x       y       group      x       y
+=========  ======  ======  =========  ======  ======
+spare_0_0    22.7    22.4  spare_0_4   187.6    22.4
+spare_0_1    63.8    22.5  spare_0_5   228.8    22.5
+spare_0_2   105.2    22.5  spare_0_6   269.9    22.7
+spare_0_3   146.2    22.5  spare_0_7   311.2    22.5
+spare_1_0    22.8    63.5  spare_1_4   187.6    63.5
+spare_1_1    63.6    63.5  spare_1_5   228.8    63.5
+spare_1_2   105.1    63.5  spare_1_6   269.8    63.5
+spare_1_3   146.3    63.7  spare_1_7   311.2    63.5
+spare_2_0    22.7   104.6  spare_2_4   187.5   104.4
+spare_2_1    63.9   104.1  spare_2_5   229.0   104.4
+spare_2_2   105.0   104.2  spare_2_6   270.0   104.5
+spare_2_3   146.4   104.5  spare_2_7   311.3   104.1
+spare_3_0    22.7   145.1  spare_3_4   187.6   145.1
+spare_3_1    64.0   145.0  spare_3_5   228.8   145.1
+spare_3_2   105.2   145.3  spare_3_6   269.8   145.0
+spare_3_3   146.3   145.0  spare_3_7   311.3   144.9
+spare_4_0    22.7   186.0  spare_4_4   187.6   186.2
+spare_4_1    64.0   186.2  spare_4_5   228.8   186.2
+spare_4_2   105.2   186.2  spare_4_6   270.0   186.2
+spare_4_3   146.3   186.2  spare_4_7   311.2   186.2
+=========  ======  ======  =========  ======  ======
+
+``make views`` writes ``dogpf.spares`` from the final database, one line a
+group: the group, x and y of the centre of its cells in um, and its seven
+instances.
+
+Using a spare
+-------------
+
+1. Take the nearest group from ``dogpf.spares``.
+2. Clear the dont-touch flag of each cell taken and of the group's tie net
+   (``setDoNotTouch 0`` on the dbInst and the dbNet). The database refuses
+   to rewire them while it is set.
+3. Move the inputs that the change needs from the tie net to their new nets,
+   and connect the output. Inputs left over stay on the tie net.
+4. For a multiplexer, drive A1 and A2 with the first data input and the
+   inverted select, and B1 and B2 with the second data input and the select.
+   The group's INVx1 can give the inverted select.
+5. For a flop, connect CLK to a clock net of the right clock group near the
+   group. SDFHx1 has only the inverted output QN. SE and SI stay tied low,
+   because the flop is on no chain, and it is therefore not scan-tested.
+6. Route the change on the metal and via layers only, and sign off with the
+   ECO's configuration keeping ``base_layers`` frozen.
+
+A spare flop keeps its name when it is used. No spare flop is on a chain, so
+the chain check must leave out ``spare_*`` instances. CI's endpoint check, the floorplan check's scan-enable
+rule and the clock tree check leave out a spare flop only while its CLK or SE
+is on its own tie net, so a used flop is timed and counted like any other.
 
 SRAM models
 ===========

@@ -203,12 +203,21 @@ proc driven_by_scan_enable {net} {
   }
   return 0
 }
+# The spare flops stay out of the chains, and one is set aside while its SE is on its group's tie net.
 set scan_flops 0
+set spare_flops 0
 set plain {}
 set loose {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
+  if {[regexp {^(spare_\d+_\d+)_flop$} $name -> group]} {
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable ne "NULL" && [$enable getName] eq "${group}_low"} {
+      incr spare_flops
+      continue
+    }
+  }
   if {[string match SDFH* $master]} {
     incr scan_flops
     set enable [[$inst findITerm SE] getNet]
@@ -220,7 +229,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict "scan flops" [expr {$scan_flops == 0 || [llength $plain] > 0}] "$scan_flops SDFH, [llength $plain] plain flops outside the TAP and synchronizers [lrange $plain 0 3]"
-verdict "scan enable" [expr {[llength $loose] > 0}] "[llength $loose] scan flops without scan_en or SI [lrange $loose 0 3]"
+verdict "scan enable" [expr {[llength $loose] > 0}] "[llength $loose] scan flops without scan_en or SI [lrange $loose 0 3], $spare_flops spare flops aside"
 
 # CLOCK GATES
 # Every clock gate must be open in shift, so its test enable comes from scan_en.

@@ -15,10 +15,36 @@ read_sdc $::env(SDC_FILE)
 set unmatched [regexp -all -line {not found} [utl::teeStringEnd]]
 verdict "names" [expr {$unmatched > 0}] "$unmatched names in [file tail $::env(SDC_FILE)] match nothing"
 
+# A spare flop has its clock tied low until an ECO takes it, so its clock pin is taken out of the
+# list of unclocked registers while it is on the group's tie net, and nothing else of its is.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-set report [string trim [utl::teeStringEnd]]
-verdict "endpoints" [expr {$report ne ""}] [expr {$report eq "" ? "check_setup is clean" : [join [lrange [split $report \n] 0 5] "; "]}]
+set report {}
+set spare_clocks 0
+set unclocked 0
+set header ""
+foreach line [split [string trim [utl::teeStringEnd]] \n] {
+  if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+    set unclocked 1
+    set header $line
+    continue
+  }
+  if {[regexp {^\S} $line]} { set unclocked 0 }
+  if {$unclocked && [regexp {^\s+(spare_\d+_\d+)_flop/CLK$} $line -> group]} {
+    set clock [[[$block findInst ${group}_flop] findITerm CLK] getNet]
+    if {$clock ne "NULL" && [$clock getName] eq "${group}_low"} {
+      incr spare_clocks
+      continue
+    }
+  }
+  if {$unclocked && $header ne ""} {
+    lappend report $header
+    set header ""
+  }
+  lappend report $line
+}
+set report [string trim [join $report \n]]
+verdict "endpoints" [expr {$report ne ""}] [expr {$report eq "" ? "check_setup is clean but for $spare_clocks spare flop clocks" : [join [lrange [split $report \n] 0 5] "; "]}]
 
 # RAM PLACEMENT
 set core [$block getCoreArea]

@@ -56,7 +56,7 @@ if {[info exists ::env(CLOCK_NEGATIVE)]} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [incr count] % 400} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] || [incr count] % 400} continue
     set pin [$inst findITerm CLK]
     set net [$pin getNet]
     foreach stage {0 1 2 3 4 5} {
@@ -76,7 +76,7 @@ if {[info exists ::env(CLOCK_NEGATIVE)]} {
 
 # REGISTER ARRIVALS
 # Skew is the spread of late arrivals over every clk register at one corner, and insertion delay
-# the latest of them.
+# the latest of them. A spare flop is left out while its clock is tied low.
 set period 938.0
 set skew_limit [expr {0.08 * $period}]
 foreach scene {slow fast} {
@@ -86,6 +86,8 @@ foreach scene {slow fast} {
     if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]]} continue
     if {[string match u_tap.* [$inst getName]]} continue
     set pin [$inst findITerm CLK]
+    if {[regexp {^(spare_\d+_\d+)_flop$} [$inst getName] -> group] && [$pin getNet] ne "NULL" &&
+        [[$pin getNet] getName] eq "${group}_low"} continue
     set arrival [clock_arrival $pin $scene]
     lappend arrivals $arrival
     dict lappend by_group [clock_group $pin] $arrival
