@@ -305,11 +305,13 @@ VIEWS         := $(CURDIR)/build/views
 VIEWS_CORES   ?= 4
 VIEWS_MODELS  := func_SS func_TT func_FF shift_SS shift_FF
 VIEWS_MODES   := func shift capture mbist tap
+VIEWS_CORNERS := SS TT FF
 VIEWS_SDC     := $(addprefix $(VIEWS)/constraints/,$(notdir $(filter-out %_flow.sdc,$(SDC_FILES))))
+VIEWS_REFERENCES := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS)/scratch/dogpf_$(mode)_%.references))
 VIEWS_FILES   := $(VIEWS)/dogpf.gds $(VIEWS)/dogpf.lef $(VIEWS)/dogpf.v $(VIEWS)/dogpf_physical.v \
 	$(VIEWS)/dogpf.spef $(VIEWS_MODELS:%=$(VIEWS)/dogpf_%.lib) $(VIEWS_SDC) $(VIEWS)/dogpf.chains
 VIEWS_LOGS    := $(addprefix $(LOGS)/views_,chains.log check_layout.log check_gds.log \
-	$(VIEWS_MODELS:%=check_%.log) $(VIEWS_MODES:%=check_sdc_%.log))
+	$(VIEWS_MODELS:%=check_%.log) $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=check_sdc_$(mode)_%.log)))
 VIEWS_RUN      = $(LAYOUT_ORFS) NUM_CORES=$(VIEWS_CORES) run VIEWS_DIR=$(VIEWS)
 
 .PHONY: views-check-layout views-check-gds views-check-liberty views-check-sdc views-fault
@@ -334,9 +336,18 @@ $(VIEWS)/dogpf_%.lib: $(ECO)/6_final.odb $(VIEWS)/dogpf.spef scripts/views_timin
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_timing.tcl VIEWS_ODB=$< VIEWS_SPEF=$(VIEWS)/dogpf.spef \
 		VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) RUN_LOG_NAME_STEM=views_$*
 
-$(VIEWS)/constraints/%.sdc: constraints/%.sdc
+# The view SDCs stand alone: the port budgets name, for each corner, the register that sign-off's
+# helper picks on this database, so they are read without the sign-off installation. Each mode and
+# corner is resolved in a session of its own, as sign-off times them.
+$(VIEWS)/scratch/dogpf_%.references: $(ECO)/6_final.odb $(VIEWS)/dogpf.spef scripts/views_reference.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
-	cp $< $@
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_reference.tcl VIEWS_ODB=$< VIEWS_SPEF=$(VIEWS)/dogpf.spef \
+		VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_REFERENCES=$@ \
+		RUN_LOG_NAME_STEM=views_reference_$*
+
+$(VIEWS_SDC) &: $(VIEWS_REFERENCES) scripts/views_sdc.tcl $(SDC_FILES)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl VIEWS_ODB=$(ECO)/6_final.odb VIEWS_MODES="$(VIEWS_MODES)" \
+		VIEWS_CORNERS="$(VIEWS_CORNERS)" RUN_LOG_NAME_STEM=views_sdc
 
 $(VIEWS)/dogpf.chains: $(ECO)/6_final.odb scripts/scan_chains.tcl
 	@mkdir -p $(VIEWS)
@@ -362,16 +373,17 @@ views-check-liberty: $(VIEWS_MODELS:%=$(VIEWS)/dogpf_%.lib) $(VIEWS)/dogpf.v $(V
 	done
 
 views-check-sdc: $(VIEWS)/dogpf.v $(VIEWS_SDC)
-	for mode in $(VIEWS_MODES); do \
-		$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_sdc.tcl VIEWS_MODE=$$mode VIEWS_NETLIST=$(VIEWS)/dogpf.v \
-			VIEWS_CONSTRAINTS=$(VIEWS)/constraints VIEWS_FLOW_SDC=$(CURDIR)/constraints/dogpf_flow.sdc \
-			RUN_LOG_NAME_STEM=views_check_sdc_$$mode || exit 1; \
-		grep -q "^VIEWS SDC PASSED" $(LOGS)/views_check_sdc_$$mode.log || exit 1; \
-	done
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_sdc.tcl VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+			VIEWS_NETLIST=$(VIEWS)/dogpf.v VIEWS_CONSTRAINTS=$(VIEWS)/constraints VIEWS_SCRATCH=$(VIEWS)/scratch/sdc \
+			VIEWS_FLOW_SDC=$(CURDIR)/constraints/dogpf_flow.sdc RUN_LOG_NAME_STEM=views_check_sdc_$${mode}_$$corner || exit 1; \
+		grep -q "^VIEWS SDC PASSED" $(LOGS)/views_check_sdc_$${mode}_$$corner.log || exit 1; \
+	done; done
 
 # views-fault spoils a copy of one view for each read-back and passes only if every read-back then
 # fails: the M3 obstruction left out, the outline one micron wider, the model's mean clock arrival
-# left out, and the func constraints with a misspelt pin and a flow-only exception.
+# left out, the func constraints with a misspelt pin and a flow-only exception, and the project's
+# own port file, which sources the sign-off helper, in place of the stand-alone one.
 VIEWS_FAULT := $(VIEWS)/fault
 
 views-fault: $(VIEWS_FILES)
@@ -392,11 +404,20 @@ views-fault: $(VIEWS_FILES)
 	cp $(VIEWS_SDC) $(VIEWS_FAULT)/constraints/
 	sed -i 's/u_test_mode\.u_cell/u_test_mode.u_cel/; $$a set_multicycle_path -setup 10 -from [get_ports scan_en]' \
 		$(VIEWS_FAULT)/constraints/dogpf_func.sdc
-	! $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_sdc.tcl VIEWS_MODE=func VIEWS_NETLIST=$(VIEWS)/dogpf.v \
-		VIEWS_CONSTRAINTS=$(VIEWS_FAULT)/constraints VIEWS_FLOW_SDC=$(CURDIR)/constraints/dogpf_flow.sdc \
-		RUN_LOG_NAME_STEM=views_fault_sdc
+	! $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_sdc.tcl VIEWS_MODE=func VIEWS_CORNER=SS \
+		VIEWS_NETLIST=$(VIEWS)/dogpf.v VIEWS_CONSTRAINTS=$(VIEWS_FAULT)/constraints VIEWS_SCRATCH=$(VIEWS_FAULT)/scratch \
+		VIEWS_FLOW_SDC=$(CURDIR)/constraints/dogpf_flow.sdc RUN_LOG_NAME_STEM=views_fault_sdc
 	grep -q "^FAIL  flow-only" $(LOGS)/views_fault_sdc.log
 	grep -q "^FAIL  read" $(LOGS)/views_fault_sdc.log
+	mkdir -p $(VIEWS_FAULT)/helper/constraints
+	cp $(VIEWS_SDC) $(VIEWS_FAULT)/helper/constraints/
+	cp constraints/dogpf_ports.sdc $(VIEWS_FAULT)/helper/constraints/
+	! $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_check_sdc.tcl VIEWS_MODE=func VIEWS_CORNER=SS \
+		VIEWS_NETLIST=$(VIEWS)/dogpf.v VIEWS_CONSTRAINTS=$(VIEWS_FAULT)/helper/constraints \
+		VIEWS_SCRATCH=$(VIEWS_FAULT)/helper/scratch VIEWS_FLOW_SDC=$(CURDIR)/constraints/dogpf_flow.sdc \
+		RUN_LOG_NAME_STEM=views_fault_sdc_helper
+	grep -q "^FAIL  stand-alone" $(LOGS)/views_fault_sdc_helper.log
+	grep -q "^FAIL  read" $(LOGS)/views_fault_sdc_helper.log
 	grep -h "^FAIL" $(LOGS)/views_fault_*.log
 
 # DROP MAP

@@ -56,8 +56,9 @@ the final database, the one that sign-off reads, and reads each one back.
      - timing models in scan shift
      - as above
    * - ``constraints/``
-     - the five mode SDCs with the clock and port files that they source
-     - OpenSTA on ``dogpf.v``, each mode alone
+     - the five mode SDCs with the clock and port files that they source,
+       with no file of the sign-off installation
+     - OpenSTA on ``dogpf.v``, each mode at each corner alone
    * - ``dogpf.chains``
      - scan chain definition
      - the chain check, which traces every chain in the final database
@@ -70,7 +71,7 @@ every pin of every instance with the supplies, so ``dogpf_physical.v`` is the
 netlist that it compared. Sign-off extracts the layout once with the platform's
 rules and times SS, TT and FF on that one SPEF. The flow's extraction in
 ``dogpf.spef`` was the same file apart from its date line when the two were
-compared on run eco1; on eco3 they were not compared.
+compared on runs eco1 and eco10 (so10's extraction).
 
 Placement
 =========
@@ -212,14 +213,64 @@ sign-off: on run eco1, sign-off read an output setup miss of 13.2 ps at
 counts from a register near the mean with the driver in place. Flat timing of the SoC with ``dogpf.v`` and
 ``dogpf.spef`` is the check that holds.
 
-The constraint files in ``constraints/`` are those that sign-off reads, one
-for each mode (``func``, ``shift``, ``capture``, ``mbist``, ``tap``), each
-sourcing ``dogpf_clocks.sdc`` and ``dogpf_ports.sdc``. The port file sources
-``sdc.tcl`` of the sign-off installation, whose ``at_mean_arrival`` names the
-register clock pin nearest the mean arrival as the reference of every port
-budget. Flat timing needs that file, or the reference pins that it chose
-(``u_front.g_lane[0].u_scatter.u_start.g_step[6].digits_in[1]$_DFFE_PP_/CLK``
-for ``clk`` in the functional model's session at SS on run eco10). The flow's own SDC is not part of the hand-off.
+Constraints
+===========
+
+The view SDCs in ``build/views/constraints`` hold the constraints that
+sign-off reads, one file for each mode (``func``, ``shift``, ``capture``,
+``mbist``, ``tap``), and they stand alone. Each mode file sources only
+``dogpf_clocks.sdc`` and ``dogpf_ports.sdc`` from the same folder, and no file
+names the sign-off installation. The flow's own SDC is not part of the
+hand-off.
+
+Every port budget counts from the clock pin of the register nearest the mean
+clock arrival. In the project's own constraints a helper of the sign-off
+installation picks that register while the SDC is read. In the view SDCs the
+register is already resolved, on the database of run eco10 with its SPEF, in
+a session for each mode and corner that is opened as sign-off opens its timing
+sessions. Sign-off times each corner in a session of its own and picks the
+register at that corner alone, so the register changes with the corner. Each
+mode file therefore holds a table of the pins by corner, and ``dogpf_corner``
+must be set to ``SS``, ``TT`` or ``FF`` before the file is sourced (for
+example ``set dogpf_corner SS``). Without it the file stops with an error.
+
+.. list-table:: Reference pins on run eco10
+   :header-rows: 1
+
+   * - corner
+     - modes
+     - ``clk``
+     - ``tap_tck``
+   * - SS
+     - func, shift, capture, mbist, tap
+     - ``u_front.u_cell_table.running_low[327]$_DFFE_PP_/CLK``
+     - ``u_tap.state[1]$_DFF_PN0_/CLK``
+   * - TT
+     - func, shift, capture, mbist, tap
+     - ``scan_lockup_1_65/CLK``
+     - ``u_tap.state[1]$_DFF_PN0_/CLK``
+   * - FF
+     - func, shift, capture, mbist, tap
+     - ``u_front.g_lane[0].u_scatter.u_end.g_step[4].remainder_in[14]$_DFFE_PP_/CLK``
+     - ``u_tap.fail_held[1]$_DFFE_PN0P_/CLK``
+
+These are the registers that sign-off run so10 took on eco10, in every mode
+at each corner. Each lies within 0.01 ps of its corner's mean, but other
+registers lie within a few thousandths of a picosecond of it too, so a change
+of the database, its parasitics, the libraries or the clock driver can move
+the choice. The table holds for eco10 only, and ``make views`` resolves it
+again on each new database. A pin of one corner is not the nearest at
+another: at SS the ``clk`` pins of TT and FF stand 3.5 ps and 6.1 ps from the
+mean. Each corner should therefore be timed in a session of its own, as
+sign-off does, rather than with one SDC for several corners loaded together.
+
+``make views-check-sdc`` reads every mode file at every corner in OpenSTA on
+``dogpf.v``, in a session that has no sign-off helper and that refuses to
+source any file outside the folder. It fails if a line sources or names a
+file elsewhere, if a pin of the table is not a register clock pin of
+``dogpf.v``, or if a port delay other than that of ``rst_n`` counts from no
+such pin. The timing models do not depend on the table, since their
+read-back counts the budgets from virtual clocks at the mean arrival.
 
 Resets
 ======

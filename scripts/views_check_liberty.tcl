@@ -75,8 +75,9 @@ if {!$has_mean} {
 # PORT BUDGETS
 # The budgets of the port constraints count from the block's mean register clock arrival. At the
 # SoC the registers that face the block are clocked at that arrival, so they get virtual clocks
-# with the mean as latency, while the model's clock pins see the ideal edge. The driving cell and
-# the sign-off helper are left out, since the wrapper has no registers to measure.
+# with the mean as latency, while the model's clock pins see the ideal edge. The driving cell is
+# left out, and the budgets count from the virtual clocks instead of the mode file's reference
+# registers, which the wrapper does not hold.
 set clocks_text [read_text [file join $::env(VIEWS_CONSTRAINTS) dogpf_clocks.sdc]]
 set mode_text [read_text [file join $::env(VIEWS_CONSTRAINTS) dogpf_$mode.sdc]]
 if {![regexp -line {^set clk_period ([0-9.]+)} $mode_text -> clk_period]
@@ -97,17 +98,18 @@ set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set_clock_groups -asynchronous -group {clk clk_registers} -group {tck tck_registers}
 set_propagated_clock [get_clocks {clk tck}]
-proc at_mean_arrival {clock} {
-  return [list -clock ${clock}_registers]
-}
+set clk_edge [list -clock clk_registers]
+set tck_edge [list -clock tck_registers]
 set ports_text [read_text [file join $::env(VIEWS_CONSTRAINTS) dogpf_ports.sdc]]
-set dropped [regsub -all -line {^(set_driving_cell|source /opt/signoff/sdc.tcl).*$} $ports_text {} ports_text]
+set dropped [regsub -all -line {^set_driving_cell .*$} $ports_text {} ports_text]
+set edges [regexp -all {\{\*\}\$(clk|tck)_edge} $ports_text]
 set budgets [file join $scratch dogpf_ports_black_box.sdc]
 set file [open $budgets w]
 puts -nonewline $file $ports_text
 close $file
 source $budgets
-verdict "budgets" [expr {$dropped != 2}] "port constraints read with the driving cell and the helper left out ($dropped lines)"
+verdict "budgets" [expr {$dropped != 1 || $edges == 0}] \
+  "port constraints read with the driving cell left out and $edges delays counted from the virtual clocks"
 
 set groups [list \
   "west stream in" {in_valid in_data[*]} \

@@ -134,7 +134,7 @@ Icarus Verilog and Python 3.
 | `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
 | `make layout-figures`, `make clock-tree` | SLVT share, hold-buffer area and outline; skew, insertion delay and RAM clocks; the `-fault` targets show each failing on a spoilt copy |
 | `make -k signoff` | everything to GDS, then `signoff run --record` (which writes `runs/signoff.csv`) and every own check; `-j2` runs the own checks beside sign-off |
-| `make views` | hand-off views of the ECO database in `build/views` (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, mode SDCs, chain definition), each read back by the tool that uses it; `make views-fault` shows every read-back failing on a spoilt copy |
+| `make views` | hand-off views of the ECO database in `build/views` (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, stand-alone mode SDCs, chain definition), each read back by the tool that uses it; `make views-fault` shows every read-back failing on a spoilt copy |
 | `make ir-map` | the drop map of the IR report, from sign-off's drop analysis |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
