@@ -309,8 +309,8 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_SDC     := $(addprefix $(VIEWS)/constraints/,$(notdir $(filter-out %_flow.sdc,$(SDC_FILES))))
 VIEWS_REFERENCES := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS)/scratch/dogpf_$(mode)_%.references))
 VIEWS_FILES   := $(VIEWS)/dogpf.gds $(VIEWS)/dogpf.lef $(VIEWS)/dogpf.v $(VIEWS)/dogpf_physical.v \
-	$(VIEWS)/dogpf.spef $(VIEWS_MODELS:%=$(VIEWS)/dogpf_%.lib) $(VIEWS_SDC) $(VIEWS)/dogpf.chains
-VIEWS_LOGS    := $(addprefix $(LOGS)/views_,chains.log check_layout.log check_gds.log \
+	$(VIEWS)/dogpf.spef $(VIEWS_MODELS:%=$(VIEWS)/dogpf_%.lib) $(VIEWS_SDC) $(VIEWS)/dogpf.chains $(VIEWS)/dogpf.spares
+VIEWS_LOGS    := $(addprefix $(LOGS)/views_,chains.log spares.log check_layout.log check_gds.log \
 	$(VIEWS_MODELS:%=check_%.log) $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=check_sdc_$(mode)_%.log)))
 VIEWS_RUN      = $(LAYOUT_ORFS) NUM_CORES=$(VIEWS_CORES) run VIEWS_DIR=$(VIEWS)
 
@@ -353,6 +353,11 @@ $(VIEWS)/dogpf.chains: $(ECO)/6_final.odb scripts/scan_chains.tcl
 	@mkdir -p $(VIEWS)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl CHAIN_ODB=$< CHAIN_FILE=$@ RUN_LOG_NAME_STEM=views_chains
 	grep -q "^SCAN CHAIN CHECK PASSED" $(LOGS)/views_chains.log
+
+$(VIEWS)/dogpf.spares: $(ECO)/6_final.odb scripts/views_spares.tcl
+	@mkdir -p $(VIEWS)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_spares.tcl VIEWS_ODB=$< RUN_LOG_NAME_STEM=views_spares
+	grep -q "^VIEWS SPARES WRITTEN" $(LOGS)/views_spares.log
 
 # READ-BACK
 views-check-layout: $(VIEWS)/dogpf.lef $(VIEWS)/dogpf.v $(VIEWS)/dogpf_physical.v
