@@ -150,6 +150,10 @@ set paths {}
 set below {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]] || [string match u_tap.* [$inst getName]]} continue
+  # A spare flop has no clock while its clock pin stays on its group's tie net.
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[regexp {^(spare_\d+_\d+)_flop$} [$inst getName] -> group] && $clock_net ne "NULL" &&
+      [$clock_net getName] eq "${group}_low"} continue
   set index [llength $sinks]
   lappend sinks [$inst findITerm CLK]
   set path [clock_path [$inst findITerm CLK]]
