@@ -26,9 +26,12 @@ set latches [lsort -dictionary $latches]
 switch $::env(CHAIN_FAULT) {
   swap {
     # SI nets of two flops far apart in name order
+    # The spare flops are dont-touch and on no chain.
     set flops {}
     foreach inst [$block getInsts] {
-      if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops [$inst getName] }
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend flops [$inst getName]
+      }
     }
     set flops [lsort -dictionary $flops]
     set first [$block findInst [lindex $flops 0]]
