@@ -17,6 +17,9 @@ routed design and are fixed in the layout flow. Rows DR25 to DR29 come from a
 reading of the regional clock plan by a reviewer with no part in it, made
 before the rebuild. Rows DR38 and DR39 come from the sign-off checks of
 rebuild rb5 on the fixed outline (eco8) and are fixed in the ECO stage.
+Rows DR40 to DR48 come from running the README's ``make -k -j2 signoff`` from
+an empty build folder and from a reading of release 1.0's hand-off, and are
+fixed in the flow, the checks and the documents of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +276,12 @@ rebuild rb5 on the fixed outline (eco8) and are fixed in the ECO stage.
        trunk gets no lockup latch, because both belong to the group of the
        root.
      - moderate
-     - Not changed. The skew between region taps is balanced like that of the
-       gates, and hold in shift mode is repaired and signed off at FF.
-     - sign-off run so4: hold in shift mode met at every corner; the hops
-       still have no lockup latch (open)
+     - The stitch gives an ungated flop the region tap as its clock group
+       and keeps it on the flop, and the clock-tree stage hangs the flop on
+       that tap, so a hop between regions gets a latch (DR43).
+     - chain check on the routed database of r11: 1,845 latches, 6 hops
+       between region taps, each with a latch (closed); on eco10
+       the same check finds 19 such hops without a latch
    * - DR29
      - The plan's targets were stated at SS only, the fast-corner skew target
        did not match the check, the cycle budget left out the clock's share,
@@ -418,3 +423,98 @@ rebuild rb5 on the fixed outline (eco8) and are fixed in the ECO stage.
        clock cells, ECO view +5.0 ps; sign-off's slack check alone on eco10
        (so10p): setup +5.0 ps in every mode, hold +5.3 ps; the whole
        sign-off run so10 on eco10 passes with the same figures
+   * - DR40
+     - ``make -k -j2 signoff`` from an empty build folder failed after 10
+       minutes: ``do-1_synth`` could not read ``1_2_yosys.v`` while Yosys was
+       still running. A stage rule hands several ORFS goals to one make,
+       which joined the caller's job server and ran them side by side.
+     - serious
+     - Every ORFS make runs with ``-j1`` whatever the caller's ``-j``.
+     - ``make -j2 synth`` from an empty folder (run j2, 689 s); ``make -j2
+       grt`` (r12) and ``make -k -j2 signoff`` (r11) from empty folders
+   * - DR41
+     - Rebuild rb7 made the same placement as rb5, but its clock-tree
+       database differed in 73,717 bytes and its global-route guides on
+       3,972 of 2,246,564 lines, so its detailed route was not route6.
+     - moderate
+     - The group balancing of ``flow/cts_post.tcl`` ordered each group's
+       children by their database handles, which sort by address, so the
+       padding buffers took other ids from run to run, and the global route
+       takes nets by id. The children are now ordered by name.
+     - trials c1 and c2 (29,099 bytes apart before the fix), c3 and c4
+       (byte-identical after it), g1 and g2 (identical guides from one
+       clock-tree database); two rebuilds from empty folders, r11 and r12:
+       floorplan, placement and clock tree byte-identical, global-route guides
+       identical (runs/release-1.1.rst)
+   * - DR42
+     - The routed ECO of eco10 split two data nets whose routed wire failed
+       the slew limit (``net19310``, 40 loads, 334.4 ps; ``net19988``, 36
+       loads, 281.6 ps at TT) and routed the whole block again, 1 h 47 min.
+       Neither net stood out in placement or global-route estimates.
+     - moderate
+     - The global-route stage splits every data net of 32 loads or more whose
+       loads spread over 55 um, besides every net over 64 loads. The ECO's
+       split stays as a guard.
+     - trial gt on rb5's clock tree: 160 nets split, both nets among them;
+       r11: 160 nets split at the global route, the ECO's guard found none
+       and the block was routed once; sign-off's worst slew @@SLEW@@
+   * - DR43
+     - The chain check took the stitch's groups on trust and did not judge
+       hops against the built tree, so the hops of DR28 passed it.
+     - moderate
+     - The check traces each chain cell's clock to its gate or region tap on
+       the database as built, and every hop must stay in one group or pass
+       exactly one latch clocked from the launch's group. A spoilt copy
+       with one such latch taken out must fail.
+     - eco10: fails, 19 hops between region taps without a latch and 3
+       latches on another tap than their launch; r11: passes, 29,844 hops,
+       1,845 between clock groups, 0 without a latch, 0 latches on the
+       wrong clock; a copy of r11 without
+       ``scan_lockup_1_96`` (``beat_data[43]`` on tap r0 to ``beat_data[46]``
+       on tap r4) fails
+   * - DR44
+     - The constraints of the hand-off views sourced the sign-off
+       installation's ``sdc.tcl`` for the reference pin of every port delay,
+       so an integrator could not read them.
+     - moderate
+     - ``make views`` writes each mode's constraints with the reference pin
+       that sign-off's timing chooses already in place, and the read-back
+       loads them with no sign-off file.
+     - ``make views`` and ``make views-fault`` on eco10: every mode read at
+       every corner with no sign-off file, the 15 resolved registers the
+       same as so10's; a copy that still sources the installation's
+       ``sdc.tcl`` fails; @@DR44@@
+   * - DR45
+     - The block had no spare cells for a metal-only ECO.
+     - minor
+     - 40 groups of NAND2, NOR2, INV, BUF, AO22 (as a 2:1 mux) and a scan
+       flop, with a tie cell on every input, on a grid of 41.2 x 40.9 um,
+       dont-touch, off the chains (``flow/spare_cells.tcl``).
+     - r11: @@DR45@@
+   * - DR46
+     - The release notes named release 1.0 by a tag, which does not travel
+       with the repository.
+     - minor
+     - The release notes name each release by its commit.
+     - document reading
+   * - DR47
+     - From eco3 to eco10 the ECO's state report after the hold swaps read
+       near -1,400 ps of setup (eco10: -1,392.8 ps) that the next timing
+       update did not confirm (10 endpoints).
+     - minor
+     - The state report prints the worst path of any reading under -100 ps.
+     - r11: the reading after the hold swaps was -1,431.6 ps (TNS -38,815
+       ns), while the path report of the same moment gave the worst path of
+       each group as met (+0.1 ps in ``clk``, +59.4 ps from ``rst_n``) and the
+       next setup pass found 42 endpoints under its margin. The summary is
+       stale after the swaps that the ECO makes in the database itself; no
+       path with that slack exists. Why the timer keeps the stale figure
+       was not traced into OpenSTA.
+   * - DR48
+     - The README said that the fast-corner SIMPLE RVT Liberty names itself
+       with another date, so a few arcs do not match, without saying which
+       cells or what it does to hold.
+     - minor
+     - The README names the file, the seven cells with one more arc per input
+       at FF, the instances in the netlist and the effect on hold.
+     - reading of the platform's Liberty; hold at FF in so10 and r11

@@ -11,13 +11,15 @@ registers and stream rules are in the interface specification, and the TAP
 instructions in the TAP instruction set.
 
 These notes give what the SoC needs to place, connect, time and test the
-block. The views in ``build/views`` are written from run eco10 (the routed
-ECO of commit f300ee9 on rebuild rb5's detailed route, on the fixed outline),
-which sign-off run so10 (commit 2074d67) signed off. Outline, pins, power,
-drop, clock insertion and port budgets below are eco10's, from its views'
-read-back and from so10. Figures that name run eco3 (commit e558573, the
-threshold-voltage ECO of run route4, release 1.0) were not measured again on
-eco10.
+block. The views in ``build/views`` of release 1.1 are written from release
+run r11 (commit 10df1eb with the ECO fix of d111969, built from an empty
+folder). Its floorplan is byte-identical to that of rebuild rb5, so the
+outline and pins are those of eco10 as well. The reference registers of the
+constraints and the places of the spare cells below are r11's. Power, drop,
+clock insertion and port budgets are eco10's, from its views' read-back and
+from sign-off run so10 (commit 2074d67), and were not measured again on r11
+except where r11 is named. Figures that name run eco3 (commit e558573,
+release 1.0) were not measured again on eco10.
 
 Hand-off views
 ==============
@@ -226,15 +228,16 @@ hand-off.
 Every port budget counts from the clock pin of the register nearest the mean
 clock arrival. In the project's own constraints a helper of the sign-off
 installation picks that register while the SDC is read. In the view SDCs the
-register is already resolved, on the database of run eco10 with its SPEF, in
-a session for each mode and corner that is opened as sign-off opens its timing
-sessions. Sign-off times each corner in a session of its own and picks the
-register at that corner alone, so the register changes with the corner. Each
-mode file therefore holds a table of the pins by corner, and ``dogpf_corner``
-must be set to ``SS``, ``TT`` or ``FF`` before the file is sourced (for
-example ``set dogpf_corner SS``). Without it the file stops with an error.
+register is already resolved, on the database of release run r11 with its
+SPEF, in a session for each mode and corner that is opened as sign-off opens
+its timing sessions. Sign-off times each corner in a session of its own and
+picks the register at that corner alone, so the register changes with the
+corner. Each mode file therefore holds a table of the pins by corner, and
+``dogpf_corner`` must be set to ``SS``, ``TT`` or ``FF`` before the file is
+sourced (for example ``set dogpf_corner SS``). Without it the file stops with
+an error.
 
-.. list-table:: Reference pins on run eco10
+.. list-table:: Reference pins on release run r11
    :header-rows: 1
 
    * - corner
@@ -242,27 +245,33 @@ example ``set dogpf_corner SS``). Without it the file stops with an error.
      - ``clk``
      - ``tap_tck``
    * - SS
-     - func, shift, capture, mbist, tap
-     - ``u_front.u_cell_table.running_low[327]$_DFFE_PP_/CLK``
+     - all five
+     - ``scan_lockup_1_76/CLK``
      - ``u_tap.state[1]$_DFF_PN0_/CLK``
    * - TT
-     - func, shift, capture, mbist, tap
-     - ``scan_lockup_1_65/CLK``
+     - all five
+     - ``u_back.u_router.g_bank[0].u_queue.g_set[1].store[76]$_DFFE_PP_/CLK``
      - ``u_tap.state[1]$_DFF_PN0_/CLK``
    * - FF
-     - func, shift, capture, mbist, tap
-     - ``u_front.g_lane[0].u_scatter.u_end.g_step[4].remainder_in[14]$_DFFE_PP_/CLK``
+     - func, capture, mbist, tap
+     - ``u_back.u_router.entry[34]$_DFF_P_/CLK``
+     - ``u_tap.fail_held[1]$_DFFE_PN0P_/CLK``
+   * - FF
+     - shift
+     - ``u_front.g_lane[0].u_scatter.delay[135]$_DFFE_PP_/CLK``
      - ``u_tap.fail_held[1]$_DFFE_PN0P_/CLK``
 
-These are the registers that sign-off run so10 took on eco10, in every mode
-at each corner. Each lies within 0.01 ps of its corner's mean, but other
-registers lie within a few thousandths of a picosecond of it too, so a change
-of the database, its parasitics, the libraries or the clock driver can move
-the choice. The table holds for eco10 only, and ``make views`` resolves it
-again on each new database. A pin of one corner is not the nearest at
-another: at SS the ``clk`` pins of TT and FF stand 3.5 ps and 6.1 ps from the
-mean. Each corner should therefore be timed in a session of its own, as
-sign-off does, rather than with one SDC for several corners loaded together.
+On eco10 the same procedure chose the registers that sign-off run so10 took,
+in every mode at each corner. On r11 the registers above are the ones that
+sign-off's timing run chose, compared in func at every corner and in shift at
+SS and TT. Each lies within hundredths of a picosecond of its
+corner's mean, and other registers lie about as near, so a change of the
+database, its parasitics, the libraries or the clock driver can move the
+choice, and ``make views`` resolves the table again on each new database. A
+pin of one corner is not the nearest at another (on eco10, at SS the ``clk``
+pins of TT and FF stood 3.5 ps and 6.1 ps from the mean). Each corner should
+therefore be timed in a session of its own, as sign-off does, rather than
+with one SDC for several corners loaded together.
 
 ``make views-check-sdc`` reads every mode file at every corner in OpenSTA on
 ``dogpf.v``, in a session that has no sign-off helper and that refuses to
@@ -460,34 +469,32 @@ longer one.
 Places
 ------
 
-The places below come from a test run on the placement of rebuild rb5 (the
-centre of each group's cells, in um from the south-west corner). Every group
-landed within 1.1 um of its grid point. The released database has places of
-its own, which replace this table.
+The places below are those of release run r11, from ``dogpf.spares`` of its
+views (the centre of each group's cells, in um from the south-west corner).
 
 =========  ======  ======  =========  ======  ======
 group      x       y       group      x       y
 =========  ======  ======  =========  ======  ======
 spare_0_0    22.7    22.4  spare_0_4   187.6    22.4
-spare_0_1    63.8    22.5  spare_0_5   228.8    22.5
-spare_0_2   105.2    22.5  spare_0_6   269.9    22.7
+spare_0_1    63.8    22.1  spare_0_5   228.8    22.5
+spare_0_2   105.1    22.4  spare_0_6   269.9    22.7
 spare_0_3   146.2    22.5  spare_0_7   311.2    22.5
-spare_1_0    22.8    63.5  spare_1_4   187.6    63.5
+spare_1_0    22.8    63.7  spare_1_4   187.6    63.5
 spare_1_1    63.6    63.5  spare_1_5   228.8    63.5
-spare_1_2   105.1    63.5  spare_1_6   269.8    63.5
+spare_1_2   105.1    63.5  spare_1_6   269.8    63.6
 spare_1_3   146.3    63.7  spare_1_7   311.2    63.5
 spare_2_0    22.7   104.6  spare_2_4   187.5   104.4
-spare_2_1    63.9   104.1  spare_2_5   229.0   104.4
-spare_2_2   105.0   104.2  spare_2_6   270.0   104.5
+spare_2_1    63.9   104.1  spare_2_5   228.6   104.6
+spare_2_2   105.0   104.4  spare_2_6   270.0   104.5
 spare_2_3   146.4   104.5  spare_2_7   311.3   104.1
 spare_3_0    22.7   145.1  spare_3_4   187.6   145.1
 spare_3_1    64.0   145.0  spare_3_5   228.8   145.1
-spare_3_2   105.2   145.3  spare_3_6   269.8   145.0
+spare_3_2   105.2   145.4  spare_3_6   269.8   145.0
 spare_3_3   146.3   145.0  spare_3_7   311.3   144.9
 spare_4_0    22.7   186.0  spare_4_4   187.6   186.2
 spare_4_1    64.0   186.2  spare_4_5   228.8   186.2
-spare_4_2   105.2   186.2  spare_4_6   270.0   186.2
-spare_4_3   146.3   186.2  spare_4_7   311.2   186.2
+spare_4_2   105.2   186.0  spare_4_6   270.0   186.2
+spare_4_3   146.3   186.3  spare_4_7   311.2   186.2
 =========  ======  ======  =========  ======  ======
 
 ``make views`` writes ``dogpf.spares`` from the final database, one line a

@@ -1,67 +1,58 @@
 ==========================
-dogpf release 1.0
+dogpf release 1.1
 ==========================
 
-Release 1.0 hands the particle filter ``dogpf`` to chip integration as a hard
+Release 1.1 hands the particle filter ``dogpf`` to chip integration as a hard
 block in ASAP7: layout, abstract, netlists, parasitics, timing models,
-constraints by mode, the scan chain definition, the TAP instruction set and
-the IR report. How to place, connect, time and test it is in the integration
-notes.
+stand-alone constraints by mode, the scan chain definition, the spare-cell
+list, the TAP instruction set and the IR report. How to place, connect, time
+and test it is in the integration notes. A release is named by its commit,
+because a tag does not travel with a copy of the repository.
 
 Release
 =======
 
-- Commit: the commit tagged ``v1.0``. Its layout comes from the flow of commit
-  e558573, from which the release commit differs only in documents, run
-  records and the ``views-fault`` target.
-- Database: run eco3, the threshold-voltage ECO of the detailed route route4
-  of rebuild rb3, RTL commit 5372191.
-- Sign-off verdict: SIGNOFF FAIL in run so4 (``make -k -j2 signoff`` from a
-  clean clone of e558573 whose build folder held the layout stages already).
-  25 checks pass. Electrical failed on one net's slew at FF, and record on a
-  pending row that the first recorded run made obsolete (removed). Slack and
-  clocks are open and listed. **The block is not signed off.**
-- Own checks on that database: chains, shift simulation, BIST through the
-  TAP (2,857 ``clk`` cycles), layout figures and the four-state reset check
-  pass, each failing on its spoilt copy; the own clock-tree check fails on
-  skew (100.1 ps at SS, 77.8 ps at FF against 75 ps).
+@@RELEASE@@
+
+Closed since release 1.0
+========================
+
+- Setup, clock slew, slew at FF and the own clock skew, which were open in
+  release 1.0, are met (table below).
+- One ``make -k -j2 signoff`` builds the block from an empty build folder.
+  The ORFS makes run serially under any ``-j`` (design review DR40).
+- The clock-tree stage repeats byte for byte from one placement, so the
+  global route does too (DR41).
+- Wide data nets are split before the global route, and the block is routed
+  once (DR42).
+- Chain hops between ungated registers of different regions get a lockup
+  latch, and the chain check judges every hop against the built clock tree
+  (DR28, DR43).
+- The view constraints stand alone, with the reference registers resolved
+  (DR44).
+- 40 groups of spare cells on a 41 x 41 um grid (DR45, integration notes).
 
 Open items
 ==========
 
-From the list of pending items, with the figures of run so4:
-
-- Setup: -6.8 ps at SS in func and mbist (10 endpoints, router pick flags to
-  the router queues); -18.9 ps in capture and tap (29 endpoints,
-  ``u_mbist.busy`` to ``u_ram_s3_1``'s ``ce_in``). Hold is met.
-- Clock slew at TT: 76.2 ps against 60 ps at ``u_ram_s2_1.read_pending``,
-  16 of 31,917 clock pins over.
-- Slew at FF: 322.2 ps against 320 ps at 6 loads of one net.
-- Own clock skew: 100.1 ps at SS and 77.8 ps at FF against 75 ps.
-
-After release 1.0
-=================
-
-The head of the repository builds run eco10 on the fixed outline of the
-specification, and sign-off run so10 (commit 2074d67) ends SIGNOFF PASS on
-it with every own check passing. The README's targets table gives its
-figures; this release's figures below are those of run eco3 and so4.
+@@OPEN@@
 
 Known weaknesses
 ================
 
-- The outline is solved from the netlist (333.504 x 208.440 um), not taken as
-  the fixed 333.94 x 208.71 um of the specification.
-- Chain hops between ungated registers of different clock regions have no
-  lockup latch (design review DR28); shift-mode hold is met.
-- The clock hooks name 519 nets after their driving instance, and the ECO
+- The setup and hold margins are a few picoseconds, held by threshold and
+  clock swaps on the routed block.
+- Utilization after routing is above the 53% at which the outline was fixed.
+- The clock hooks name some nets after their driving instance, and the ECO
   stage renames them (design review DR34).
 - The SRAM models are abstract and typical-only, so every RAM figure is an
   estimate, and the RAMs are empty in the GDS.
 - The timing models have scalar setup and hold; flat timing with ``dogpf.v``
   and ``dogpf.spef`` is what holds.
+- The reference register of the view constraints is chosen per corner among
+  registers within hundredths of a picosecond of the mean arrival, so
+  another database can choose another one.
 - The TAP's IDCODE manufacturer field is a placeholder for the SoC to set.
-- CI takes about 30 minutes against an aim of 20.
 
 Contents
 ========
@@ -81,16 +72,19 @@ Contents
      - ``build/views/dogpf.spef``
    * - Liberty, functional mode at SS, TT and FF, scan shift at SS and FF
      - ``build/views/dogpf_func_*.lib``, ``build/views/dogpf_shift_*.lib``
-   * - constraints of the five modes, with the clock and port files
+   * - stand-alone constraints of the five modes, with the clock and port
+       files
      - ``build/views/constraints/``
    * - scan chain definition
      - ``build/views/dogpf.chains``
+   * - spare-cell groups and places
+     - ``build/views/dogpf.spares``
    * - read-back of every view
      - ``build/views/readback.txt``
    * - TAP instruction table
      - the TAP instruction set
    * - IR report
-     - Static IR drop of run eco3, with its drop map
+     - Static IR drop, with its drop map
    * - integration notes
      - the integration notes
    * - ports, registers and function
@@ -100,17 +94,27 @@ Rebuilding
 ==========
 
 From a clean checkout of the release commit, with the tools named in the
-README installed:
+README installed and ``build`` empty or absent:
 
-1. ``make -k signoff`` builds the layout to GDS, the ECO included, runs
-   sign-off and every own check. It takes hours.
-2. ``make views`` writes every view from the ECO variant of the
-   final database into ``build/views`` and reads each one back. It ends with
-   the read-back lines, and fails on a missing or empty view.
+1. ``make -k -j2 signoff`` builds the layout to GDS, the ECO included, runs
+   sign-off and every own check (@@TIME@@ for r11).
+2. ``make views`` writes every view from the ECO variant of the final
+   database into ``build/views`` and reads each one back. It ends with the
+   read-back lines, and fails on a missing or empty view.
 3. ``make views-fault`` shows every read-back failing on a spoilt copy.
 4. ``make ir-map`` draws the drop map of the IR report again from sign-off's
    output.
 
-The views are build outputs and are not committed. A release is handed over as
-the contents of ``build/views`` together with the documents above, taken from
-one run of the release commit.
+The views are build outputs and are not committed. A release is handed over
+as the contents of ``build/views`` together with the documents above, taken
+from one run of the release commit.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 59a64dc, whose layout came from the flow of commit
+e558573: run eco3 on the detailed route route4 of rebuild rb3. Its sign-off
+run so4 ended SIGNOFF FAIL, with setup (-6.8 ps in func and mbist, -18.9 ps
+in capture and tap at SS), clock slew at TT (76.2 ps against 60 ps), slew at
+FF (322.2 ps against 320 ps) and the own clock skew (100.1 ps at SS) open
+(runs/route-fourth-pass.rst).

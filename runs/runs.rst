@@ -601,3 +601,33 @@ Rows after the merge of clock gating and the timing fixes:
      - 0 violations
      - same cells as route6
      - rebuild-empty-rb7.rst
+   * - c1, c2, g1, g2, c3, c4
+     - 4e87736 and 10df1eb, each step twice from one input
+     - clock tree twice (29,099 bytes apart, same cells and nets), global route twice (identical guides), clock tree twice after the fix (byte-identical)
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - not run
+     - same cells as rb5
+     - release-1.1.rst
+   * - r12
+     - 10df1eb, make -j2 grt from an empty build folder
+     - global route; byte-identical to r11 from floorplan to clock tree, identical guides
+     - as r11
+     - as r11
+     - as r11
+     - 0 (global route)
+     - not run
+     - as r11
+     - release-1.1.rst
+   * - r11
+     - 10df1eb and d111969, make -k -j2 signoff from an empty build folder (release 1.1)
+     - sign-off; detailed route 0 violations after 9 passes, 1 h 51 min, 35.9 GB; no ECO split
+     - @@SETUP@@
+     - 0
+     - @@HOLD@@
+     - 0 (global route)
+     - @@DRC@@
+     - @@AREA@@
+     - release-1.1.rst

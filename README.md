@@ -1,4 +1,4 @@
-# Belluno-DOG particle filter (`dogpf`), release 1.0
+# Belluno-DOG particle filter (`dogpf`), release 1.1
 
 `dogpf` is the particle filter of the dynamic occupancy grid in a stereo-camera
 ADAS ECU. It takes one tile of the grid at a time from the memory fabric,
@@ -8,37 +8,29 @@ It streams the resampled particles and the occupancy of every cell east. The
 block runs at 1.066 GHz in ASAP7 with 12 SRAM macros, full scan, March C-
 memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
 
-![Routed layout of run eco10](runs/layout-route.png)
+![Routed layout of release run r11](runs/layout-route.png)
 
-The picture is the signed-off database: run eco10, the routed ECO of commit
-f300ee9 on rebuild rb5's detailed route on the fixed outline, signed off by
-sign-off run so10 (`scripts/layout_picture.py` on its `6_final.def`).
-`runs/layout-route-eco9.png` is run eco9, signed off by so8 on the outline
-solved from the netlist. Macros are dark grey along the south edge, with the arrival
-buffers west and the sorted banks east, mirrored pairs standing back to back.
-Red is the cell table, orange the scatter and dividers, purple and pink the
-router and resampler. Most cells lose their unit's name in flat synthesis and
-are drawn olive. `runs/layout-place.png` is the placed database of commit
-980b13d.
+The picture is the database of release run r11, commit 10df1eb built from an
+empty folder with the ECO fix of d111969 (`scripts/layout_picture.py` on its
+`6_final.def`). `runs/layout-route-eco10.png` is eco10, signed off by so10.
+Macros are dark grey along the south edge, with the arrival buffers west and
+the sorted banks east, mirrored pairs standing back to back. Red is the cell
+table, orange the scatter and dividers, purple and pink the router and
+resampler. Most cells lose their unit's name in flat synthesis and are drawn
+olive. `runs/layout-place.png` is the placed database of commit 980b13d.
 
 ## Targets and results
 
-Sign-off run so10 is `make -k -j2 signoff` from a clean clone of commit
-2074d67 whose `build` link named the cache that held rebuild rb5, its
-detailed route route6 and run eco10 (runs/eco-route-rb5.rst), so that every
-stage up to the GDS had matching content stamps and none was built again.
-eco10 is the layout flow of commit f300ee9 on the outline fixed at RTL
-freeze: rb5's detailed route, two data nets split and the block routed
-again, then threshold and clock swaps. Every figure below marked so10 comes
-from that run, sign-off and own checks, on the eco10 database. No stage was
-rebuilt from synthesis for so10: from an empty build folder the chain would
-take about 6 h 15 min at the stage times of runs/rebuild-fixed-outline.rst
-and runs/eco-route-rb5.rst (synthesis 6 min in CI, floorplan and placement
-22 min, clock tree 11 min, global route 18 min, detailed route 1 h 46 min,
-routed ECO 1 h 47 min, swaps and GDS 18 min on eco8, sign-off 1 h 24 min),
-and it was not run. Release 1.0 (eco3, sign-off run so4) is recorded in
-runs/route-fourth-pass.rst, and the previous whole pass, so8 on eco9 (commit
-1343f6a, outline solved from the netlist), in runs/rebuild-fixed-outline.rst.
+Release run r11 is `make -k -j2 signoff` from a clean clone of commit
+10df1eb whose `build` link named an empty folder: synthesis, floorplan,
+placement, clock tree, global and detailed route, the routed ECO, the GDS,
+sign-off and every own check in one make, @@TOTAL@@ in all, each stage's
+time and peak memory in runs/release-1.1.rst. Every figure below marked r11
+comes from that run. A second rebuild from an empty folder, r12, came out
+byte-identical to r11 from the floorplan through the clock tree, with the
+same global-route guides. Release 1.0 (eco3, sign-off run so4) is recorded
+in runs/route-fourth-pass.rst, and the last sign-off of a database built over
+several runs, so10 on eco10 (commit 2074d67), in runs/eco-route-rb5.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -70,34 +62,31 @@ runs/route-fourth-pass.rst, and the previous whole pass, so8 on eco9 (commit
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
 | CI time | about 20 minutes | 1,405 s for commit 2074d67 on the CI machine; 1,857 s for it locally, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=6` beside the ECO and sign-off runs on the build machine | CI, local run |
 
-Sign-off run so10 ends **SIGNOFF PASS**: 28 checks pass (lock, design,
-bench, coverage, mutants, gatesim, equivalence, size, RTL, structure,
-crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals),
-and frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults
-and record (figures written with `--record` to `runs/signoff.csv`) have
-nothing to judge. Every own check of `make signoff` passes: chains, shift
-simulation, BIST through the TAP, the four-state check, the clock tree (skew,
-insertion, RAM leads) and the layout figures (outline, SLVT share, hold
-buffers), and every one of their `-fault` targets fails on its spoilt copy.
-`signoff/pending` is empty.
+@@VERDICT@@
 
-What closed since so8 (eco9, solved outline): skew at FF (86.6 ps on so8,
-52.2 ps now), the fixed outline, and the setup margin (+0.2 ps on so8, +5.0
-ps now). Two data nets whose routed wire failed the slew limit on the fixed
-outline are split and the block routed again (design review DR38), and an
-all-SLVT divider path that missed setup by 10.2 ps takes clock swaps (DR39).
+### Release 1.1
 
-### After release 1.0
+Release 1.1 changes the flow so that one `make` builds the signed-off block
+from an empty folder (runs/release-1.1.rst, design review DR40 to DR48):
 
-Rebuild rb4 (runs/rebuild-grt-pre.rst) added a step ahead of the global route
-(`flow/grt_pre.tcl`) that moves clock leaf buffers to their registers, cuts
-the widest leaves in two and splits data nets of more than 64 loads; its
-detailed route route5 and ECO eco9 were signed off by so8. Rebuild rb5 took
-the outline fixed at RTL freeze through the detailed route (route6) and its
-ECO (runs/rebuild-fixed-outline.rst). Since commit f300ee9 the ECO builds
-eco10 on route6 (runs/eco-route-rb5.rst); so10 signed it off, and the views
-of `make views` were written from it (runs/views-eco10.rst).
+- every ORFS make runs serially under any `-j`, since a parallel sub-make had
+  started the synthesis database before Yosys wrote its netlist;
+- the clock-tree stage orders its padding buffers by name, so two rebuilds
+  make byte-identical clock trees and the same global-route guides (r11 and
+  r12);
+- data nets of 32 loads or more spread over 55 um are split before the
+  global route, so the routed ECO's split found nothing on r11 and the block
+  was routed once;
+- an ungated flop's scan clock group is its region tap, so every hop between
+  regions has a lockup latch, and the chain check judges every hop against
+  the built tree (DR28 closed);
+- 40 groups of spare cells on a 41 x 41 um grid (integration notes);
+- the view constraints stand alone, with the reference registers resolved.
+
+Release 1.0 is commit 59a64dc (eco3, SIGNOFF FAIL in so4). Rebuild rb4 added
+the step ahead of the global route (runs/rebuild-grt-pre.rst), rebuild rb5
+took the fixed outline (runs/rebuild-fixed-outline.rst), and eco10 on rb5's
+route was signed off by so10 (runs/eco-route-rb5.rst, runs/views-eco10.rst).
 
 ## RTL freeze
 
@@ -127,14 +116,14 @@ Icarus Verilog and Python 3.
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when its inputs' content changes |
 | `make ci-flow` | CI's placement (global placement, then `scripts/ci_stitch.tcl`, which legalizes it and runs the detailed-placement hook with the stitch) plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
 | `make early` | `signoff run --early` on CI's placement, all five modes (`EARLY_ODB` names another database) |
-| `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`); ahead of the global route, `flow/grt_pre.tcl` moves leaf clock buffers to their registers, cuts leaves whose registers spread wide, and splits data nets of more than 64 loads |
-| `make eco` | `flow/eco_route.tcl`: data nets whose routed wire fails the slew limit at TT are split, and the block is routed again from its guides; then threshold-voltage swaps on the extracted routed block for clock skew (keeping every RAM's clock lead in its window), setup, hold and slew, and clock swaps for setup paths that are all SLVT (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`); ahead of the global route, `flow/grt_pre.tcl` moves leaf clock buffers to their registers, cuts leaves whose registers spread wide, and splits data nets of more than 64 loads or of 32 loads spread over 55 um; `flow/spare_cells.tcl` places 40 spare-cell groups at detailed placement |
+| `make eco` | `flow/eco_route.tcl`, a guard: data nets whose routed wire still fails the slew limit at TT are split, and the block is routed again from its guides (none on r11); then threshold-voltage swaps on the extracted routed block for clock skew (keeping every RAM's clock lead in its window), setup, hold and slew, and clock swaps for setup paths that are all SLVT (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
 | `make mbist-tap`, `make mbist-tap-fault` | memory BIST through the TAP on a netlist, and the same run rejecting a planted RAM fault |
 | `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
 | `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
 | `make layout-figures`, `make clock-tree` | SLVT share, hold-buffer area and outline; skew, insertion delay and RAM clocks; the `-fault` targets show each failing on a spoilt copy |
 | `make -k signoff` | everything to GDS, then `signoff run --record` (which writes `runs/signoff.csv`) and every own check; `-j2` runs the own checks beside sign-off |
-| `make views` | hand-off views of the ECO database in `build/views` (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, stand-alone mode SDCs, chain definition), each read back by the tool that uses it; `make views-fault` shows every read-back failing on a spoilt copy |
+| `make views` | hand-off views of the ECO database in `build/views` (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, stand-alone mode SDCs, chain definition, spare-cell list), each read back by the tool that uses it; `make views-fault` shows every read-back failing on a spoilt copy |
 | `make ir-map` | the drop map of the IR report, from sign-off's drop analysis |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
@@ -175,21 +164,7 @@ layout runs (runs/ci-time.rst):
 
 ## Open work
 
-`signoff/pending` is empty: sign-off and every own check pass on so10.
-
-- The signed-off database was built stage by stage in one build folder over
-  several runs, and so10 found every stage's content stamp matching; no single
-  `make signoff` has built it from an empty build folder (about 6 h 15 min,
-  see above). Rebuild rb7 (runs/rebuild-empty-rb7.rst) ran `make route` from
-  an empty folder: synthesis to clock tree came out the same as the cache's,
-  but about 0.1% of the global route's guides differed, so its detailed route
-  (0 violations after 5 passes, 38.0 GB peak) is not route6. The routed ECO
-  and sign-off were not run on it.
-- Scan chain hops between ungated registers of different regions have no
-  lockup latch (design review DR28); hold in shift mode is met at sign-off.
-- The clock hooks name some nets after their driving instance; the ECO stage
-  renames the 519 such nets (`flow/eco_apply.tcl`). The hooks themselves are
-  not changed.
+@@OPENWORK@@
 
 ## Known weaknesses
 
@@ -209,17 +184,28 @@ layout runs (runs/ci-time.rst):
 - Several strips have no flop within 25 um of their scan pins, so the stitch
   draws up to three end flops of such a chain towards its pins, which costs
   some of them slack.
-- 1,837 lockup latches on eco10 (6.2% of the 29,860 scan flops; 1,973 on
-  eco9, 1,274 on route3),
-  because chains cross region borders as well as clock groups.
+- 1,845 lockup latches on r11 (6.2% of the 29,860 scan flops; 1,837 on
+  eco10, 1,973 on eco9), because chains cross region borders as well as
+  clock groups.
 - Synthesis merges identical registers unless they carry a keep attribute,
   as the per-lane merge-flag copies do. The scatter stall and the divisors
   still drive every lane from one register each.
 - A four-state simulation cannot show the `clk`-side request synchronizer
   known after `rst_n` alone (DR22), because without `tap_trst_n` the TAP's
   test mode, and with it the `clk` domain's reset, is unknown too.
-- The kit's fast-corner SIMPLE RVT library names itself with another date
-  (STA-1111), so a few fast-corner arcs do not match the slow-corner cells.
+- The kit's fast-corner SIMPLE RVT Liberty is a 2025 characterization,
+  named `asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407` inside, linked under the 2020
+  file name that the other corners keep. It has the same cells, pins and
+  conditional arcs as SS and TT, but seven RVT cells (HAxp5, XNOR2xp5,
+  XNOR2x1, XNOR2x2, XOR2xp5, XOR2x1 and XOR2x2) carry one more unconditional
+  arc per input. The flow times both corners in one session and drops these
+  arcs with warning STA-1111. Sign-off times FF on its own and keeps them, so
+  it can read up to about 6 ps less hold through an RVT XNOR2x2 than the ECO
+  does (20.4 ps against 15.5 ps for one arc in a two-cell test). The eco10
+  netlist holds 11,000 RVT XNOR2x2 and 4,533 RVT XOR2x2 and none of the other
+  five. On so10 the worst FF hold path through one of them is
+  `product_low[8]` at +15.6 ps, and the worst hold path overall (+5.3 ps) is a
+  scan hop with no logic.
 - Two mutants survive, and no test written from the specification can catch
   them (runs/mutant-survivors.rst).
 - Synthesis, floorplan and global placement follow one another in CI
@@ -229,19 +215,18 @@ layout runs (runs/ci-time.rst):
   `flow/eco.tcl`, `flow/eco_apply.tcl`) and the extraction procedure in the
   first two; moving them into one file changes the stamp of the routed ECO
   and reruns it.
-- The ECO mends hold and setup by threshold and clock swaps only. Its net
-  splits for slew route the whole block again (1 h 47 min at 12 threads on
-  eco10), since routing only the changed nets over the kept wires did not
-  converge (runs/eco-route-rb5.rst). A rebuild from synthesis therefore
-  routes the block twice when a net is split.
-- The global route does not repeat exactly from the same placement at the
-  flow's thread count (rb7), so a rebuild's routed database, and its thin
-  setup margin, can differ from the signed-off one.
-- The global-route stage splits data nets by their load count only (more
-  than 64); nets of fewer loads over a wide box, such as the two that eco10
-  splits, are found only after the route.
-- The ECO's report between its hold swaps and its second setup pass read
-  -1,355.6 ps of setup on run eco3, which the next timing update did not
-  confirm; the cause was not found.
+- The ECO mends hold and setup by threshold and clock swaps only. Should its
+  guard still find a net to split for slew, it routes the whole block again
+  (1 h 47 min at 12 threads on eco10), since routing only the changed nets
+  over the kept wires did not converge (runs/eco-route-rb5.rst).
+- From one clock-tree database the global route repeats its guides and its
+  netlist at 8 threads, but the access-point lists that pin access writes
+  into the database differ from run to run (runs/release-1.1.rst). Whether
+  the detailed route repeats from two such databases was not run.
+- The ECO's summary after its hold swaps reads about -1,400 ps of setup on
+  every run since eco3 (-1,431.6 ps on r11), while the path report of the
+  same moment finds every group's worst path met. The summary is stale after
+  swaps made in the database itself (design review DR47); why OpenSTA keeps
+  it was not traced.
 - The SRAM models are abstract and typical-only, so every RAM figure (timing,
   power, drop, area) is an estimate.
