@@ -457,7 +457,8 @@ fixed in the flow, the checks and the documents of release 1.1.
        split stays as a guard.
      - trial gt on rb5's clock tree: 160 nets split, both nets among them;
        r11: 160 nets split at the global route, the ECO's guard found none
-       and the block was routed once; sign-off's worst slew @@SLEW@@
+       and the block was routed once; sign-off's worst slew
+       299.5 ps at SS, 0 pins over
    * - DR43
      - The chain check took the stitch's groups on trust and did not judge
        hops against the built tree, so the hops of DR28 passed it.
@@ -483,14 +484,16 @@ fixed in the flow, the checks and the documents of release 1.1.
      - ``make views`` and ``make views-fault`` on eco10: every mode read at
        every corner with no sign-off file, the 15 resolved registers the
        same as so10's; a copy that still sources the installation's
-       ``sdc.tcl`` fails; @@DR44@@
+       ``sdc.tcl`` fails; the same on r11, whose 15 registers match those
+       of sign-off's timing run where compared
    * - DR45
      - The block had no spare cells for a metal-only ECO.
      - minor
      - 40 groups of NAND2, NOR2, INV, BUF, AO22 (as a 2:1 mux) and a scan
        flop, with a tie cell on every input, on a grid of 41.2 x 40.9 um,
        dont-touch, off the chains (``flow/spare_cells.tcl``).
-     - r11: @@DR45@@
+     - r11: 40 groups within 1.1 um of their grid points, off every chain
+       (chain check), structure, equivalence and LVS pass with no listing
    * - DR46
      - The release notes named release 1.0 by a tag, which does not travel
        with the repository.

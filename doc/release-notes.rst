@@ -12,7 +12,31 @@ because a tag does not travel with a copy of the repository.
 Release
 =======
 
-@@RELEASE@@
+- Commit: the release commit is the one whose message begins "Release 1.1"
+  and that carries these notes. Its layout is that of the flow of commit
+  10df1eb with the ECO fix of commit d111969, from which the release commit
+  differs only in checks, documents and run records.
+- Database: release run r11, ``make -k -j2 signoff`` from a clean clone with
+  an empty build folder (runs/release-1.1.rst). The run was restarted twice
+  in the same folder: once after the ECO stopped on a spare flop (fixed in
+  d111969, which changes only the ECO), and once after the GDS so that
+  sign-off started before the own checks. No stage was built twice.
+- Sign-off verdict: SIGNOFF PASS in r11: 28 checks pass, and
+  frozen, antenna, rebuilt, levels, faults and record have nothing to judge.
+  Setup +5.3 ps at SS and hold +5.5 ps at FF in every mode, worst slew
+  299.5 ps against 320 ps, clock slew 38.3 ps, port skew 22.4 ps, IR drop
+  1.06% at 155.6 mW. ``signoff/pending`` is empty.
+- Own checks on that database: chains with every hop judged against the
+  built tree (1,845 lockup latches), the shift simulation, BIST through the
+  TAP (2,857 ``clk`` cycles), the four-state reset check, the clock tree
+  (skew 64.9 ps at SS and 55.3 ps at FF, insertion 447.6 ps, RAM leads 24.3
+  to 68.1 ps) and the layout figures (outline 333.936 x 208.710 um, SLVT
+  7.3%, hold buffers 2.18%) pass, and each fails on its spoilt copy. The
+  chain check's swap fault first failed to run on a spare flop; its fix
+  (commit aa5da11) was run on a byte-identical copy of the database.
+- Views: ``make views`` on r11's database built every view and every
+  read-back passed; ``make views-fault`` failed every read-back on its
+  spoilt copy.
 
 Closed since release 1.0
 ========================
@@ -35,7 +59,21 @@ Closed since release 1.0
 Open items
 ==========
 
-@@OPEN@@
+Nothing is on the pending list. Still open:
+
+- The release run r11 was one make from an empty folder, but it was
+  restarted twice in the same folder (after the ECO stopped on a spare flop,
+  and to start sign-off before the own checks). A single uninterrupted run of
+  the release commit has not been made.
+- Two rebuilds (r11 and r12) are byte-identical from the floorplan through
+  the clock tree and give the same global-route guides, but their databases
+  differ in the access-point lists of pin access, and r12's detailed route
+  was not run, since two detailed routes do not fit in memory side by side.
+- The ECO's summary after its hold swaps reads about -1,400 ps of setup that
+  no path has (design review DR47); why OpenSTA keeps the stale figure was
+  not traced.
+- The clock hooks name some nets after their driving instance; the ECO stage
+  renames them (480 on r11). The hooks themselves are not changed.
 
 Known weaknesses
 ================
@@ -97,7 +135,7 @@ From a clean checkout of the release commit, with the tools named in the
 README installed and ``build`` empty or absent:
 
 1. ``make -k -j2 signoff`` builds the layout to GDS, the ECO included, runs
-   sign-off and every own check (@@TIME@@ for r11).
+   sign-off and every own check (3 h 24 min to the GDS and 1 h 33 min of sign-off for r11).
 2. ``make views`` writes every view from the ECO variant of the final
    database into ``build/views`` and reads each one back. It ends with the
    read-back lines, and fails on a missing or empty view.

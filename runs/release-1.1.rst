@@ -261,4 +261,68 @@ in the database itself (design review DR47). The swaps ended at +5.3 ps of
 setup and +4.4 ps of hold in the ECO's view, with 440 cells slowed for hold
 9 clock cells swapped for the RAM leads and 3 for skew, 696 cells in all.
 
-@@SIGNOFF@@
+After the GDS the make had both of its two jobs on own checks (the shift and
+BIST simulations compile for about ten minutes each), and sign-off, the
+longest step, waited for a free job. At 04:48 the make was stopped and
+started again with the same command, which put sign-off first; the own
+checks ran again beside it. The chain check's swap fault then failed to
+run, because it picked ``spare_0_0_flop`` first in name order and the
+database refuses to rewire a dont-touch cell:
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term SI of dont_touch instance spare_0_0_flop
+
+Commit aa5da11 leaves the spare flops out of that fault. ``make -k
+final-chains`` of that commit was run on a copy of r11's build folder whose
+``6_final.odb`` is byte-identical to r11's, and passed: the check passes on
+the database, and fails on the swap and branch faults.
+
+Sign-off ran from 04:47:34 for 1 h 33 min and ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        105 of 105 items passed, 3088 s
+   PASS  routing      6 of 6 items passed, 5423 s
+   SIGNOFF PASS dogpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - so10 (eco10)
+     - r11
+   * - setup, worst over modes and corners
+     - +5.0 ps
+     - +5.3 ps (``divisor[78]`` to lane 2's ``g_step[4]``, SS)
+   * - hold
+     - +5.3 ps
+     - +5.5 ps (FF)
+   * - worst slew
+     - 280.9 ps
+     - 299.5 ps
+   * - clock slew at TT, port skew
+     - 37.9 ps, 21.1 ps
+     - 38.3 ps, 22.4 ps
+   * - IR drop, power
+     - 1.06%, 155.5 mW
+     - 1.06%, 155.6 mW
+   * - own skew SS and FF, insertion
+     - 67.7, 52.2, 432.4 ps
+     - 64.9, 55.3, 447.6 ps
+   * - lockup latches
+     - 1,837 (19 hops without one)
+     - 1,845 (none without one)
+   * - utilization (own check)
+     - 56.2%
+     - 56.3%
+
+``make views`` on a copy of r11's build folder took 53 min (the references
+of 15 mode and corner sessions included); every read-back passed, and
+``make views-fault`` failed every read-back on its spoilt copy. Sign-off's
+timing run chose the same reference registers as the views in func at every
+corner and in shift at SS and TT; the other pairs were not compared.
+
+What was not run: r12's detailed route, a run of the release commit without
+restarts, and the sign-off of a second rebuild.
+

@@ -624,10 +624,10 @@ Rows after the merge of clock gating and the timing fixes:
    * - r11
      - 10df1eb and d111969, make -k -j2 signoff from an empty build folder (release 1.1)
      - sign-off; detailed route 0 violations after 9 passes, 1 h 51 min, 35.9 GB; no ECO split
-     - @@SETUP@@
+     - +5.3 (sign-off, SS)
      - 0
-     - @@HOLD@@
+     - +5.5 ps, met
      - 0 (global route)
-     - @@DRC@@
-     - @@AREA@@
+     - pass
+     - 26,705 without RAMs, fill and taps
      - release-1.1.rst

@@ -24,7 +24,7 @@ olive. `runs/layout-place.png` is the placed database of commit 980b13d.
 Release run r11 is `make -k -j2 signoff` from a clean clone of commit
 10df1eb whose `build` link named an empty folder: synthesis, floorplan,
 placement, clock tree, global and detailed route, the routed ECO, the GDS,
-sign-off and every own check in one make, @@TOTAL@@ in all, each stage's
+sign-off and every own check in one make, 5 h 6 min from the start to the verdict (3 h 24 min to the GDS, 1 h 33 min of sign-off) in all, each stage's
 time and peak memory in runs/release-1.1.rst. Every figure below marked r11
 comes from that run. A second rebuild from an empty folder, r12, came out
 byte-identical to r11 from the floorplan through the clock tree, with the
@@ -34,35 +34,44 @@ several runs, so10 on eco10 (commit 2074d67), in runs/eco-route-rb5.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, so10, 2074d67 |
-| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | sign-off bench, so10, 2074d67 |
-| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 | sign-off bench, so10, 2074d67 |
-| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | so10 (`make mbist-tap-fault`), 2074d67 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, so10, 2074d67 |
-| coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, so10, 2074d67 |
-| size | 150,000 cells, sign-off allows 1.5 times | 146,862 cells, buffers and ties aside (161,605 at synthesis) | so10, 2074d67 |
-| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,695.8 um2, 333.936 x 208.710 um (met) | so10 (sign-off goals and `make layout-figures`), 2074d67 |
-| utilization, aspect | 53%, 1.6:1 | 56.2% of the core after routing (cells 26,649 um2, RAMs 11,236 um2; sign-off reads 56.6%), 1.600:1; the outline was fixed for 53% of the frozen RTL | so10 (`make layout-figures`), 2074d67 |
-| chain balance, hop length | 2%, 25 um | 1,866 to 1,867 flops, worst hop 20.1 um, 1,837 lockup latches | so10 (`make scan-chains` on the routed database) |
-| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | so10 (`make scan-shift-fault`) |
-| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | so10 (`make xcheck`) |
-| SLVT share | at most 25% of instances | 7.4% (13,099 of 176,495) | so10 |
-| hold buffers | at most 8% of cell area | 2.16% (7,904 buffers, 576 of 26,649 um2) | so10 |
-| setup after global route, flow constraints | timing nearly met before detailed routing | -26.0 ps, 134 endpoints, 0 overflow | rb5 |
-| detailed routing | no violation, within the 48 GB machine with no swap | route6: 0 violations after 6 iterations, process 37.8 GB, 1 h 46 min at 12 threads; eco10's route again: 0 after 8, peak 38.9 GB, 1 h 47 min | route6, eco10 |
-| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 67.7 ps at SS, 52.2 ps at FF (met) | so10 (`make clock-tree`), extracted |
-| clock insertion (own target) | mean at most 520 ps at SS | 432.4 ps mean, 466.1 ps latest (met) | so10, extracted |
-| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 34.1 to 75.1 ps (met) | so10, extracted |
-| port-register clock skew (sign-off) | at most 46.9 ps | 21.1 ps worst in func, capture, mbist and tap at SS (met) | so10 |
-| clock slew (sign-off) | at most 60 ps at TT | 37.9 ps, 0 of 31,781 clock pins over (met) | so10 |
-| setup and hold, all modes and corners (sign-off) | met | setup +5.0 ps in func, capture, mbist and tap at SS (`divisor[78]` to lane 2's divider step); hold +5.3 ps at FF (met) | so10 |
-| slew and load (sign-off electrical) | within the kit's limits | worst slew 280.9 ps at SS against 320 ps, worst load 13.3 fF against 23.04 fF, 0 pins over (met) | so10 |
-| static IR drop | 2.4% of the supply at full-rate power | 1.06% VDD (6.66 mV) and 0.88% VSS at 155.5 mW, fed at the 112 VDD and 96 VSS bump points (met) | so10 |
-| hand-off views | every view read back | all read-backs pass; every read-back fails on its spoilt copy | `make views`, `make views-fault` on eco10, 2074d67 (runs/views-eco10.rst) |
+| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, r11 |
+| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | sign-off bench, r11 |
+| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 | sign-off bench, r11 |
+| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | r11 (`make mbist-tap-fault`) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, r11 |
+| coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, r11 |
+| size | 150,000 cells, sign-off allows 1.5 times | 146,862 cells, buffers and ties aside (161,605 at synthesis) | r11 |
+| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,695.8 um2, 333.936 x 208.710 um (met) | r11 (sign-off goals and `make layout-figures`) |
+| utilization, aspect | 53%, 1.6:1 | 56.3% of the core after routing (cells 26,705 um2 with 33.2 um2 of spare cells, RAMs 11,236 um2; sign-off reads 56.7%), 1.600:1; the outline was fixed for 53% of the frozen RTL | r11 (`make layout-figures`) |
+| chain balance, hop length, lockup latches | 2%, 25 um, a latch at every change of clock gate or branch | 1,866 to 1,867 flops, worst hop 20.1 um, 1,845 lockup latches, every hop judged against the built tree (eco10: 19 hops between region taps without a latch) | r11 (`make final-chains`, run on a byte-identical copy after the fix of the swap fault) |
+| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | r11 (`make scan-shift-fault`) |
+| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | r11 (`make xcheck`) |
+| SLVT share | at most 25% of instances | 7.3% (12,855 of 176,933) | r11 (`make layout-figures`) |
+| hold buffers | at most 8% of cell area | 2.18% (7,995 buffers, 583 of 26,705 um2) | r11 (`make layout-figures`) |
+| setup after global route, flow constraints | timing nearly met before detailed routing | -21.6 ps, 229 endpoints, 0 overflow | r11 |
+| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 9 passes, peak 35.9 GB, 1 h 51 min at 12 threads; the routed ECO's guard split nothing, so the block was routed once | r11 |
+| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 64.9 ps at SS, 55.3 ps at FF (met) | r11 (`make clock-tree`), extracted |
+| clock insertion (own target) | mean at most 520 ps at SS | 447.6 ps mean, 478.3 ps latest (met) | r11, extracted |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 24.3 to 68.1 ps (met) | r11, extracted |
+| port-register clock skew (sign-off) | at most 46.9 ps | 22.4 ps worst in func, capture, mbist and tap (met) | r11 |
+| clock slew (sign-off) | at most 60 ps at TT | 38.3 ps, 0 of 31,789 clock pins over (met) | r11 |
+| setup and hold, all modes and corners (sign-off) | met | setup +5.3 ps at SS (`divisor[78]` to lane 2's divider step, capture mode); hold +5.5 ps at FF (capture mode) (met) | r11 |
+| slew and load (sign-off electrical) | within the kit's limits | worst slew 299.5 ps at SS against 320 ps, 0 pins over (met) | r11 |
+| static IR drop | 2.4% of the supply at full-rate power | 1.06% VDD (6.66 mV) and 0.88% VSS at 155.6 mW (met) | r11 |
+| hand-off views | every view read back, constraints that stand alone | all read-backs pass, each mode's constraints read at every corner with no sign-off file; every read-back fails on its spoilt copy | `make views`, `make views-fault` on r11's database (runs/release-1.1.rst) |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
-| CI time | about 20 minutes | 1,405 s for commit 2074d67 on the CI machine; 1,857 s for it locally, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=6` beside the ECO and sign-off runs on the build machine | CI, local run |
+| CI time | about 20 minutes | 1,432 s for commit 4e87736 on the CI machine; 2,702 s locally for 1a4482d, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=3` on 3 cores beside the detailed route of r11 | CI, local run ci12 |
 
-@@VERDICT@@
+Sign-off run r11 ends **SIGNOFF PASS**: 28 checks pass (lock, design,
+bench, coverage, mutants, gatesim, equivalence, size, RTL, structure,
+crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals),
+and frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults
+and record (figures written with `--record` to `runs/signoff.csv`) have
+nothing to judge. Every own check passes on r11's database: chains, shift
+simulation, BIST through the TAP, the four-state check, the clock tree and
+the layout figures, and every one of their `-fault` targets fails on its
+spoilt copy (the chain check's on a byte-identical copy, see above).
 
 ### Release 1.1
 
@@ -164,14 +173,28 @@ layout runs (runs/ci-time.rst):
 
 ## Open work
 
-@@OPENWORK@@
+`signoff/pending` is empty: sign-off and every own check pass on r11.
+
+- The release run r11 was one make from an empty folder, but it was
+  restarted twice in the same folder (after the ECO stopped on a spare flop,
+  and to start sign-off before the own checks). A single uninterrupted run of
+  the release commit has not been made.
+- Two rebuilds (r11 and r12) are byte-identical from the floorplan through
+  the clock tree and give the same global-route guides, but their databases
+  differ in the access-point lists of pin access, and r12's detailed route
+  was not run, since two detailed routes do not fit in memory side by side.
+- The ECO's summary after its hold swaps reads about -1,400 ps of setup that
+  no path has (design review DR47); why OpenSTA keeps the stale figure was
+  not traced.
+- The clock hooks name some nets after their driving instance; the ECO stage
+  renames them (480 on r11). The hooks themselves are not changed.
 
 ## Known weaknesses
 
-- Sign-off's setup margin is +5.0 ps (so10, `divisor[78]` into lane 2's
-  divider step at SS) and its hold margin +5.3 ps at FF: thin margins, held
+- Sign-off's setup margin is +5.3 ps (r11, `divisor[78]` into lane 2's
+  divider step at SS) and its hold margin +5.5 ps at FF: thin margins, held
   by threshold and clock swaps on the routed block.
-- Utilization after routing is 56.2% of the core against the 53% at which
+- Utilization after routing is 56.3% of the core (r11) against the 53% at which
   the outline was fixed (clock tree, hold and repair buffers added after
   synthesis).
 - CI took 1,857 s locally for 2074d67 with `CI_CORES=6` beside the ECO and
