@@ -50,13 +50,11 @@ module dogpf_ahb_regs (
   logic        phase_valid;
   logic        phase_write;
   logic [9:0]  phase_addr;
-  logic        deferred_valid;
-  logic [9:0]  deferred_addr;
-  logic [31:0] deferred_data;
-  logic        deferred_apply;
+  logic        reset_wait;
+  logic        reset_waited;
+  logic        error_first;
+  logic        error_second;
   logic        write_now;
-  logic [9:0]  write_addr;
-  logic [31:0] write_data;
   logic [31:0] conflicts;
   logic [32:0] conflicts_sum;
   logic [31:0] tiles;
@@ -66,8 +64,8 @@ module dogpf_ahb_regs (
   logic        bist_write;
 
   // ADDRESS PHASE
-  // No reset here, because ahb_hreadyout is high through the reset and every edge of it loads these
-  // registers from the bus. The read select and the BIST start decode are registered here too,
+  // No reset here, because the bus must be followed through the reset so that a data phase in it
+  // can be answered. The read select and the BIST start decode are registered here too,
   // because the data phase has only the output budget for the read data and follows ahb_hwdata
   // into the BIST.
   always_ff @(posedge clk) begin
@@ -81,33 +79,24 @@ module dogpf_ahb_regs (
     end
   end
 
-  // DEFERRED WRITE
-  // Every data phase completes while the internal reset is asserted. The write whose data phase
-  // ends at the last edge of the reset is kept here and applied at the first edge after it, so a
-  // master released by rst_n loses no write. The register is loaded at every edge of the reset,
-  // which clears a power-up value and anything issued before rst_n rose.
+  // DATA PHASE IN THE RESET
+  // A NONSEQ or SEQ data phase in a cycle of the internal reset waits one cycle. If the reset has
+  // ended by then, the transfer completes in the first cycle after it as any other; otherwise it
+  // ends with the two-cycle ERROR response and does nothing. The wait keeps the decision on the
+  // synchronized reset, because the reset's last cycle is known in advance only from the first
+  // stage of its synchronizer. These flops have no reset, because they act during it.
+  assign reset_wait = rst && phase_valid && !reset_waited && !error_second;
+  assign error_first = rst && phase_valid && reset_waited;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      deferred_valid <= phase_valid && phase_write;
-      deferred_addr <= phase_addr;
-      deferred_data <= ahb_hwdata;
-    end else begin
-      deferred_valid <= 1'b0;
-    end
+    reset_waited <= reset_wait;
+    error_second <= error_first;
   end
 
-  assign deferred_apply = deferred_valid && !rst;
-
-  // DATA PHASE
-  // A data phase that meets a pending deferred write waits one cycle, so writes apply in issue
-  // order and a read sees the deferred value.
-  assign ahb_hreadyout = !(deferred_apply && phase_valid);
-  assign ahb_hresp = 1'b0;
-  assign write_now = deferred_apply || (phase_valid && phase_write && !rst);
-  assign write_addr = deferred_apply ? deferred_addr : phase_addr;
-  assign write_data = deferred_apply ? deferred_data : ahb_hwdata;
-  assign mbist_start = deferred_apply ? deferred_addr == ADDR_MBIST_CTRL && deferred_data[0]
-                                      : bist_write && !rst && ahb_hwdata[0];
+  assign ahb_hreadyout = !reset_wait && !error_first;
+  assign ahb_hresp = error_first || error_second;
+  assign write_now = phase_valid && phase_write && !rst && !error_second;
+  assign mbist_start = bist_write && !rst && !error_second && ahb_hwdata[0];
 
   // PREDICT AND SEED
   always_ff @(posedge clk) begin
@@ -116,11 +105,11 @@ module dogpf_ahb_regs (
       cfg_pos_shift <= 3'd2;
       cfg_vel_shift <= 3'd4;
       cfg_noise_en <= 1'b1;
-    end else if (write_now && write_addr == ADDR_PREDICT) begin
-      cfg_dt <= write_data[7:0];
-      cfg_pos_shift <= write_data[10:8];
-      cfg_vel_shift <= write_data[14:12];
-      cfg_noise_en <= write_data[16];
+    end else if (write_now && phase_addr == ADDR_PREDICT) begin
+      cfg_dt <= ahb_hwdata[7:0];
+      cfg_pos_shift <= ahb_hwdata[10:8];
+      cfg_vel_shift <= ahb_hwdata[14:12];
+      cfg_noise_en <= ahb_hwdata[16];
     end
   end
 
@@ -129,9 +118,9 @@ module dogpf_ahb_regs (
       cfg_seed <= 32'd1;
       seed_load <= 1'b0;
     end else begin
-      seed_load <= write_now && write_addr == ADDR_SEED;
-      if (write_now && write_addr == ADDR_SEED) begin
-        cfg_seed <= write_data;
+      seed_load <= write_now && phase_addr == ADDR_SEED;
+      if (write_now && phase_addr == ADDR_SEED) begin
+        cfg_seed <= ahb_hwdata;
       end
     end
   end
@@ -153,7 +142,7 @@ module dogpf_ahb_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       conflicts <= 32'd0;
-    end else if (write_now && write_addr == ADDR_CONFLICTS) begin
+    end else if (write_now && phase_addr == ADDR_CONFLICTS) begin
       conflicts <= {30'd0, conflict_step};
     end else if (conflicts_sum[32]) begin
       conflicts <= 32'hFFFF_FFFF;

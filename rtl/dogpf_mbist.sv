@@ -56,10 +56,11 @@ module dogpf_mbist (
   logic [11:0] fail_run;
 
   // TAP REQUEST
-  // The synchronizer and the seen flag reset to 1, so the acknowledge is high during the reset. The
-  // TAP then drops its request, and a request held across rst_n is never taken after it.
+  // The reset clears the synchronizer and the seen flag, so the acknowledge is low during the reset
+  // and the TAP keeps its request. A request that is high when the reset ends is then seen as new,
+  // and is started or refused as any other.
   dogpf_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -70,7 +71,7 @@ module dogpf_mbist (
 
   always_ff @(posedge clk) begin
     if (rst)
-      tap_request_seen <= 1'b1;
+      tap_request_seen <= 1'b0;
     else
       tap_request_seen <= tap_request_sync;
   end

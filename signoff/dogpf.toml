@@ -83,8 +83,8 @@ reason = "lockup latches of the scan chains, inserted by the stitch where a chai
 
 [[allow]]
 what = "constant_output"
-names = ["ahb_hresp", "oc_data[37]", "oc_data[38]", "oc_data[39]", "oc_data[45]", "oc_data[46]", "oc_data[47]"]
-reason = "HRESP is always OKAY; occupancy bits 39:37 are zero and cell-index bits 47:45 stay zero at 32 cells a tile"
+names = ["oc_data[37]", "oc_data[38]", "oc_data[39]", "oc_data[45]", "oc_data[46]", "oc_data[47]"]
+reason = "occupancy bits 39:37 are zero and cell-index bits 47:45 stay zero at 32 cells a tile"
 
 [[allow]]
 what = "unread_input"

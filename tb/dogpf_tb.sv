@@ -608,27 +608,59 @@ module dogpf_tb;
       if (oc_valid !== 1'b0)
         fail($sformatf("oc_valid is not low during the internal reset (rst_n %b, %0d edges after its release)", rst_n, edges_since_release));
     end
-    if (judging && ahb_hresp !== 1'b0)
-      fail("ahb_hresp is not OKAY");
   end
 
   // AHB-LITE THROUGH RESET
-  // From the edge that asserts the internal reset until the edge that releases it, every data phase
-  // ends at once with OKAY. This is judged from power-up on, random start included, so it does not
-  // wait for judging.
+  // Outside the internal reset every data phase ends at once with OKAY. A NONSEQ or SEQ data phase
+  // in a cycle of the internal reset waits one cycle; it then completes with OKAY where the reset
+  // ended with that cycle, and otherwise ends with the two-cycle ERROR response. This is judged from
+  // the second cycle of the first internal reset on, random start included, so it does not wait for
+  // judging: in the first cycle the response flops may still hold their power-up state.
   int reset_ready_misses = 0;
+  int acted_edges = 0;
+
+  always @(posedge clk)
+    if (reset_acted && acted_edges < 2)
+      acted_edges <= acted_edges + 1;
+
   int wait_states = 0;
+  bit ahb_was_wait = 1'b0;
+  bit ahb_was_error_first = 1'b0;
 
   always @(negedge clk) begin
+    bit wait_state;
+    bit error_first;
+    bit error_second;
+    string problem;
     settle();
-    if (start_edges >= 2 && internal_reset_now() && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    wait_state = ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0;
+    error_first = ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1;
+    error_second = ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1;
+    problem = "";
+    if ((^{ahb_hreadyout, ahb_hresp}) === 1'bx)
+      problem = "unknown response";
+    else if (ahb_was_error_first && !error_second)
+      problem = "first ERROR cycle not followed by the second";
+    else if (error_second && !ahb_was_error_first)
+      problem = "second ERROR cycle without the first";
+    else if (error_first && !(ahb_was_wait && internal_reset_now()))
+      problem = "ERROR response that does not follow a wait state in the internal reset";
+    else if (wait_state && !internal_reset_now())
+      problem = "wait state outside the internal reset";
+    else if (wait_state && ahb_was_wait)
+      problem = "second wait state in a row";
+    else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && ahb_was_wait && internal_reset_now())
+      problem = "data phase completed with OKAY in the internal reset";
+    if (acted_edges >= 2 && problem != "") begin
       reset_ready_misses++;
       if (reset_ready_misses <= 8)
-        fail($sformatf("AHB-Lite during the internal reset: ahb_hreadyout %b, ahb_hresp %b (rst_n %b, %0d edges after its release)",
-                       ahb_hreadyout, ahb_hresp, rst_n, edges_since_release));
+        fail($sformatf("AHB-Lite: %s: ahb_hreadyout %b, ahb_hresp %b (rst_n %b, %0d edges after its release)",
+                       problem, ahb_hreadyout, ahb_hresp, rst_n, edges_since_release));
       else
         errors++;
     end
+    ahb_was_wait = wait_state;
+    ahb_was_error_first = error_first;
     if (ahb_hreadyout === 1'b0)
       wait_states++;
   end
@@ -795,6 +827,8 @@ module dogpf_tb;
   endtask
 
   // wait for the rising edge that takes what is on the bus, and return at the next falling edge
+  logic ahb_last_response;
+
   task automatic ahb_wait_ready(output logic [31:0] data);
     settle();
     while (ahb_hready !== 1'b1) begin
@@ -802,13 +836,19 @@ module dogpf_tb;
       settle();
     end
     data = ahb_hrdata;
+    ahb_last_response = ahb_hresp;
     @(negedge clk);
   endtask
 
   // Pipelined transfers: each edge with HREADY high ends one data phase and takes the next address.
+  // The master goes on after an ERROR response, as AHB-Lite allows. The responses of the last
+  // sequence are kept, 1 for ERROR.
+  logic ahb_responses[$];
+
   task automatic ahb_sequence(input transfer_t items[$], output logic [31:0] read_data[$]);
     logic [31:0] data;
     read_data = {};
+    ahb_responses = {};
     align();
     for (int index = 0; index <= items.size(); index++) begin
       if (index < items.size()) begin
@@ -823,8 +863,10 @@ module dogpf_tb;
       if (index > 0)
         ahb_hwdata = items[index-1].write ? items[index-1].data : $urandom;
       ahb_wait_ready(data);
-      if (index > 0)
+      if (index > 0) begin
         read_data.push_back(data);
+        ahb_responses.push_back(ahb_last_response);
+      end
     end
   endtask
 
@@ -1514,7 +1556,7 @@ module dogpf_tb;
     expect_register("TILES after three tiles", REG_TILES, tile_count);
 
     // DR7: transfers in each of the first four cycles after rst_n rises
-    write_before_release();
+    transfers_across_reset();
     for (int offset = 0; offset < 4; offset++)
       writes_after_reset(offset);
     for (int offset = 0; offset < 4; offset++)
@@ -1535,24 +1577,100 @@ module dogpf_tb;
     repeat (idle_cycles) @(negedge clk);
   endtask
 
-  // A write issued while rst_n is still low completes in the reset and is discarded.
-  task automatic write_before_release();
+  // One transfer against a reset of rst_n at its minimum length: a write of PREDICT, SEED or
+  // MBIST_CTRL, or a read of ID, with its address phase at each edge from before rst_n falls to
+  // after the internal reset ends. A data phase that starts in a cycle of the internal reset other
+  // than its last ends with the two-cycle ERROR response and does nothing. One that starts in the
+  // last cycle of the reset waits one cycle and completes with OKAY, and a write then takes effect.
+  // All others complete at once with OKAY; a write before the reset is then cleared by it, and one
+  // after it takes effect.
+  task automatic transfers_across_reset();
+    string names[4] = '{"PREDICT write", "SEED write", "MBIST_CTRL write", "ID read"};
     int errors_before = test_errors();
-    align();
-    ahb_idle();
-    rst_n = 1'b0;
-    stop_at_reset = 1'b1;
-    repeat (RESET_CYCLES - 1) @(negedge clk);
-    fork
-      ahb_write(REG_PREDICT, 32'h0000_3155);
-      begin
-        @(negedge clk);
-        rst_n = 1'b1;
+    for (int kind = 0; kind < 4; kind++) begin
+      int counts[3] = '{0, 0, 0};
+      for (int offset = 0; offset < RESET_CYCLES + 8; offset++) begin
+        logic [31:0] value = kind == 0 ? 32'h0001_7120 ^ 32'(offset) : 32'h3C00_0000 | 32'(offset);
+        logic [11:0] address = kind == 0 ? REG_PREDICT : kind == 1 ? REG_SEED : kind == 2 ? REG_MBIST_CTRL : REG_ID;
+        logic [31:0] data;
+        logic [31:0] samples[$];
+        longint found;
+        bit start_in_reset;
+        bit start_in_last;
+        bit risen = 1'b0;
+        bit after;
+        bit done;
+        logic response;
+        int waits = 0;
+        string what;
+        align();
+        ahb_idle();
+        fork
+          begin
+            pulse_rst_n(RESET_CYCLES);
+            risen = 1'b1;
+          end
+          begin
+            repeat (offset) @(negedge clk);
+            ahb_hsel = 1'b1;
+            ahb_htrans = 2'b10;
+            ahb_haddr = address;
+            ahb_hwrite = kind != 3;
+            ahb_hsize = 3'b010;
+            ahb_wait_ready(data);
+            ahb_idle();
+            ahb_hwdata = kind == 2 ? 32'h1 : value;
+            settle();
+            start_in_reset = internal_reset_now();
+            start_in_last = internal_reset_now() && !internal_reset_ahead();
+            after = !start_in_reset && risen;
+            while (ahb_hready !== 1'b1) begin
+              waits++;
+              @(negedge clk);
+              settle();
+            end
+            response = ahb_hresp;
+            data = ahb_hrdata;
+            @(negedge clk);
+          end
+        join
+        wait_internal_reset();
+        what = $sformatf("%s with its address phase %0d edges after the reset began (%0s)", names[kind], offset,
+                         start_in_last ? "data phase in the last cycle of the reset" :
+                         start_in_reset ? "data phase in the reset" : after ? "after the reset" : "before the reset");
+        if (start_in_reset && !start_in_last) begin
+          counts[0]++;
+          if (response !== 1'b1 || waits != 2)
+            fail($sformatf("%s: response %b after %0d cycles with HREADY low, expected ERROR after 2", what,
+                           response, waits));
+        end else begin
+          counts[start_in_last ? 1 : 2]++;
+          if (response !== 1'b0 || waits != (start_in_last ? 1 : 0))
+            fail($sformatf("%s: response %b after %0d cycles with HREADY low, expected OKAY after %0d", what,
+                           response, waits, start_in_last ? 1 : 0));
+        end
+        done = response === 1'b0 && (start_in_last || after);
+        case (kind)
+          0: expect_register(what, REG_PREDICT, done ? value & PREDICT_MASK : PREDICT_RESET);
+          1: expect_register(what, REG_SEED, done ? value : SEED_RESET);
+          2: begin
+            ahb_watch(REG_MBIST_STATUS, 24, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
+            if ((found >= 0) != done)
+              fail($sformatf("%s: %0s", what, done ? "no BIST run" : "a BIST run started"));
+          end
+          3: if (response === 1'b0 && data !== ID_VALUE)
+            fail($sformatf("%s: OKAY with %08h, expected %08h", what, data, ID_VALUE));
+        endcase
       end
-    join
-    expect_register("DR7 write issued before rst_n rises", REG_PREDICT, PREDICT_RESET);
-    if (test_errors() == errors_before)
-      $display("DR7 write issued before rst_n rises: check passed, completed in the reset and discarded");
+      if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0)
+        fail($sformatf("%s across the reset: the test is wrong, %0d ERROR, %0d in the last cycle and %0d outside",
+                       names[kind], counts[0], counts[1], counts[2]));
+      else if (test_errors() == errors_before)
+        $display("%s across the reset: check passed, %0d ended with ERROR and did nothing, %0d in the reset's last cycle waited one cycle and took effect, %0d outside the reset completed at once",
+                 names[kind], counts[0], counts[1], counts[2]);
+    end
+    pulse_rst_n(RESET_CYCLES);
+    wait_internal_reset();
   endtask
 
   // A write whose data phase ends at the last edge of the internal reset is applied at the first
@@ -2110,10 +2228,14 @@ module dogpf_tb;
   // from after the request has risen, and held past the point where the clk
   // side would have acknowledged it. Every reset ends after the rising edge of
   // tck that leaves Update-DR, so the request is high at its end whichever
-  // edge of Update-DR raises it.
+  // edge of Update-DR raises it. A reset whose rst_n falls before the request
+  // rises meets a request that the clk side has not seen, which must run after
+  // the reset. The later ones may meet a run that the reset ends, and then give
+  // a run after the reset or none. The next request must run each time.
   task automatic rst_during_tap_request();
     int delays[5] = '{0, 0, 0, 14, 30};
     int lengths[5] = '{27, 45, 120, 60, 60};
+    int outcome[3] = '{0, 0, 0};
     logic [31:0] samples[$];
     longint found;
     int errors_before = test_errors();
@@ -2133,12 +2255,87 @@ module dogpf_tb;
       what = $sformatf("R4 rst_n from %0.1f to %0.1f ns after Update-DR", rst_fall_time - update_time,
                        rst_rise_time - update_time);
       wait_internal_reset();
-      expect_no_bist(what, 600, 32'h0);
+      ahb_watch(REG_MBIST_STATUS, 300, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
+      if (rst_fall_time < update_time + TCK_PERIOD / 2.0) begin
+        outcome[0]++;
+        if (found < 0)
+          fail($sformatf("%s: the request that the reset met did not run after it", what));
+      end else begin
+        outcome[found >= 0 ? 1 : 2]++;
+      end
+      if (found >= 0) begin
+        ahb_watch(REG_MBIST_STATUS, 4000, MBIST_DONE, MBIST_DONE, 1'b1, samples, found);
+        if (found < 0)
+          fail($sformatf("%s: the run after the reset did not end with done", what));
+      end
       tap_request_mbist(1'b0);
       wait_mbist_run({what, ", next TAP request"}, samples, found);
     end
     if (test_errors() == errors_before)
-      $display("R4 check passed: rst_n alone while the TAP request is high starts no run, and the next request runs");
+      $display("R4 check passed: rst_n alone while the TAP request is high: %0d met a request not yet seen, which ran after the reset; of the later ones %0d ran after the reset and %0d did not; the next request ran each time",
+               outcome[0], outcome[1], outcome[2]);
+  endtask
+
+  // A TAP BIST request whose Update-DR falls inside the internal reset, with
+  // the TAP in Run-Test/Idle and MBIST_CTRL loaded before rst_n falls. The DR
+  // scan starts 8 to 90 clk cycles after rst_n falls, and rst_n rises 0 to 3
+  // tck periods after the scan ends. The poll of the TAP instruction set (IR
+  // scan of MBIST_STATUS, then DR scans of 15 bits) must end with done or
+  // refused within 5,000 clk cycles, and MBIST_STATUS must show it over
+  // AHB-Lite too.
+  task automatic tap_request_in_reset();
+    int delays[4] = '{8, 35, 62, 90};
+    int outcome[2] = '{0, 0};
+    int errors_before = test_errors();
+    foreach (delays[index]) begin
+      logic [63:0] captured;
+      logic [31:0] data;
+      bit in_reset_at_update;
+      longint poll_start;
+      string what = $sformatf("TAP request with its scan %0d cycles after rst_n falls, rst_n rising %0d tck periods after the scan",
+                              delays[index], index % 4);
+      tap_instruction(IR_MBIST_CTRL);
+      @(negedge clk);
+      #(period_ns / 8.0);
+      rst_n = 1'b0;
+      rst_fall_time = $realtime;
+      stop_at_reset = 1'b1;
+      repeat (delays[index]) @(posedge clk);
+      fork
+        tap_request_mbist(1'b0);
+        begin
+          @(tap_updated);
+          #(TCK_PERIOD / 2.0);
+          in_reset_at_update = internal_reset_now();
+        end
+      join
+      #((index % 4) * TCK_PERIOD);
+      rst_n = 1'b1;
+      rst_rise_time = $realtime;
+      if (!in_reset_at_update)
+        fail($sformatf("%s: the test is wrong, the request rose outside the internal reset", what));
+      poll_start = cycle;
+      tap_instruction(IR_MBIST_STATUS);
+      do begin
+        tap_dr('0, 15, captured);
+      end while (captured[12] !== 1'b1 && captured[14] !== 1'b1 && cycle - poll_start < 5000);
+      if (captured[12] === 1'b1 && captured[14] !== 1'b1 && captured[11:0] === 12'h0) begin
+        outcome[0]++;
+      end else if (captured[14] === 1'b1 && captured[12] !== 1'b1) begin
+        outcome[1]++;
+      end else begin
+        fail($sformatf("%s: the TAP poll reads %04h after %0d cycles, expected done or refused", what,
+                       captured[14:0], cycle - poll_start));
+      end
+      ahb_read(REG_MBIST_STATUS, data);
+      if (data !== (captured[12] === 1'b1 ? MBIST_DONE : MBIST_REFUSED))
+        fail($sformatf("%s: MBIST_STATUS reads %08h over AHB-Lite after the TAP poll read %04h", what, data,
+                       captured[14:0]));
+      tap_move(1'b0);
+    end
+    if (test_errors() == errors_before)
+      $display("TAP request in the reset check passed: %0d requests ran to done and %0d were refused after the reset",
+               outcome[0], outcome[1]);
   endtask
 
   // R4: tap_trst_n alone in each phase of a TAP request. A run may start or
@@ -2190,7 +2387,7 @@ module dogpf_tb;
   endtask
 
   task automatic run_resets();
-    int reset_outcome[4] = '{0, 0, 0, 0};
+    int reset_outcome[5] = '{0, 0, 0, 0, 0};
     int trst_outcome[2] = '{0, 0};
     logic [31:0] samples[$];
     logic [31:0] data;
@@ -2323,8 +2520,13 @@ module dogpf_tb;
     // A reset whose internal reset has ended before the falling edge of tck in
     // Update-DR comes before the request and must not lose it. The internal
     // reset ends two edges after rst_n rises, so three periods are allowed. A
-    // reset that starts after tck leaves Update-DR meets the request, which must
-    // not start a run after the reset. In between, either outcome is accepted.
+    // reset whose rst_n falls before that edge asserts before the clk side can
+    // see the request, which the TAP then keeps: it must run after the reset.
+    // A reset that starts after the TAP has seen the acknowledge and lowered
+    // the request (two tck edges and half a period after the run started, one
+    // tck period allowed on top) meets no request and must start no run. In
+    // between, either outcome is accepted: a run that the reset ended, or one
+    // after it.
     for (int delay = 0; delay <= start_cycles + int'(4.0 * TCK_PERIOD / period_ns); delay++) begin
       int errors_before = test_errors();
       realtime update_time;
@@ -2342,12 +2544,16 @@ module dogpf_tb;
         reset_outcome[0]++;
         if (found < 0)
           fail($sformatf("rst_n %0d cycles after Update-DR, before the request: no run", delay));
-      end else if (rst_fall_time > update_time + TCK_PERIOD) begin
+      end else if (rst_fall_time < update_time + TCK_PERIOD / 2.0) begin
         reset_outcome[1]++;
+        if (found < 0)
+          fail($sformatf("rst_n %0d cycles after Update-DR, before the request rose: no run after the reset", delay));
+      end else if (rst_fall_time > update_time + start_cycles * period_ns + 3.5 * TCK_PERIOD) begin
+        reset_outcome[2]++;
         if (found >= 0)
           fail($sformatf("rst_n %0d cycles after Update-DR: a run started after the reset", delay));
       end else begin
-        reset_outcome[found >= 0 ? 2 : 3]++;
+        reset_outcome[found >= 0 ? 3 : 4]++;
       end
       if (found >= 0)
         pulse_rst_n(RESET_CYCLES);
@@ -2362,8 +2568,8 @@ module dogpf_tb;
       if (test_errors() != errors_before)
         break;
     end
-    $display("rst_n in each cycle of a TAP BIST request: %0d resets before the request ran normally, %0d during it left no run, %0d near Update-DR gave a run and %0d none",
-             reset_outcome[0], reset_outcome[1], reset_outcome[2], reset_outcome[3]);
+    $display("rst_n in each cycle of a TAP BIST request: %0d resets before the request ran normally, %0d with rst_n falling before the request ran after the reset, %0d after the handshake left no run, and of the others %0d gave a run after the reset and %0d none",
+             reset_outcome[0], reset_outcome[1], reset_outcome[2], reset_outcome[3], reset_outcome[4]);
 
     // tap_trst_n in each phase of a TAP to clk BIST request
     for (int step = 0; step < 24; step++) begin
@@ -2405,6 +2611,8 @@ module dogpf_tb;
     trst_during_tap_request();
     pulse_rst_n(RESET_CYCLES);
     rst_during_tap_request();
+    pulse_rst_n(RESET_CYCLES);
+    tap_request_in_reset();
 
     // R3 rst_n between clk edges, in mid-traffic
     foreach (fractions[index])
