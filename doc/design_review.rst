@@ -19,7 +19,9 @@ before the rebuild. Rows DR38 and DR39 come from the sign-off checks of
 rebuild rb5 on the fixed outline (eco8) and are fixed in the ECO stage.
 Rows DR40 to DR48 come from running the README's ``make -k -j2 signoff`` from
 an empty build folder and from a reading of release 1.0's hand-off, and are
-fixed in the flow, the checks and the documents of release 1.1.
+fixed in the flow, the checks and the documents of release 1.1. Row DR49
+comes from a report on transfers that meet the ``clk``-domain reset, and is
+fixed in the RTL of commit aa05283, rebuilt from an empty folder in run r13.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +83,10 @@ fixed in the flow, the checks and the documents of release 1.1.
      - A write in the first cycle after ``rst_n`` rose was dropped by the
        address-phase register and completed with OKAY.
      - serious
-     - The address-phase register is outside the reset. The data phase was
-       first held while the internal reset was asserted, and since DR19 the
-       write is kept in a deferred-write register instead.
+     - The address-phase register is outside the reset. The data phase of a
+       write issued in the first cycle after ``rst_n`` rises starts in the
+       reset's last cycle, waits one cycle and completes after the reset
+       (DR49).
      - bench ``test=ahb`` (writes in each of the first four cycles, read back),
        ``test=resets``
    * - DR8
@@ -176,18 +179,19 @@ fixed in the flow, the checks and the documents of release 1.1.
        the BIST or change a register. AHB-Lite also expects HREADYOUT high
        during reset.
      - serious
-     - ``ahb_hreadyout`` is high during the internal reset and every data
-       phase completes. The write whose data phase ends at the reset's last
-       edge is kept in a deferred-write register, loaded at every edge of the
-       reset, and takes effect at the next edge, and a data phase that meets
-       it waits one cycle. DR7's writes still complete.
+     - A NONSEQ or SEQ data phase in the internal reset waits one cycle and
+       then ends with ERROR, so no power-up or earlier transfer takes effect
+       after the reset, and ``ahb_hreadyout`` is low in the reset only for
+       such a data phase, two cycles at most (DR49). DR7's writes still
+       complete.
      - bench, every run (a transfer on the bus for the first two edges and a
        3-cycle ``rst_n``, then every register at its reset value and no BIST
-       run, eleven runs from random starts; ``ahb_hreadyout`` high and OKAY in
-       every cycle of the internal reset); ``test=ahb`` (a write issued before
-       ``rst_n`` rises is discarded, writes and reads from each of the first
-       four cycles after it apply in order with one wait state in the first,
-       and a BIST start in each of those cycles gives one run)
+       run, eleven runs from random starts; the AHB-Lite response rules of
+       the reset judged in every cycle); ``test=ahb`` (a transfer at each edge
+       across a reset ends with ERROR and does nothing, or completes and takes
+       effect, writes and reads from each of the first four cycles after
+       ``rst_n`` rises apply in order with one wait state in the first, and a
+       BIST start in each of those cycles gives one run)
    * - DR20
      - Output setup at ``ahb_hrdata`` missed by 13.2 ps at SS on run eco1,
        from ``u_mbist.busy`` straight into the read-data select.
@@ -521,3 +525,32 @@ fixed in the flow, the checks and the documents of release 1.1.
      - The README names the file, the seven cells with one more arc per input
        at FF, the instances in the netlist and the effect on hold.
      - reading of the platform's Liberty; hold at FF in so10 and r11
+   * - DR49
+     - While the internal reset was asserted, every AHB-Lite data phase
+       completed with OKAY, and every write but the one at the reset's last
+       edge was discarded: writes of PREDICT, SEED and MBIST_CTRL were lost
+       with no sign to the master. A TAP BIST request whose Update-DR fell in
+       the reset, or that the reset met before the ``clk`` side saw it, was
+       acknowledged by the reset and dropped; MBIST_STATUS showed nothing,
+       so the poll of the TAP instruction set never ended.
+     - serious
+     - A NONSEQ or SEQ data phase in the reset waits one cycle; it then
+       completes with OKAY where the reset ended with that cycle, and
+       otherwise ends with the two-cycle ERROR response and does nothing. The
+       decision is taken on the synchronized reset, so the deferred-write
+       register is gone and the write in the reset's last cycle carries the
+       wait state itself. The reset clears the ``clk`` side's request
+       synchronizer and acknowledge to 0, so the TAP keeps its request and
+       the ``clk`` side starts or refuses it after the reset.
+     - bench, every run (the AHB-Lite response rules in the reset);
+       ``test=ahb`` (writes of PREDICT, SEED and MBIST_CTRL and a read of ID
+       at each edge across a reset: ERROR and nothing done, or OKAY and done);
+       ``test=resets`` (Update-DR 8 to 90 cycles into ``rst_n``, then the TAP
+       poll must end with done or refused; the reset sweep over a TAP request
+       and R4 expect a run after a reset that meets a request not yet seen).
+       On the RTL of release 1.1 the new checks failed (seed 6): in
+       ``test=ahb`` every write and read whose data phase started in the
+       reset completed with OKAY at once, and the writes of PREDICT, SEED and
+       MBIST_CTRL that did so were lost (19 errors); in ``test=resets`` the
+       four requests with Update-DR in the reset left the poll at 0 for 5,330
+       cycles, and the requests that the reset met did not run (12 errors).

@@ -299,15 +299,21 @@ Resets
        stopped
 
 At power-up the SoC holds both resets low for at least their minimum length,
-with ``clk`` running, and releases them in either order. ``rst_n`` passes a
+with ``clk`` running, and releases them in either order. After power-up the
+``clk``-domain outputs are not defined until the internal reset first asserts,
+and ``ahb_hreadyout`` and ``ahb_hresp`` until the cycle after, so the
+neighbours must not transfer with the block before then. ``rst_n`` passes a
 two-stage synchronizer: the internal reset asserts two ``clk`` edges after
 ``rst_n`` is first sampled low and ends two edges after it rises. While it is
-asserted, ``in_ready``, ``rs_valid`` and ``oc_valid`` are low, and
-``ahb_hreadyout`` is high with an OKAY response, so no transfer is held. A
-transfer issued before ``rst_n`` rises has no effect. A write in the first
-cycles after ``rst_n`` rises completes, with one wait state in the first
-(design review DR19). Either
-reset may be applied alone at any time, and leaves the other domain running.
+asserted, ``in_ready``, ``rs_valid`` and ``oc_valid`` are low. An AHB-Lite
+NONSEQ or SEQ data phase in the internal reset gets one wait state and then
+the two-cycle ERROR response, and does nothing; the one that starts in the
+last cycle of the reset, whose address phase is in the first cycle after
+``rst_n`` rises, completes with OKAY after the wait state instead (design
+review DR19, DR49). A master that sees ERROR from the block repeats the
+transfer once ``rst_n`` has risen. A TAP BIST request that meets the reset is
+kept and started or refused after it (DR49). Either reset may be applied alone
+at any time, and leaves the other domain running.
 
 Scan test
 =========

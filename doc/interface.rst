@@ -129,18 +129,23 @@ streams, and their order against each other is free.
 While the internal reset is asserted, ``in_ready``, ``rs_valid`` and
 ``oc_valid`` are low. It asserts two ``clk`` edges after ``rst_n`` is first
 sampled low, and beats that move before then are ordinary beats. The tile in
-flight is then discarded.
+flight is then discarded. After power-up the ``clk``-domain outputs are not
+defined until the internal reset first asserts, and ``ahb_hreadyout`` and
+``ahb_hresp`` until the cycle after, so the neighbours must not transfer with
+the block before then.
 
-With ``rs_ready`` and ``oc_ready`` high and no conflicts, the first resampled
-beat of a tile leaves the same number of cycles after the tile's last input
-beat for every tile, at most 320.
+With ``rs_ready`` and ``oc_ready`` high and no conflict since the block was
+last idle, the first resampled beat of a tile leaves the same number of cycles
+after the tile's last input beat for every tile, at most 320. Conflicts can
+delay their own tile and, at the full input rate, the tiles after it.
 
 AHB-Lite
 ========
 
-The block is an AHB-Lite subordinate with zero wait states. Every transfer is
+Outside the internal reset the block is an AHB-Lite subordinate with zero
+wait states, and every response is OKAY. Every transfer is
 taken as a 32-bit access of the word at ``haddr[11:2]``: ``hsize`` and
-``haddr[1:0]`` are ignored. ``ahb_hresp`` is always OKAY. A read returns the
+``haddr[1:0]`` are ignored. A read returns the
 register's value in its data phase, and a read right after a write to the same
 register returns the new value. A read of an unused address returns 0 and a
 write to it or to a read-only register is ignored.
@@ -149,15 +154,19 @@ The address phase is taken whenever ``ahb_hready`` is high, and the register
 that holds it is outside the reset. A transfer whose data phase ends before the
 internal reset asserts completes normally.
 
-While the internal reset is asserted, ``ahb_hreadyout`` is high and every data
-phase completes with OKAY. The read data of such a transfer is not specified.
-A write whose data phase ends at the last ``clk`` edge of the reset is kept in
-a one-entry deferred-write register and takes effect at the next edge, as if
-its data phase had ended there. This includes a BIST start through
-MBIST_CTRL[0]. Every other write that completes during the reset is
-discarded. While the deferred write is pending, a data phase in progress gets
-one wait state (``ahb_hreadyout`` low), so writes take effect in issue order
-and a read in that data phase returns the value after the deferred write.
+While the internal reset is asserted, ``ahb_hreadyout`` is high unless a
+NONSEQ or SEQ data phase is in progress, and IDLE and BUSY data phases
+complete at once with OKAY. A NONSEQ or SEQ data phase in a cycle of the
+internal reset gets one wait state (``ahb_hreadyout`` low, OKAY). If the reset
+is still asserted in the next cycle, the transfer ends there with the
+two-cycle ERROR response of AHB-Lite (``ahb_hresp`` high, ``ahb_hreadyout``
+low and then high) and does nothing: a write is not applied, a BIST start
+through MBIST_CTRL[0] starts nothing, and the read data is not specified. If
+the reset ended with the edge that closes the wait state, the data phase
+started in the last cycle of the reset, and the transfer completes with OKAY
+in the first cycle after the reset, as any transfer then does. A transfer
+that completes with OKAY is therefore done, and one that the block cannot do
+because its logic is in reset ends with ERROR.
 
 The table follows one sequence through the reset synchronizer. Edge A is the
 first rising edge of ``clk`` that samples ``rst_n`` high, and the internal
@@ -172,32 +181,34 @@ reset ends with edge A+1.
      - block
    * - A-1 and earlier
      - asserted
-     - transfers complete with OKAY
-     - writes are discarded
+     - a NONSEQ or SEQ data phase that starts in one of these cycles waits one
+       cycle and then ends with ERROR, by edge A+2 at the latest
+     - nothing done
    * - A
      - asserted
      - W1 address phase taken
      -
    * - A+1
      - asserted
-     - W1 data phase completes, W2 address phase taken
-     - W1 is kept
+     - W1 data phase waits (``ahb_hreadyout`` low)
+     -
    * - A+2
      - low
-     - W2 data phase waits (``ahb_hreadyout`` low)
+     - W1 data phase completes with OKAY, W2 address phase taken
      - W1 takes effect
    * - A+3
      - low
-     - W2 data phase completes
+     - W2 data phase completes with OKAY
      - W2 takes effect
 
 A transfer therefore takes effect after the reset only if its address phase
 is taken at edge A or later, which means that its master issued it once
-``rst_n`` had risen. The address and deferred-write registers are loaded at
-every edge of the reset, so neither their power-up contents nor a transfer
-issued while ``rst_n`` was low survive a reset of the specified length. A
-master released by ``rst_n`` that issues a write in each of the first four
-cycles after ``rst_n`` rises sees every write complete and take effect (DR7).
+``rst_n`` had risen; an earlier one whose data phase is in the reset ends with
+ERROR. The address register is loaded at every edge at which ``ahb_hready``
+is high, so neither its power-up contents nor a transfer issued while
+``rst_n`` was low survive a reset of the specified length. A master released
+by ``rst_n`` that issues a write in each of the first four cycles after
+``rst_n`` rises sees every write complete with OKAY and take effect (DR7).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -231,29 +242,32 @@ cycles after ``rst_n`` rises sees every write complete and take effect (DR7).
      - MBIST_STATUS
      - RO
      - 0
-     - [11:0] fail bit of each macro, [16] busy, [17] done, [18] refused, each one cycle late
+     - [11:0] fail bit of each macro, [16] busy, [17] done, [18] refused, each one cycle late; other bits read 0
    * - 0x014
      - STATUS
      - RO
      - 0
-     - [0] a tile is in flight, one cycle late
+     - [0] a tile is in flight, one cycle late; other bits read 0
    * - 0x018
      - CONFLICTS
      - RO, write clears
      - 0
-     - router conflicts since reset or the last write, saturating at 0xFFFFFFFF
+     - router conflicts since reset or the last write, saturating at 0xFFFFFFFF; a write keeps the conflicts counted in its own cycle
    * - 0x01C
      - TILES
      - RO
      - 0
-     - tiles whose last resampled beat has left, modulo 2^32
+     - tiles whose last resampled beat has left, one cycle late, modulo 2^32
 
 The generator seeds after a reset or a write of SEED are
 ``(SEED ^ salt) | 1`` with salt 0x9E3779B9, 0x7F4A7C15, 0x85EBCA6B and
 0xC2B2AE35 for input lanes 0 to 3 and 0x27D4EB2F for the comb. A write of
-SEED takes effect in the cycle after its data phase. Software writes PREDICT
-and SEED while STATUS[0] is 0. A write while a tile is in flight takes effect
-at a particle boundary that is not specified.
+SEED takes effect in the cycle after its data phase. A write of PREDICT takes
+effect in the cycle after its data phase, and its ``dt`` one cycle later.
+Software writes PREDICT and SEED while STATUS[0] is 0. A write while a tile is
+in flight reaches that tile from a particle that is not specified, ``dt`` one
+cycle after the other fields, and a SEED write after the tile's snapshot can
+also give its comb offset.
 
 MBIST_STATUS and STATUS are read from registered copies of the BIST and
 datapath flags, so a read returns the flags as they were one ``clk`` cycle
@@ -268,10 +282,11 @@ Memory BIST
 ===========
 
 A start request comes from a write of 1 to MBIST_CTRL[0] or from an Update-DR
-of MBIST_CTRL in the TAP with bit 0 set. A request is taken only when no tile is in
-flight (STATUS[0] is 0), no beat is taken in the same cycle and the BIST is not
-busy. STATUS[0] is 1 from the first beat of a tile until its last resampled
-beat and its last occupancy beat have left. A taken
+of MBIST_CTRL in the TAP with bit 0 set. A request is taken only in a cycle in
+which no tile is in flight, no beat is taken and the BIST is not busy. A tile
+is in flight from its first beat until its last resampled beat has left and
+one cycle after its last occupancy beat has left. STATUS[0] shows this flag
+one cycle late. A taken
 request clears done, the fail bits and refused, and sets busy. A request that
 is not taken sets refused and changes nothing else. Requests from AHB-Lite
 and from the TAP in the same cycle start one run.
@@ -335,13 +350,18 @@ two-stage synchronizer on each side:
 - The TAP holds the request until it sees the acknowledge high, and then
   lowers it.
 - The ``clk`` side starts a run, or refuses it as in Memory BIST, when it sees
-  the request rise. It raises the acknowledge in the same cycle and lowers it
-  when it sees the request fall.
+  the request rise, at the third or fourth ``clk`` edge after the request
+  rises. The acknowledge rises at the same edge, and falls when the ``clk``
+  side sees the request fall.
 
 While the ``clk`` side's internal reset is asserted, its synchronized request
-and its acknowledge are held at 1. The TAP then lowers a pending request, and a
-request that the ``clk`` side has not seen rise before the reset ends never
-starts a run. MBIST_STATUS keeps its reset value. ``tap_trst_n`` lowers the
+and its acknowledge are held at 0, so the TAP keeps a pending request and
+takes a new Update-DR. A request that is high when the reset ends is seen
+rise at the third ``clk`` edge after the reset ends, and is started or refused
+as any other; MBIST_STATUS then shows busy and done, or refused. A run that
+the reset stops leaves MBIST_STATUS at 0, and its request counts as
+acknowledged once the TAP has seen the acknowledge high; if the TAP has not,
+the request is seen again after the reset. ``tap_trst_n`` lowers the
 request and sets the TAP's synchronized acknowledge to 1, so a new request
 waits until the ``clk`` side's acknowledge is seen low. A run that has started
 is not affected by ``tap_trst_n``.
@@ -364,8 +384,10 @@ Requests that meet
      - refused; refused bit set
    * - AHB-Lite access during BIST
      - served normally; a start is refused
-   * - ``rst_n`` during a TAP to ``clk`` request
-     - the run stops or does not start, MBIST_STATUS reads 0, and the request is acknowledged during the reset without a run
+   * - ``rst_n`` during a TAP to ``clk`` request that the ``clk`` side has not yet seen, or Update-DR of MBIST_CTRL during the internal reset
+     - the TAP keeps the request, which is started or refused after the reset; MBIST_STATUS shows the outcome
+   * - ``rst_n`` during a run requested from the TAP
+     - the run stops and MBIST_STATUS reads 0; a request that the TAP still holds after the reset is started or refused again
    * - ``tap_trst_n`` during a TAP to ``clk`` request
      - the request falls, and the run starts if the ``clk`` side saw it rise first and otherwise not (the order is free)
    * - Update-DR of MBIST_CTRL while the TAP still sees the previous acknowledge high
@@ -374,7 +396,7 @@ Requests that meet
      - the stream stalls in order; the next tile's beats follow the held beat
    * - beat or AHB-Lite transfer after ``rst_n`` falls and before the internal reset asserts
      - completed as usual
-   * - AHB-Lite transfer in the first cycle after ``rst_n`` rises
-     - completed with OKAY in the reset; a write takes effect at the first edge after the reset ends, and the next data phase waits one cycle
-   * - AHB-Lite write issued while ``rst_n`` is low, or completed before the last edge of the internal reset
-     - completed with OKAY and discarded
+   * - AHB-Lite NONSEQ or SEQ data phase that starts in the last cycle of the internal reset (address phase in the first cycle after ``rst_n`` rises)
+     - one wait state, then completed with OKAY in the first cycle after the reset; a write takes effect at the edge that ends it
+   * - AHB-Lite NONSEQ or SEQ data phase that starts in any earlier cycle of the internal reset
+     - one wait state, then the two-cycle ERROR response; nothing done

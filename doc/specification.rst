@@ -359,7 +359,8 @@ pitch.
 Tile schedule
 =============
 
-Cycle 0 is the cycle in which the last beat of tile N is taken.
+Cycle 0 ends with the ``clk`` edge that takes the last beat of tile N, and
+cycle ``k`` ends ``k`` edges later.
 
 .. list-table::
    :header-rows: 1
@@ -378,12 +379,16 @@ Cycle 0 is the cycle in which the last beat of tile N is taken.
      - last bank write, after the dividers, the pick register and the queues
    * - 293 onwards
      - the resampler reads the 256 rows of tile N's bank set, one row ahead of the fill
-   * - 297
-     - first resampled beat of tile N on ``rs_data``
+   * - 298
+     - first resampled beat of tile N taken from ``rs_data`` (302 at 128 cells)
 
-Every step has a fixed length, so with no conflicts and ``rs_ready`` high the
-latency from the last input beat to the first resampled beat is the same for
-every tile. It is 296 cycles, which leaves 24 cycles of the 320-cycle limit.
+Every step has a fixed length, so with ``rs_ready`` and ``oc_ready`` high and
+no conflict since the block was last idle, the latency from the last input
+beat to the first resampled beat is the same for every tile. Counted from the
+``clk`` edge that takes the last input beat to the edge that takes the first
+resampled beat, it is 298 cycles at 32 cells and 302 at 128, which leaves 22
+cycles of the 320-cycle limit at 32 cells. Conflicts can delay their own tile
+and, at the full input rate, the tiles after it.
 
 The sustained rate is one tile per ``256 + CELLS/16`` cycles, 258 at 32 cells,
 while the outputs are ready. The arrival buffers are single-port. Each takes
@@ -437,16 +442,22 @@ stage. The internal reset therefore asserts two ``clk`` edges after ``rst_n``
 is first sampled low and ends two edges after ``rst_n`` rises. Every other
 ``clk`` register resets synchronously from it, so every one of them can be a
 scan flop, and the ports close with it: ``in_ready``, ``rs_valid`` and
-``oc_valid`` are low while it is asserted. ``ahb_hreadyout`` stays high, and
-the write whose data phase ends at the last edge of the reset takes effect at
-the next edge (interface specification, section AHB-Lite). Outside test mode
+``oc_valid`` are low while it is asserted. An AHB-Lite NONSEQ or SEQ data
+phase in the reset gets one wait state and then the two-cycle ERROR response,
+unless the reset ends with that wait state, and then the transfer completes
+with OKAY after it; a TAP BIST request that meets the reset is started or
+refused after it (interface specification, sections AHB-Lite and TAP). Outside test mode
 no output of the ``clk`` domain changes except just after a rising edge of
 ``clk``. The enable of the lane and core gates is forced on while the internal
 reset is asserted (DR8). Synthesis gates only registers whose reset acts under
 their enable, so a combined gate may stay closed in reset.
 
-Until the internal reset asserts, the block works normally, and a transfer
-completed in that time is an ordinary transfer. The reset then discards the
+After power-up the ``clk``-domain outputs are not defined until the internal
+reset first asserts, and ``ahb_hreadyout`` and ``ahb_hresp`` until the cycle
+after, so the neighbours must not transfer with the block before then. Once
+the block has been reset, it works normally until the internal reset asserts
+again, and a transfer completed in that time is an ordinary transfer. The
+reset then discards the
 tile in flight. ``rst_n`` must stay low for at least 3 ``clk`` cycles with
 ``clk`` running. In test mode the internal reset follows ``rst_n`` directly,
 so that scan controls it.
@@ -670,13 +681,17 @@ Other long paths are registered or split where the tile schedule has room:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 5372191, the last change under ``rtl/``. The
+The RTL is frozen at commit aa05283, the last change under ``rtl/``. The
 first freeze was at commit f7b9c74, whose timing fixes answer the placed and
-routed reports of runs integ3 and route1. The one change since then answers
-the routed design of runs route3 and eco1 (design review, rows DR19 to DR23):
-the AHB-Lite outcome at reset, the registered BIST status, the per-lane copies
-of the same-cell flags, and the reset and Update-DR timing of the TAP's BIST
-request. It adds 64 flops (29,880 to 29,944 in synthesis) and keeps the
+routed reports of runs integ3 and route1. The change at commit 5372191
+answers the routed design of runs route3 and eco1 (design review, rows DR19
+to DR23): the AHB-Lite outcome at reset, the registered BIST status, the
+per-lane copies of the same-cell flags, and the reset and Update-DR timing of
+the TAP's BIST request. It adds 64 flops (29,880 to 29,944 in synthesis). The
+change at commit aa05283 answers the report on transfers that meet the
+``clk``-domain reset (design review, row DR49): an AHB-Lite data phase in the
+reset ends with ERROR, or completes after one wait state where the reset ends
+with it, and a TAP BIST request that meets the reset is kept. Both keep the
 outline fixed at the first freeze, 333.94 x 208.71 um, with the twelve RAMs
 along the south edge. The layout, the constraints and the testbench can still
 change. A later RTL change names the sign-off report, design-review finding or

@@ -64,8 +64,10 @@ loads IDCODE. Every data register shifts in at its most significant bit from
      - refused
 
 The status bits cross from ``clk`` through two-stage synchronizers, and the
-fail bits are loaded only while the synchronized done is high. A capture
-therefore shows either the state before the run or its complete result.
+fail bits are loaded only while the synchronized done is high. Busy and
+refused reach the capture through two ``tck`` stages, and done and the fail
+bits through three. A capture therefore shows either the state before the run
+or its complete result.
 
 IDCODE
 ======
@@ -117,8 +119,9 @@ request. The request is set on the falling edge of TCK in Update-DR, when the
 shifted bit is 1 and the TAP sees the acknowledge of the previous request low,
 as IEEE 1149.1 asks of an update stage. It falls on the first falling edge of
 TCK after the synchronized acknowledge is high. An Update-DR while the
-acknowledge is still seen high raises nothing and is lost. The handshake is
-given in full in the interface specification, section TAP.
+acknowledge is still seen high raises nothing and is lost. An Update-DR while the
+``clk`` domain is in reset is kept and is started or refused after the reset.
+The handshake is given in full in the interface specification, section TAP.
 
 The routed netlist of run eco3 is built from this RTL (commit 5372191). The
 earlier netlist of run eco1 set the request on the rising edge of TCK that
@@ -159,7 +162,7 @@ netlist testbench (``make mbist-tap``).
      - IR scan of 0x6
      - 10
    * - 8. poll
-     - DR scans of 15 bits until bit 12 (done) is 1
+     - DR scans of 15 bits until bit 12 (done) or bit 14 (refused) is 1
      - 20 a poll
    * - 9. judge
      - done 1, busy 0, refused 0, and fail bit ``m`` 0 for every macro
@@ -170,8 +173,11 @@ of 256 words. The first poll that sees done came 2,857 ``clk`` cycles after
 the Update-DR of step 6 on the routed netlist of run eco3 (sign-off run so4,
 ``make mbist-tap-fault``), with all 12 macros passing. That figure includes the IR scan of step 7 and up to one poll of
 20 TCK cycles (about 430 ``clk`` cycles). A stuck-at bit planted in
-``u_ram_s0_0`` failed that macro alone. Sign-off's bench measures 2,580
-cycles for the same sequence on the RTL (run so4).
+``u_ram_s0_0`` failed that macro alone. On the RTL, sign-off's bench
+measures 2,580 ``clk`` cycles (run so4) from the TAP's Update-DR to the first
+AHB-Lite read of MBIST_STATUS, made every cycle, that shows done; the step list
+itself ends later, since done must then cross the ``tck`` synchronizers
+before a capture can see it.
 
 If refused is 1, a tile was in flight or a run was busy when the request
 arrived. The run is then not started, and the request is repeated once the

@@ -1135,6 +1135,10 @@ module dogpf_tb;
   task automatic power_up();
     transfer_t bus;
     rst_n = 1'b0;
+    // In silicon a low tap_trst_n resets the TAP at once. In simulation its asynchronous reset acts
+    // on a falling edge, which a random start at 0 would not give, so tap_trst_n falls 10 ps in.
+    tap_trst_n = 1'b1;
+    #0.01;
     tap_trst_n = 1'b0;
     in_valid = 1'b0;
     in_data = '0;
@@ -1649,10 +1653,12 @@ module dogpf_tb;
             fail($sformatf("%s: response %b after %0d cycles with HREADY low, expected OKAY after %0d", what,
                            response, waits, start_in_last ? 1 : 0));
         end
-        done = response === 1'b0 && (start_in_last || after);
+        // OKAY in the reset or after it means done; before the reset, the reset clears it again
+        done = response === 1'b0 && (start_in_reset || after);
         case (kind)
-          0: expect_register(what, REG_PREDICT, done ? value & PREDICT_MASK : PREDICT_RESET);
-          1: expect_register(what, REG_SEED, done ? value : SEED_RESET);
+          0: expect_register({what, done ? ", completed with OKAY" : ""}, REG_PREDICT,
+                             done ? value & PREDICT_MASK : PREDICT_RESET);
+          1: expect_register({what, done ? ", completed with OKAY" : ""}, REG_SEED, done ? value : SEED_RESET);
           2: begin
             ahb_watch(REG_MBIST_STATUS, 24, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
             if ((found >= 0) != done)
@@ -1673,9 +1679,9 @@ module dogpf_tb;
     wait_internal_reset();
   endtask
 
-  // A write whose data phase ends at the last edge of the internal reset is applied at the first
-  // edge after it, and the data phase then in progress waits one cycle. The first write carries
-  // bit 0 set, so a deferred write that is taken for a BIST start shows in MBIST_STATUS.
+  // A write whose data phase starts in the last cycle of the internal reset waits one cycle and
+  // completes with OKAY in the first cycle after the reset. The first write carries bit 0 set, so
+  // a write that is taken for a BIST start shows in MBIST_STATUS.
   task automatic writes_after_reset(int offset);
     logic [31:0] first = 32'h0000_3101 | 32'(offset << 1);
     logic [31:0] second = 32'h0001_2200 | 32'(offset);
@@ -2199,6 +2205,20 @@ module dogpf_tb;
       fail($sformatf("%s: in_ready low in %0d of %0d cycles", what, ready_low, cycles));
   endtask
 
+  // A reset that meets a TAP request before the TAP has seen it acknowledged is followed by a run
+  // of that request. This waits for such a run, and then clears its status with a reset that
+  // meets no request.
+  task automatic drain_tap_request();
+    logic [31:0] samples[$];
+    longint found;
+    wait_internal_reset();
+    ahb_watch(REG_MBIST_STATUS, 200, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
+    if (found >= 0)
+      ahb_watch(REG_MBIST_STATUS, 4000, MBIST_DONE, MBIST_DONE, 1'b1, samples, found);
+    pulse_rst_n(RESET_CYCLES);
+    wait_internal_reset();
+  endtask
+
   // R4: tap_trst_n alone after completed runs, one and two, so that a toggling
   // request would be caught in either phase
   task automatic trst_after_bist();
@@ -2607,6 +2627,7 @@ module dogpf_tb;
 
     // R4 TAP to clk request against a reset of one domain
     pulse_rst_n(RESET_CYCLES);
+    drain_tap_request();
     trst_after_bist();
     trst_during_tap_request();
     pulse_rst_n(RESET_CYCLES);
