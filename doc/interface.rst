@@ -166,7 +166,10 @@ the reset ended with the edge that closes the wait state, the data phase
 started in the last cycle of the reset, and the transfer completes with OKAY
 in the first cycle after the reset, as any transfer then does. A transfer
 that completes with OKAY is therefore done, and one that the block cannot do
-because its logic is in reset ends with ERROR.
+because its logic is in reset ends with ERROR. Where the bus shares
+``rst_n``, its masters issue no transfer in the reset, and ``ahb_hreadyout``
+can be low there only for a transfer that was in the address register when
+the reset asserted, for two cycles at most.
 
 The table follows one sequence through the reset synchronizer. Edge A is the
 first rising edge of ``clk`` that samples ``rst_n`` high, and the internal

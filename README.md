@@ -35,8 +35,8 @@ several runs, so10 on eco10 (commit 2074d67), in runs/eco-route-rb5.rst.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, r11 |
-| latency, last input beat to first resampled beat | at most 320 cycles, equal for every conflict-free tile | 297, spread 0 | sign-off bench, r11 |
-| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 | sign-off bench, r11 |
+| latency, last input beat to first resampled beat | at most 320 cycles, equal for every tile of a stream with no conflict since the block was last idle | 298 cycles from the clk edge that takes the last input beat to the edge that takes the first resampled beat, spread 0 (the bench's figure `latency_cycles` reads 297, since it notes the input beat after its edge and the output beat before its own) | sign-off bench, r13 |
+| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 clk cycles from the TAP's Update-DR to the first AHB-Lite read of MBIST_STATUS, made every cycle, that shows done (the TAP's own poll ends later, after done has crossed the tck synchronizers) | sign-off bench, r13 |
 | memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | r11 (`make mbist-tap-fault`) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, r11 |
 | coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, r11 |
