@@ -9,6 +9,16 @@ list, the TAP instruction set and the IR report. How to place, connect, time
 and test it is in the integration notes. A release is named by its commit,
 because a tag does not travel with a copy of the repository.
 
+After release 1.1
+=================
+
+The RTL changed after release 1.1, at commit aa05283 (design review DR49):
+AHB-Lite transfers that meet the ``clk``-domain reset end with ERROR, or
+complete after one wait state where the reset ends with it, and a TAP BIST
+request that meets the reset is kept. This RTL is not released and not yet
+signed off; its layout is rebuilt in run r13 (runs/reset-transfers-r13.rst).
+The notes below are those of release 1.1 and its RTL, commit 5372191.
+
 Release
 =======
 

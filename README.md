@@ -1,4 +1,4 @@
-# Belluno-DOG particle filter (`dogpf`), release 1.1
+# Belluno-DOG particle filter (`dogpf`)
 
 `dogpf` is the particle filter of the dynamic occupancy grid in a stereo-camera
 ADAS ECU. It takes one tile of the grid at a time from the memory fabric,
@@ -7,6 +7,23 @@ its cell, sorts the tile by cell and resamples it with an exact systematic comb.
 It streams the resampled particles and the occupancy of every cell east. The
 block runs at 1.066 GHz in ASAP7 with 12 SRAM macros, full scan, March C-
 memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
+
+## State of this commit
+
+The RTL changed after release 1.1, at commit aa05283 (design review DR49):
+an AHB-Lite NONSEQ or SEQ data phase in the `clk`-domain reset waits one
+cycle and then ends with ERROR, or completes with OKAY where the reset ended
+with that cycle, and a TAP BIST request that meets the reset is kept and
+started or refused after it. The benches, coverage and mutants of sign-off
+pass on it (run f13, `make function` at commit fd01bc0), and the four-state
+reset check passes (run r13). Its layout is being rebuilt from an empty
+folder in run r13 (`make -k -j2 signoff` from a clean clone), which had not
+reached the GDS at this commit: the layout, timing, power and own-check
+figures below are still those of release 1.1 (release run r11, RTL of commit
+5372191), and **the RTL of aa05283 is not yet signed off**. The run record is
+runs/reset-transfers-r13.rst.
+
+Release 1.1 is commit 055fb57 (doc/release-notes.rst).
 
 ![Routed layout of release run r11](runs/layout-route.png)
 
@@ -34,12 +51,12 @@ several runs, so10 on eco10 (commit 2074d67), in runs/eco-route-rb5.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, r11 |
-| latency, last input beat to first resampled beat | at most 320 cycles, equal for every tile of a stream with no conflict since the block was last idle | 298 cycles from the clk edge that takes the last input beat to the edge that takes the first resampled beat, spread 0 (the bench's figure `latency_cycles` reads 297, since it notes the input beat after its edge and the output beat before its own) | sign-off bench, r13 |
-| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 clk cycles from the TAP's Update-DR to the first AHB-Lite read of MBIST_STATUS, made every cycle, that shows done (the TAP's own poll ends later, after done has crossed the tck synchronizers) | sign-off bench, r13 |
+| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, f13 |
+| latency, last input beat to first resampled beat | at most 320 cycles, equal for every tile of a stream with no conflict since the block was last idle | 298 cycles from the clk edge that takes the last input beat to the edge that takes the first resampled beat, spread 0 (the bench's figure `latency_cycles` reads 297, since it notes the input beat after its edge and the output beat before its own) | sign-off bench, f13 |
+| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 clk cycles from the TAP's Update-DR to the first AHB-Lite read of MBIST_STATUS, made every cycle, that shows done (the TAP's own poll ends later, after done has crossed the tck synchronizers) | sign-off bench, f13 |
 | memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | r11 (`make mbist-tap-fault`) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, r11 |
-| coverage | 90% of lines and branches | 99.72% of lines, 98.72% of branches | sign-off coverage, r11 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, f13 |
+| coverage | 90% of lines and branches | 99.72% of lines, 98.89% of branches | sign-off coverage, f13 |
 | size | 150,000 cells, sign-off allows 1.5 times | 146,862 cells, buffers and ties aside (161,605 at synthesis) | r11 |
 | die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,695.8 um2, 333.936 x 208.710 um (met) | r11 (sign-off goals and `make layout-figures`) |
 | utilization, aspect | 53%, 1.6:1 | 56.3% of the core after routing (cells 26,705 um2 with 33.2 um2 of spare cells, RAMs 11,236 um2; sign-off reads 56.7%), 1.600:1; the outline was fixed for 53% of the frozen RTL | r11 (`make layout-figures`) |
@@ -99,16 +116,19 @@ route was signed off by so10 (runs/eco-route-rb5.rst, runs/views-eco10.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit 5372191, the last change under `rtl/` (the
-specification, section "RTL freeze"). It is the one change after the first
-freeze at f7b9c74, made for the routed design of runs route3 and eco1: the
+The RTL is frozen at commit aa05283, the last change under `rtl/` (the
+specification, section "RTL freeze"). The first freeze was at f7b9c74. The
+change at 5372191 was made for the routed design of runs route3 and eco1: the
 AHB-Lite outcome at reset, the registered BIST status for output setup at
 `ahb_hrdata`, per-lane copies of the merge flags for setup into `mass6`, and
 the reset and Update-DR timing of the TAP's BIST request (design review, rows
-DR19 to DR23). Runs route3 and eco1 were of f7b9c74. Rebuild rb3, route4, eco3 and every
-figure above are of 5372191. Layout, constraints and
-testbench can still change. A later RTL change names the sign-off report,
-design-review finding or failing test that needs it.
+DR19 to DR23). Runs route3 and eco1 were of f7b9c74; rebuild rb3, route4,
+eco3, eco10 and release run r11 are of 5372191. The change at aa05283 answers
+the report on transfers that meet the `clk`-domain reset (DR49); run r13 is
+of it. Layout, constraints and testbench can still change. A later RTL change
+names the sign-off report, design-review finding or failing test that needs
+it. No ECO script or patch of an earlier layout stands outside the flow: the
+routed ECO of `flow/` is part of every build.
 
 ## Using the repository
 
@@ -173,7 +193,15 @@ layout runs (runs/ci-time.rst):
 
 ## Open work
 
-`signoff/pending` is empty: sign-off and every own check pass on r11.
+`signoff/pending` is empty: sign-off and every own check pass on r11, the
+layout of release 1.1.
+
+- The RTL of commit aa05283 (DR49) is not signed off. Its function checks
+  pass (f13), but its layout run r13 had not reached the GDS at this commit;
+  sign-off and the own checks of the layout have not run on it. This machine
+  ran the stages of r13 about twice as slowly as r11's machine (detailed
+  placement 12 min 34 s against 6 min 8 s), so a rebuild from an empty folder
+  with sign-off takes more than one working session here.
 
 - The release run r11 was one make from an empty folder, but it was
   restarted twice in the same folder (after the ECO stopped on a spare flop,
@@ -253,3 +281,15 @@ layout runs (runs/ci-time.rst):
   it was not traced.
 - The SRAM models are abstract and typical-only, so every RAM figure (timing,
   power, drop, area) is an estimate.
+- In the `clk`-domain reset `ahb_hreadyout` can be low, for one wait state
+  and the first ERROR cycle, where a NONSEQ or SEQ data phase is in progress
+  (DR49). AHB-Lite asks HREADYOUT to be high while the bus itself is in
+  reset; where the bus shares `rst_n` this happens only for a transfer held
+  in the address register when the reset asserted.
+- A TAP BIST request that the `clk` side has taken just before `rst_n`, and
+  whose acknowledge the TAP has not yet sampled, is run again after the
+  reset: the reset stops the first run and the TAP still holds the request.
+- The bench's power-up gives `tap_trst_n` a falling edge 10 ps in, since a
+  simulator applies the TAP's asynchronous reset only on an edge; from a
+  random start at 0 a random TAP request otherwise started a run after the
+  `clk` reset (seed 12), which in silicon the low level prevents.
