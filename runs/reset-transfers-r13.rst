@@ -105,10 +105,25 @@ stages after it ran alone and still took about twice r11's times.
        stitch and spares 12 min 34 s)
      - 50 min 7 s
      - 25 min 38 s
+   * - clock tree
+     - 21 min 15 s
+     - 11 min 36 s
+   * - global route with its repair (peak 5.6 GB)
+     - 31 min 13 s
+     - 20 min 48 s
 
 .. code-block:: text
 
    Scan stitch: 29819 flops in 16 chains, 1960 lockup latches, 21 flops reordered for long hops, 35 end flops drawn in, worst hop 20.0 um
    Spare cells: 40 groups of 7 cells, 280 cells, 33.2 um2, pitch 41.2 x 40.9 um, worst reach 40.7 um
 
-The later stages had not finished at the commit of this record.
+At the clock tree setup read -50.8 ps (TNS -2.45 ns) and hold +7.7 ps (r11:
+-53.8 ps, +6.8 ps). The global route has no overflow (23.1% of the resources
+used, 1,452,558 um); ahead of it 153 data nets were split (r11: 160). After
+its repair setup read -39.2 ps on 415 endpoints, worst at lane 3's scatter
+start step, against -21.6 ps on 229 for r11, with 312 hold buffers added. On
+r11 the routed ECO took -21.6 ps at this point to +5.3 ps at sign-off; whether
+it closes -39.2 ps is not known until the route.
+
+Detailed routing started at 01:46 at 12 threads. The later stages had not
+finished at the commit of this record.
