@@ -77,7 +77,7 @@ several runs, so10 on eco10 (commit 2074d67), in runs/eco-route-rb5.rst.
 | static IR drop | 2.4% of the supply at full-rate power | 1.06% VDD (6.66 mV) and 0.88% VSS at 155.6 mW (met) | r11 |
 | hand-off views | every view read back, constraints that stand alone | all read-backs pass, each mode's constraints read at every corner with no sign-off file; every read-back fails on its spoilt copy | `make views`, `make views-fault` on r11's database (runs/release-1.1.rst) |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
-| CI time | about 20 minutes | 1,432 s for commit 4e87736 on the CI machine; 2,702 s locally for 1a4482d, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=3` on 3 cores beside the detailed route of r11 | CI, local run ci12 |
+| CI time | about 20 minutes | 1,676 s for commit 055fb57 on the CI machine; 4,249 s locally for 14a00da, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=3` on 3 cores beside the global and detailed route of r13, on a machine that runs the flow's stages about twice as slowly as r11's (passed) | CI, local run ci13 |
 
 Sign-off run r11 ends **SIGNOFF PASS**: 28 checks pass (lock, design,
 bench, coverage, mutants, gatesim, equivalence, size, RTL, structure,
