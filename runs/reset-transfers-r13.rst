@@ -70,7 +70,8 @@ The bench's power-up now gives ``tap_trst_n`` a falling edge 10 ps in.
 Run f13 is ``make function`` at commit fd01bc0 (sign-off's lock, design,
 bench, coverage and mutants, 5 cores): all pass. Lines 99.72%, branches
 98.89%, mutants 29 of 30 and 19 of 20 in control, with the two survivors of
-runs/mutant-survivors.rst. Bench figures: 258 cycles a tile, latency figure
+runs/mutant-survivors.rst (the occupancy one is drawn as number 102 here,
+103 there; the same line and change). Bench figures: 258 cycles a tile, latency figure
 297 (298 edges, see the README), spread 0, BIST through the TAP on the RTL
 2,580 cycles.
 
