@@ -126,5 +126,11 @@ start step, against -21.6 ps on 229 for r11, with 312 hold buffers added. On
 r11 the routed ECO took -21.6 ps at this point to +5.3 ps at sign-off; whether
 it closes -39.2 ps is not known until the route.
 
-Detailed routing started at 01:46 at 12 threads. The later stages had not
-finished at the commit of this record.
+Detailed routing ran at 12 threads from 01:46 to 06:01 (4 h 18 min, peak
+35.7 GB; r11: 1 h 51 min, 35.9 GB) and ended with 0 violations after 8 passes
+(64,595, 9,693, 8,966, 297, 14, 3, 3, 0; 1,876,567 vias). ``5_route.odb`` is
+in the run's build folder. The routed ECO, the finishing steps, the GDS,
+sign-off and the own checks had not run when this record was committed: the
+make was still in the ECO's extraction, and the working session had to end
+before it could finish. Sign-off takes about 1 h 33 min on r11's machine and
+would take about twice that here.

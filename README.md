@@ -17,8 +17,9 @@ with that cycle, and a TAP BIST request that meets the reset is kept and
 started or refused after it. The benches, coverage and mutants of sign-off
 pass on it (run f13, `make function` at commit fd01bc0), and the four-state
 reset check passes (run r13). Its layout is being rebuilt from an empty
-folder in run r13 (`make -k -j2 signoff` from a clean clone), which had not
-reached the GDS at this commit: the layout, timing, power and own-check
+folder in run r13 (`make -k -j2 signoff` from a clean clone), which had
+routed the block (0 violations after 8 passes) but not yet run its routed
+ECO, GDS, sign-off or own checks at this commit: the layout, timing, power and own-check
 figures below are still those of release 1.1 (release run r11, RTL of commit
 5372191), and **the RTL of aa05283 is not yet signed off**. The run record is
 runs/reset-transfers-r13.rst.
@@ -197,8 +198,10 @@ layout runs (runs/ci-time.rst):
 layout of release 1.1.
 
 - The RTL of commit aa05283 (DR49) is not signed off. Its function checks
-  pass (f13), but its layout run r13 had not reached the GDS at this commit;
-  sign-off and the own checks of the layout have not run on it. This machine
+  pass (f13), but its layout run r13 had only finished the detailed route at
+  this commit (setup -39.2 ps on 415 endpoints after the global route, 0
+  routing violations); the routed ECO, the GDS, sign-off and the own checks
+  of the layout have not run on it. This machine
   ran the stages of r13 about twice as slowly as r11's machine (detailed
   placement 12 min 34 s against 6 min 8 s), so a rebuild from an empty folder
   with sign-off takes more than one working session here.
