@@ -631,3 +631,13 @@ Rows after the merge of clock gating and the timing fixes:
      - pass
      - 26,705 without RAMs, fill and taps
      - release-1.1.rst
+   * - r13
+     - aa05283
+     - detailed route (routed ECO, GDS and sign-off not run)
+     - -39.2 (global route, after repair)
+     - -9.57
+     - not measured
+     - 0 (global route)
+     - 0 (router, 8 passes)
+     - not measured
+     - reset-transfers-r13.rst
