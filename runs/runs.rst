@@ -632,12 +632,12 @@ Rows after the merge of clock gating and the timing fixes:
      - 26,705 without RAMs, fill and taps
      - release-1.1.rst
    * - r13
-     - aa05283
-     - detailed route (routed ECO, GDS and sign-off not run)
-     - -39.2 (global route, after repair)
-     - -9.57
-     - not measured
+     - aa05283, make -k -j2 signoff from an empty build folder, restarted once after the detailed route
+     - sign-off; detailed route 0 violations after 8 passes, 4 h 18 min, 35.7 GB; no ECO split (global route -39.2 ps, TNS -9.57 ns)
+     - +6.0 (sign-off, SS)
+     - 0
+     - +5.5 ps, met
      - 0 (global route)
-     - 0 (router, 8 passes)
-     - not measured
+     - pass
+     - 26,802 without RAMs, fill and taps
      - reset-transfers-r13.rst
