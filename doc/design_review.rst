@@ -21,7 +21,8 @@ Rows DR40 to DR48 come from running the README's ``make -k -j2 signoff`` from
 an empty build folder and from a reading of release 1.0's hand-off, and are
 fixed in the flow, the checks and the documents of release 1.1. Row DR49
 comes from a report on transfers that meet the ``clk``-domain reset, and is
-fixed in the RTL of commit aa05283, rebuilt from an empty folder in run r13.
+fixed in the RTL of commit aa05283, rebuilt from an empty folder and signed
+off in run r13.
 
 .. list-table::
    :header-rows: 1
@@ -554,3 +555,5 @@ fixed in the RTL of commit aa05283, rebuilt from an empty folder in run r13.
        MBIST_CTRL that did so were lost (19 errors); in ``test=resets`` the
        four requests with Update-DR in the reset left the poll at 0 for 5,330
        cycles, and the requests that the reset met did not run (12 errors).
+       Layout of this RTL: run r13, SIGNOFF PASS with every own check, BIST
+       through the TAP on its routed netlist in 2,857 cycles.

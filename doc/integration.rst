@@ -11,15 +11,16 @@ registers and stream rules are in the interface specification, and the TAP
 instructions in the TAP instruction set.
 
 These notes give what the SoC needs to place, connect, time and test the
-block. The views in ``build/views`` of release 1.1 are written from release
-run r11 (commit 10df1eb with the ECO fix of d111969, built from an empty
-folder). Its floorplan is byte-identical to that of rebuild rb5, so the
-outline and pins are those of eco10 as well. The reference registers of the
-constraints and the places of the spare cells below are r11's. Power, drop,
-clock insertion and port budgets are eco10's, from its views' read-back and
-from sign-off run so10 (commit 2074d67), and were not measured again on r11
-except where r11 is named. Figures that name run eco3 (commit e558573,
-release 1.0) were not measured again on eco10.
+block. The views that ``make views`` writes at this commit are those of run
+r13 (the RTL of commit aa05283, built from an empty folder and signed off),
+written on a copy of its build folder. Its outline and pins are those of
+release run r11 and of eco10 (the same floorplan scripts and ports; the pin
+table below was compared with r13's ``dogpf.lef``). The reference registers
+of the constraints, the places of the spare cells, the clock insertion, the
+port budgets, power, drop and margins below are r13's. Figures that name
+run eco3 (commit e558573, release 1.0) or eco10 (sign-off run so10, commit
+2074d67) were not measured again on r13. Release 1.1 (commit 055fb57) keeps
+the views of release run r11 and the notes of its own commit.
 
 Hand-off views
 ==============
@@ -73,7 +74,8 @@ every pin of every instance with the supplies, so ``dogpf_physical.v`` is the
 netlist that it compared. Sign-off extracts the layout once with the platform's
 rules and times SS, TT and FF on that one SPEF. The flow's extraction in
 ``dogpf.spef`` was the same file apart from its date line when the two were
-compared on runs eco1 and eco10 (so10's extraction).
+compared on runs eco1, eco10 (so10's extraction) and r13 (sign-off's file
+for each corner).
 
 Placement
 =========
@@ -81,7 +83,7 @@ Placement
 The outline is 333.936 x 208.710 um (1.600:1), the one that the
 specification fixes at 333.94 x 208.71 um, long axis west to east, and the
 12 RAMs stand along the south edge. Pin positions are the centres of the pin
-shapes in ``dogpf.lef`` of eco10.
+shapes in ``dogpf.lef`` of eco10, and the same in r13's.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +137,9 @@ every strap is a supply pin in the abstract. The bumps are 20 um pads on a
 both axes, at x = 41.97 + 50i um (i = 0 to 5) and y = 35, 85, 135 and 185 um.
 The SoC's bump map must put a pad of the same net on each of these sites.
 
-At full rate the block takes 155.5 mW at SS (sign-off's power on the sustained
-workload in run so10, 72.3 mW of it in the RAMs with their estimates). Its
-static drop is 1.06% on VDD and 0.88% on VSS at that power (so10). The block keeps 1.5% of the 3%
+At full rate the block takes 155.8 mW at SS (sign-off's power on the sustained
+workload in run r13, 72.2 mW of it in the RAMs with their estimates). Its
+static drop is 1.06% on VDD and 0.89% on VSS at that power (r13). The block keeps 1.5% of the 3%
 that the specification allows at 1.25 times this power, and the SoC may add
 1.5% above the M9 pins (Static IR drop of run eco3, section Share of the SoC).
 
@@ -159,24 +161,25 @@ cell, so the SoC's own clock buffer and its slew come on top.
      - latest register (ps)
      - mean of all registers (ps)
    * - SS
-     - 311.5
-     - 426.8
-     - 387.8
+     - 341.3
+     - 441.5
+     - 402.5
    * - TT
-     - 233.7
-     - 326.9
-     - 291.9
+     - 252.8
+     - 345.6
+     - 303.7
    * - FF
-     - 188.9
-     - 269.5
-     - 236.9
+     - 201.9
+     - 291.2
+     - 246.8
 
 The port budgets of the interface specification count from the mean clock
 arrival at the block's registers, not from the ``clk`` pin. The SoC must clock
-the registers that face the block at that mean, which is 387.8 ps after the
+the registers that face the block at that mean, which is 402.5 ps after the
 block's ``clk`` pin at SS, and meet the budgets from there. Sign-off, whose
 constraints drive ``clk`` through a BUFx2, met the port-register skew limit of
-46.9 ps in every mode and corner on eco10 (21.1 ps worst, so10).
+46.9 ps in func, capture, mbist and tap at every corner on r13 (30.5 ps
+worst, at SS), and the shift limit of 500 ps (39.2 ps).
 
 The read-back times each model in a wrapper with exactly this arrangement:
 virtual clocks for the SoC registers with the mean as latency, and the
@@ -190,23 +193,23 @@ were:
      - setup (ps)
      - hold (ps)
    * - west stream in
-     - 104.0
-     - 100.4
+     - 93.9
+     - 106.9
    * - east readies in
-     - 141.5
-     - 53.0
+     - 105.3
+     - 91.0
    * - AHB-Lite in
-     - 91.9
-     - 124.2
+     - 118.7
+     - 102.5
    * - ``in_ready`` out
-     - 124.4
-     - 355.8
+     - 126.1
+     - 340.1
    * - east streams out
-     - 59.5
-     - 217.6
+     - 61.4
+     - 217.9
    * - AHB-Lite out
-     - 57.3
-     - 290.3
+     - 34.4
+     - 235.1
 
 The models give one value a pin for setup and hold, with no dependence on the
 input slew, and their output tables follow the load. They are not a
@@ -228,7 +231,7 @@ hand-off.
 Every port budget counts from the clock pin of the register nearest the mean
 clock arrival. In the project's own constraints a helper of the sign-off
 installation picks that register while the SDC is read. In the view SDCs the
-register is already resolved, on the database of release run r11 with its
+register is already resolved, on the database of run r13 with its
 SPEF, in a session for each mode and corner that is opened as sign-off opens
 its timing sessions. Sign-off times each corner in a session of its own and
 picks the register at that corner alone, so the register changes with the
@@ -237,7 +240,7 @@ corner. Each mode file therefore holds a table of the pins by corner, and
 sourced (for example ``set dogpf_corner SS``). Without it the file stops with
 an error.
 
-.. list-table:: Reference pins on release run r11
+.. list-table:: Reference pins on run r13
    :header-rows: 1
 
    * - corner
@@ -246,25 +249,21 @@ an error.
      - ``tap_tck``
    * - SS
      - all five
-     - ``scan_lockup_1_76/CLK``
-     - ``u_tap.state[1]$_DFF_PN0_/CLK``
+     - ``u_back.g_bank[0].u_write.bank_wdata[55]$_DFF_P_/CLK``
+     - ``u_tap.u_done_sync.stage1$_DFF_PN0_/CLK``
    * - TT
      - all five
-     - ``u_back.u_router.g_bank[0].u_queue.g_set[1].store[76]$_DFFE_PP_/CLK``
-     - ``u_tap.state[1]$_DFF_PN0_/CLK``
+     - ``u_ram_a2.rdata[74]$_DFFE_PP_/CLK``
+     - ``u_tap.fail_held[9]$_DFFE_PN0P_/CLK``
    * - FF
-     - func, capture, mbist, tap
-     - ``u_back.u_router.entry[34]$_DFF_P_/CLK``
-     - ``u_tap.fail_held[1]$_DFFE_PN0P_/CLK``
-   * - FF
-     - shift
-     - ``u_front.g_lane[0].u_scatter.delay[135]$_DFFE_PP_/CLK``
-     - ``u_tap.fail_held[1]$_DFFE_PN0P_/CLK``
+     - all five
+     - ``u_front.u_cell_table.acc_low[356]$_SDFF_PP0_/CLK``
+     - ``u_tap.u_busy_sync.q$_DFF_PN0_/CLK``
 
 On eco10 the same procedure chose the registers that sign-off run so10 took,
-in every mode at each corner. On r11 the registers above are the ones that
-sign-off's timing run chose, compared in func at every corner and in shift at
-SS and TT. Each lies within hundredths of a picosecond of its
+in every mode at each corner. On r13 the registers above are the ones that
+sign-off's timing run chose in all 15 mode and corner sessions (on r11 they
+were compared in func at every corner and in shift at SS and TT). Each lies within hundredths of a picosecond of its
 corner's mean, and other registers lie about as near, so a change of the
 database, its parasitics, the libraries or the clock driver can move the
 choice, and ``make views`` resolves the table again on each new database. A
@@ -475,32 +474,32 @@ longer one.
 Places
 ------
 
-The places below are those of release run r11, from ``dogpf.spares`` of its
+The places below are those of run r13, from ``dogpf.spares`` of its
 views (the centre of each group's cells, in um from the south-west corner).
 
 =========  ======  ======  =========  ======  ======
 group      x       y       group      x       y
 =========  ======  ======  =========  ======  ======
-spare_0_0    22.7    22.4  spare_0_4   187.6    22.4
-spare_0_1    63.8    22.1  spare_0_5   228.8    22.5
-spare_0_2   105.1    22.4  spare_0_6   269.9    22.7
-spare_0_3   146.2    22.5  spare_0_7   311.2    22.5
-spare_1_0    22.8    63.7  spare_1_4   187.6    63.5
-spare_1_1    63.6    63.5  spare_1_5   228.8    63.5
-spare_1_2   105.1    63.5  spare_1_6   269.8    63.6
-spare_1_3   146.3    63.7  spare_1_7   311.2    63.5
-spare_2_0    22.7   104.6  spare_2_4   187.5   104.4
-spare_2_1    63.9   104.1  spare_2_5   228.6   104.6
-spare_2_2   105.0   104.4  spare_2_6   270.0   104.5
-spare_2_3   146.4   104.5  spare_2_7   311.3   104.1
-spare_3_0    22.7   145.1  spare_3_4   187.6   145.1
-spare_3_1    64.0   145.0  spare_3_5   228.8   145.1
-spare_3_2   105.2   145.4  spare_3_6   269.8   145.0
-spare_3_3   146.3   145.0  spare_3_7   311.3   144.9
-spare_4_0    22.7   186.0  spare_4_4   187.6   186.2
-spare_4_1    64.0   186.2  spare_4_5   228.8   186.2
-spare_4_2   105.2   186.0  spare_4_6   270.0   186.2
-spare_4_3   146.3   186.3  spare_4_7   311.2   186.2
+spare_0_0    22.8    22.4  spare_0_4   187.7    22.5
+spare_0_1    64.0    22.4  spare_0_5   228.8    22.3
+spare_0_2   105.1    22.1  spare_0_6   270.1    22.7
+spare_0_3   146.3    22.8  spare_0_7   311.2    22.3
+spare_1_0    22.6    63.5  spare_1_4   187.6    63.5
+spare_1_1    63.9    63.2  spare_1_5   228.8    63.5
+spare_1_2   105.3    63.5  spare_1_6   270.0    63.6
+spare_1_3   146.2    64.0  spare_1_7   311.0    63.5
+spare_2_0    22.8   104.2  spare_2_4   187.6   104.0
+spare_2_1    63.8   104.0  spare_2_5   228.9   104.4
+spare_2_2   105.2   104.4  spare_2_6   270.0   104.4
+spare_2_3   146.2   104.8  spare_2_7   311.4   104.4
+spare_3_0    22.8   145.1  spare_3_4   187.7   145.1
+spare_3_1    64.0   145.3  spare_3_5   228.8   145.0
+spare_3_2   105.2   145.1  spare_3_6   269.8   144.9
+spare_3_3   146.4   145.3  spare_3_7   311.2   145.0
+spare_4_0    22.4   186.0  spare_4_4   187.6   186.2
+spare_4_1    63.9   186.2  spare_4_5   228.8   186.2
+spare_4_2   105.1   186.0  spare_4_6   270.0   186.2
+spare_4_3   146.2   186.3  spare_4_7   311.2   186.2
 =========  ======  ======  =========  ======  ======
 
 ``make views`` writes ``dogpf.spares`` from the final database, one line a
@@ -545,14 +544,16 @@ Known limitations
 =================
 
 - Sign-off run so4 on run eco3 (release 1.0) did not sign the block off;
-  sign-off run so10 on run eco10, whose views ``make views`` now writes, did.
-  The figures of these notes that name eco3 were not measured again on eco10.
-- The clock skew inside the block reads 67.7 ps at SS and 52.2 ps at FF on
-  eco10 against the specification's own target of 75 ps, and the models'
+  sign-off runs so10 on eco10, r11 (release 1.1) and r13 (the RTL of
+  aa05283, whose views ``make views`` writes at this commit) did. The
+  figures of these notes that name eco3 or eco10 were not measured again on
+  r13.
+- The clock skew inside the block reads 65.4 ps at SS and 65.6 ps at FF on
+  r13 against the specification's own target of 75 ps, and the models'
   setup and hold are scalar, so flat timing of the SoC should use
   ``dogpf.v`` with ``dogpf.spef`` rather than the models' arcs.
-- The block's setup and hold margins at sign-off are thin: +5.0 ps of setup
-  at SS and +5.3 ps of hold at FF (so10).
+- The block's setup and hold margins at sign-off are thin: +6.0 ps of setup
+  at SS and +5.5 ps of hold at FF (r13).
 - The TAP is a block TAP: it has no boundary-scan register and no EXTEST or
   SAMPLE/PRELOAD, its TDO is driven low outside the shift states instead of
   being released, and the IDCODE manufacturer field is a placeholder that the

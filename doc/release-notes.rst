@@ -15,9 +15,12 @@ After release 1.1
 The RTL changed after release 1.1, at commit aa05283 (design review DR49):
 AHB-Lite transfers that meet the ``clk``-domain reset end with ERROR, or
 complete after one wait state where the reset ends with it, and a TAP BIST
-request that meets the reset is kept. This RTL is not released and not yet
-signed off; its layout is rebuilt in run r13 (runs/reset-transfers-r13.rst).
-The notes below are those of release 1.1 and its RTL, commit 5372191.
+request that meets the reset is kept. Its layout was rebuilt from an empty
+folder in run r13, whose sign-off ends SIGNOFF PASS with every own check
+passing, and ``make views`` on a copy of its build folder passes every
+read-back (runs/reset-transfers-r13.rst). This RTL is not released, and
+release 1.2 is deferred. The notes below are those of release 1.1 and its
+RTL, commit 5372191.
 
 Release
 =======

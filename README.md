@@ -10,88 +10,96 @@ memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
 
 ## State of this commit
 
-The RTL changed after release 1.1, at commit aa05283 (design review DR49):
-an AHB-Lite NONSEQ or SEQ data phase in the `clk`-domain reset waits one
-cycle and then ends with ERROR, or completes with OKAY where the reset ended
-with that cycle, and a TAP BIST request that meets the reset is kept and
-started or refused after it. The benches, coverage and mutants of sign-off
-pass on it (run f13, `make function` at commit fd01bc0), and the four-state
-reset check passes (run r13). Its layout is being rebuilt from an empty
-folder in run r13 (`make -k -j2 signoff` from a clean clone), which had
-routed the block (0 violations after 8 passes) but not yet run its routed
-ECO, GDS, sign-off or own checks at this commit: the layout, timing, power and own-check
-figures below are still those of release 1.1 (release run r11, RTL of commit
-5372191), and **the RTL of aa05283 is not yet signed off**. The run record is
-runs/reset-transfers-r13.rst.
+The RTL is that of commit aa05283 (design review DR49): an AHB-Lite NONSEQ or
+SEQ data phase in the `clk`-domain reset waits one cycle and then ends with
+ERROR, or completes with OKAY where the reset ended with that cycle, and a TAP
+BIST request that meets the reset is kept and started or refused after it.
+Its layout was rebuilt from an empty folder in run r13 (`make -k -j2
+signoff` from a clean clone, one restart after the detailed route), which
+ends **SIGNOFF PASS**, and every own check passes on its database. The
+figures below are r13's unless a row names another run. This RTL is not a
+release: release 1.1 is commit 055fb57 with the RTL of 5372191
+(doc/release-notes.rst). The run record is runs/reset-transfers-r13.rst.
 
-Release 1.1 is commit 055fb57 (doc/release-notes.rst).
+![Routed layout of run r13](runs/layout-route.png)
 
-![Routed layout of release run r11](runs/layout-route.png)
-
-The picture is the database of release run r11, commit 10df1eb built from an
-empty folder with the ECO fix of d111969 (`scripts/layout_picture.py` on its
-`6_final.def`). `runs/layout-route-eco10.png` is eco10, signed off by so10.
-Macros are dark grey along the south edge, with the arrival buffers west and
-the sorted banks east, mirrored pairs standing back to back. Red is the cell
-table, orange the scatter and dividers, purple and pink the router and
-resampler. Most cells lose their unit's name in flat synthesis and are drawn
-olive. `runs/layout-place.png` is the placed database of commit 980b13d.
+The picture is the final database of run r13 (`scripts/layout_picture.py` on
+its `6_final.def`). Macros are dark grey along the south edge, with the
+arrival buffers west and the sorted banks east, mirrored pairs standing back
+to back. Red is the cell table, orange the scatter and dividers, purple and
+pink the router and resampler. Most cells lose their unit's name in flat
+synthesis and are drawn olive. `runs/layout-route-eco10.png` is eco10, signed
+off by so10, and `runs/layout-place.png` the placed database of commit
+980b13d.
 
 ## Targets and results
 
-Release run r11 is `make -k -j2 signoff` from a clean clone of commit
-10df1eb whose `build` link named an empty folder: synthesis, floorplan,
-placement, clock tree, global and detailed route, the routed ECO, the GDS,
-sign-off and every own check in one make, 5 h 6 min from the start to the verdict (3 h 24 min to the GDS, 1 h 33 min of sign-off) in all, each stage's
-time and peak memory in runs/release-1.1.rst. Every figure below marked r11
-comes from that run. A second rebuild from an empty folder, r12, came out
-byte-identical to r11 from the floorplan through the clock tree, with the
-same global-route guides. Release 1.0 (eco3, sign-off run so4) is recorded
-in runs/route-fourth-pass.rst, and the last sign-off of a database built over
-several runs, so10 on eco10 (commit 2074d67), in runs/eco-route-rb5.rst.
+Run r13 is `make -k -j2 signoff` from a clean clone of commit aa05283 whose
+`build` link named an empty folder: synthesis, floorplan, placement, clock
+tree, global and detailed route, the routed ECO, the GDS, sign-off and every
+own check in one make. The make was stopped once, after the detailed route
+had written its database, and started again in the same folder an hour
+later; it went on from the start of the routed ECO, which had not finished,
+and built no finished stage again. Layout to
+the GDS took 6 h 59 min and sign-off 3 h 0 min (10 h 36 min of running from the start to the verdict), on a machine that runs
+the flow's stages about twice as slowly as r11's (each stage's time in
+runs/reset-transfers-r13.rst). Every figure below marked r13 comes from that
+run; f13 is `make function` at commit fd01bc0, the sign-off's function checks
+of the same RTL. Release run r11 (RTL 5372191) is recorded in
+runs/release-1.1.rst, release 1.0 (eco3, sign-off run so4) in
+runs/route-fourth-pass.rst, and so10 on eco10 in runs/eco-route-rb5.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, f13 |
-| latency, last input beat to first resampled beat | at most 320 cycles, equal for every tile of a stream with no conflict since the block was last idle | 298 cycles from the clk edge that takes the last input beat to the edge that takes the first resampled beat, spread 0 (the bench's figure `latency_cycles` reads 297, since it notes the input beat after its edge and the output beat before its own) | sign-off bench, f13 |
-| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 clk cycles from the TAP's Update-DR to the first AHB-Lite read of MBIST_STATUS, made every cycle, that shows done (the TAP's own poll ends later, after done has crossed the tck synchronizers) | sign-off bench, f13 |
-| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | r11 (`make mbist-tap-fault`) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, f13 |
-| coverage | 90% of lines and branches | 99.72% of lines, 98.89% of branches | sign-off coverage, f13 |
-| size | 150,000 cells, sign-off allows 1.5 times | 146,862 cells, buffers and ties aside (161,605 at synthesis) | r11 |
-| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,695.8 um2, 333.936 x 208.710 um (met) | r11 (sign-off goals and `make layout-figures`) |
-| utilization, aspect | 53%, 1.6:1 | 56.3% of the core after routing (cells 26,705 um2 with 33.2 um2 of spare cells, RAMs 11,236 um2; sign-off reads 56.7%), 1.600:1; the outline was fixed for 53% of the frozen RTL | r11 (`make layout-figures`) |
-| chain balance, hop length, lockup latches | 2%, 25 um, a latch at every change of clock gate or branch | 1,866 to 1,867 flops, worst hop 20.1 um, 1,845 lockup latches, every hop judged against the built tree (eco10: 19 hops between region taps without a latch) | r11 (`make final-chains`, run on a byte-identical copy after the fix of the swap fault) |
-| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | r11 (`make scan-shift-fault`) |
-| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | r11 (`make xcheck`) |
-| SLVT share | at most 25% of instances | 7.3% (12,855 of 176,933) | r11 (`make layout-figures`) |
-| hold buffers | at most 8% of cell area | 2.18% (7,995 buffers, 583 of 26,705 um2) | r11 (`make layout-figures`) |
-| setup after global route, flow constraints | timing nearly met before detailed routing | -21.6 ps, 229 endpoints, 0 overflow | r11 |
-| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 9 passes, peak 35.9 GB, 1 h 51 min at 12 threads; the routed ECO's guard split nothing, so the block was routed once | r11 |
-| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 64.9 ps at SS, 55.3 ps at FF (met) | r11 (`make clock-tree`), extracted |
-| clock insertion (own target) | mean at most 520 ps at SS | 447.6 ps mean, 478.3 ps latest (met) | r11, extracted |
-| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 24.3 to 68.1 ps (met) | r11, extracted |
-| port-register clock skew (sign-off) | at most 46.9 ps | 22.4 ps worst in func, capture, mbist and tap (met) | r11 |
-| clock slew (sign-off) | at most 60 ps at TT | 38.3 ps, 0 of 31,789 clock pins over (met) | r11 |
-| setup and hold, all modes and corners (sign-off) | met | setup +5.3 ps at SS (`divisor[78]` to lane 2's divider step, capture mode); hold +5.5 ps at FF (capture mode) (met) | r11 |
-| slew and load (sign-off electrical) | within the kit's limits | worst slew 299.5 ps at SS against 320 ps, 0 pins over (met) | r11 |
-| static IR drop | 2.4% of the supply at full-rate power | 1.06% VDD (6.66 mV) and 0.88% VSS at 155.6 mW (met) | r11 |
-| hand-off views | every view read back, constraints that stand alone | all read-backs pass, each mode's constraints read at every corner with no sign-off file; every read-back fails on its spoilt copy | `make views`, `make views-fault` on r11's database (runs/release-1.1.rst) |
+| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, f13 and r13 |
+| latency, last input beat to first resampled beat | at most 320 cycles, equal for every tile of a stream with no conflict since the block was last idle | 298 cycles from the clk edge that takes the last input beat to the edge that takes the first resampled beat, spread 0 (the bench's figure `latency_cycles` reads 297, since it notes the input beat after its edge and the output beat before its own) | sign-off bench, f13 and r13 |
+| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 clk cycles from the TAP's Update-DR to the first AHB-Lite read of MBIST_STATUS, made every cycle, that shows done (the TAP's own poll ends later, after done has crossed the tck synchronizers) | sign-off bench, f13 and r13 |
+| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | r13 (`make final-mbist`) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, f13 and r13 |
+| coverage | 90% of lines and branches | 99.72% of lines, 98.89% of branches | sign-off coverage, f13 and r13 |
+| size | 150,000 cells, sign-off allows 1.5 times | 146,964 cells, buffers and ties aside (161,791 at synthesis) | r13 |
+| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,695.8 um2, 333.936 x 208.710 um (met) | r13 (sign-off goals and `make layout-figures`) |
+| utilization, aspect | 53%, 1.6:1 | 56.5% of the core after routing (cells 26,802 um2 with 33.2 um2 of spare cells, RAMs 11,236 um2; sign-off reads 56.8%), 1.600:1; the outline was fixed for 53% of the frozen RTL | r13 (`make layout-figures`) |
+| chain balance, hop length, lockup latches | 2%, 25 um, a latch at every change of clock gate or branch | 1,863 to 1,864 flops, worst hop 20.4 um, 1,960 lockup latches, every hop judged against the built tree | r13 (`make final-chains`) |
+| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | r13 (`make final-shift`) |
+| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | r13 (`make xcheck`) |
+| SLVT share | at most 25% of instances | 8.0% (14,174 of 178,267) | r13 (`make layout-figures`) |
+| hold buffers | at most 8% of cell area | 2.42% (8,880 buffers, 647 of 26,802 um2) | r13 (`make layout-figures`) |
+| setup after global route, flow constraints | timing nearly met before detailed routing | -39.2 ps, 415 endpoints, 0 overflow (r11: -21.6 ps on 229) | r13 |
+| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 8 passes, peak 35.7 GB, 4 h 18 min at 12 threads; the routed ECO's guard split nothing, so the block was routed once | r13 |
+| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 65.4 ps at SS, 65.6 ps at FF (met) | r13 (`make clock-tree`), extracted |
+| clock insertion (own target) | mean at most 520 ps at SS | 447.5 ps mean, 481.5 ps latest (met) | r13, extracted |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 24.0 to 62.7 ps (met) | r13, extracted |
+| port-register clock skew (sign-off) | at most 46.9 ps | 30.5 ps worst in func, capture, mbist and tap (met; 39.2 ps in shift against 500 ps) | r13 |
+| clock slew (sign-off) | at most 60 ps at TT | 41.7 ps, 0 of 31,863 clock pins over (met) | r13 |
+| setup and hold, all modes and corners (sign-off) | met | setup +6.0 ps at SS (lane 2's scatter end step, `g_step[6].digits_in[0]` to `g_step[7].remainder_in[22]`, in func, capture, mbist and tap); hold +5.5 ps at FF (lane 0's weight, `partial[44]` to `partial[60]`) (met) | r13 |
+| slew and load (sign-off electrical) | within the kit's limits | worst slew 279.4 ps at SS against 320 ps, 0 pins over; worst load 17.1 fF against 23.0 fF (met) | r13 |
+| static IR drop | 2.4% of the supply at full-rate power | 1.06% VDD (6.68 mV) and 0.89% VSS at 155.8 mW (met) | r13 |
+| hand-off views | every view read back, constraints that stand alone | all read-backs pass, each mode's constraints read at every corner with no sign-off file; every read-back fails on its spoilt copy; the reference registers are those that sign-off chose in all 15 mode and corner sessions | `make views`, `make views-fault` on a copy of r13's build folder |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
-| CI time | about 20 minutes | 1,676 s for commit 055fb57 on the CI machine; 4,249 s locally for 14a00da, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=3` on 3 cores beside the global and detailed route of r13, on a machine that runs the flow's stages about twice as slowly as r11's (passed) | CI, local run ci13 |
+| CI time | about 20 minutes | 3,224 s for commit 12458ac on the CI machine; 4,249 s locally for 14a00da, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=3` on 3 cores beside the global and detailed route of r13 (passed) | CI, local run ci13 |
 
-Sign-off run r11 ends **SIGNOFF PASS**: 28 checks pass (lock, design,
+Sign-off run r13 ends **SIGNOFF PASS**: 28 checks pass (lock, design,
 bench, coverage, mutants, gatesim, equivalence, size, RTL, structure,
 crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals),
 and frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults
 and record (figures written with `--record` to `runs/signoff.csv`) have
-nothing to judge. Every own check passes on r11's database: chains, shift
-simulation, BIST through the TAP, the four-state check, the clock tree and
-the layout figures, and every one of their `-fault` targets fails on its
-spoilt copy (the chain check's on a byte-identical copy, see above).
+nothing to judge. Every own check
+passes on r13's database: chains, shift simulation, BIST through the TAP, the
+four-state check, the clock tree and the layout figures, and every one of
+their `-fault` targets fails on its spoilt copy.
 
 ### Release 1.1
+
+Release 1.1 is commit 055fb57, with the RTL of commit 5372191. Its release
+run r11 was `make -k -j2 signoff` from a clean clone of commit 10df1eb with
+the ECO fix of d111969, from an empty folder, 5 h 6 min from the start to the
+verdict on a faster machine, and ended SIGNOFF PASS with setup +5.3 ps at
+SS, hold +5.5 ps at FF, 1,845 lockup latches and own skew 64.9 ps at SS
+(runs/release-1.1.rst). A second rebuild, r12, came out byte-identical to r11
+from the floorplan through the clock tree, with the same global-route
+guides.
 
 Release 1.1 changes the flow so that one `make` builds the signed-off block
 from an empty folder (runs/release-1.1.rst, design review DR40 to DR48):
@@ -147,7 +155,7 @@ Icarus Verilog and Python 3.
 | `make ci-flow` | CI's placement (global placement, then `scripts/ci_stitch.tcl`, which legalizes it and runs the detailed-placement hook with the stitch) plus `scripts/check_flow.tcl`, `scripts/check_floorplan.tcl` and the chain check |
 | `make early` | `signoff run --early` on CI's placement, all five modes (`EARLY_ODB` names another database) |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | layout stages after placement (settings in `flow/layout.mk`); ahead of the global route, `flow/grt_pre.tcl` moves leaf clock buffers to their registers, cuts leaves whose registers spread wide, and splits data nets of more than 64 loads or of 32 loads spread over 55 um; `flow/spare_cells.tcl` places 40 spare-cell groups at detailed placement |
-| `make eco` | `flow/eco_route.tcl`, a guard: data nets whose routed wire still fails the slew limit at TT are split, and the block is routed again from its guides (none on r11); then threshold-voltage swaps on the extracted routed block for clock skew (keeping every RAM's clock lead in its window), setup, hold and slew, and clock swaps for setup paths that are all SLVT (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
+| `make eco` | `flow/eco_route.tcl`, a guard: data nets whose routed wire still fails the slew limit at TT are split, and the block is routed again from its guides (none on r11 or r13); then threshold-voltage swaps on the extracted routed block for clock skew (keeping every RAM's clock lead in its window), setup, hold and slew, and clock swaps for setup paths that are all SLVT (`flow/eco.tcl`), applied without moving a cell or a wire (`flow/eco_apply.tcl`); `make final` and `make gds` then finish this variant, which sign-off and the own checks read |
 | `make mbist-tap`, `make mbist-tap-fault` | memory BIST through the TAP on a netlist, and the same run rejecting a planted RAM fault |
 | `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
 | `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
@@ -194,42 +202,45 @@ layout runs (runs/ci-time.rst):
 
 ## Open work
 
-`signoff/pending` is empty: sign-off and every own check pass on r11, the
-layout of release 1.1.
+`signoff/pending` is empty: sign-off and every own check pass on r13, the
+layout of the RTL of commit aa05283.
 
-- The RTL of commit aa05283 (DR49) is not signed off. Its function checks
-  pass (f13), but its layout run r13 had only finished the detailed route at
-  this commit (setup -39.2 ps on 415 endpoints after the global route, 0
-  routing violations); the routed ECO, the GDS, sign-off and the own checks
-  of the layout have not run on it. This machine
-  ran the stages of r13 about twice as slowly as r11's machine (detailed
-  placement 12 min 34 s against 6 min 8 s), so a rebuild from an empty folder
-  with sign-off takes more than one working session here.
-
-- The release run r11 was one make from an empty folder, but it was
-  restarted twice in the same folder (after the ECO stopped on a spare flop,
-  and to start sign-off before the own checks). A single uninterrupted run of
-  the release commit has not been made.
+- Run r13 was one make from an empty folder, but it was stopped after the
+  detailed route, when the working session ended, and started again in the
+  same folder; its sign-off waited for the own checks to free a job. A
+  single uninterrupted run of this commit has not been made, nor of the
+  release commit (r11 was restarted twice).
+- On this machine a rebuild from an empty folder with sign-off took 10 h 36
+  min of running (r13; the detailed route alone 4 h 18 min at 12 threads),
+  more than one working session, against 5 h 6 min for r11 on a faster
+  machine.
 - Two rebuilds (r11 and r12) are byte-identical from the floorplan through
   the clock tree and give the same global-route guides, but their databases
   differ in the access-point lists of pin access, and r12's detailed route
   was not run, since two detailed routes do not fit in memory side by side.
+  r13's stages were not repeated.
 - The ECO's summary after its hold swaps reads about -1,400 ps of setup that
-  no path has (design review DR47); why OpenSTA keeps the stale figure was
-  not traced.
+  no path has (design review DR47; -1,384.6 ps on r13); why OpenSTA keeps
+  the stale figure was not traced.
 - The clock hooks name some nets after their driving instance; the ECO stage
-  renames them (480 on r11). The hooks themselves are not changed.
+  renames them (536 before the routed ECO on r13). The hooks themselves are
+  not changed.
+- The RTL of aa05283 is not released: release 1.1 keeps the RTL of 5372191,
+  and release 1.2 is deferred.
 
 ## Known weaknesses
 
-- Sign-off's setup margin is +5.3 ps (r11, `divisor[78]` into lane 2's
-  divider step at SS) and its hold margin +5.5 ps at FF: thin margins, held
-  by threshold and clock swaps on the routed block.
-- Utilization after routing is 56.3% of the core (r11) against the 53% at which
-  the outline was fixed (clock tree, hold and repair buffers added after
-  synthesis).
-- CI took 1,857 s locally for 2074d67 with `CI_CORES=6` beside the ECO and
-  sign-off runs, over the 20-minute aim; the CI machine took 1,405 s.
+- Sign-off's setup margin is +6.0 ps (r13, lane 2's scatter end step at SS)
+  and its hold margin +5.5 ps at FF: thin margins, held by threshold and
+  clock swaps on the routed block. On r13 the routed block started 83 ps
+  short of setup in the ECO's view (-39.2 ps at the global route), and
+  1,173 cells changed flavour to close it.
+- Utilization after routing is 56.5% of the core (r13) against the 53% at
+  which the outline was fixed (clock tree, hold and repair buffers added
+  after synthesis).
+- CI is over the 20-minute aim: the CI machine took 3,224 s for 12458ac
+  (1,676 s for 055fb57), and a local run 4,249 s with `CI_CORES=3` beside the
+  route of r13.
 - The four-state reset check elaborates the RTL with Yosys first, because
   Icarus Verilog does not read the RTL's packed-array parameters and
   concurrent assertions.
@@ -238,9 +249,9 @@ layout of release 1.1.
 - Several strips have no flop within 25 um of their scan pins, so the stitch
   draws up to three end flops of such a chain towards its pins, which costs
   some of them slack.
-- 1,845 lockup latches on r11 (6.2% of the 29,860 scan flops; 1,837 on
-  eco10, 1,973 on eco9), because chains cross region borders as well as
-  clock groups.
+- 1,960 lockup latches on r13 (6.6% of the 29,819 scan flops; 1,845 on
+  r11, 1,837 on eco10, 1,973 on eco9), because chains cross region borders
+  as well as clock groups.
 - Synthesis merges identical registers unless they carry a keep attribute,
   as the per-lane merge-flag copies do. The scatter stall and the divisors
   still drive every lane from one register each.
@@ -278,7 +289,7 @@ layout of release 1.1.
   into the database differ from run to run (runs/release-1.1.rst). Whether
   the detailed route repeats from two such databases was not run.
 - The ECO's summary after its hold swaps reads about -1,400 ps of setup on
-  every run since eco3 (-1,431.6 ps on r11), while the path report of the
+  every run since eco3 (-1,431.6 ps on r11, -1,384.6 ps on r13), while the path report of the
   same moment finds every group's worst path met. The summary is stale after
   swaps made in the database itself (design review DR47); why OpenSTA keeps
   it was not traced.
