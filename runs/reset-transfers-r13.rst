@@ -213,7 +213,7 @@ constraints:
 
 The routed block started 83 ps short, against the -39.2 ps of the global
 route, and the setup swaps left lane 3's scatter start step 18.1 ps short
-with every cell of the path already SLVT; the clock swaps closed it, taking
+with every data cell of the printed path already SLVT; the clock swaps closed it, taking
 the launch register's clock earlier or the capture register's later, where
 no other slack, hold or the skew span suffered. Before the skew swaps the
 RAM clock leads were lengthened by 9 clock cells (u_ram_s3_1 read -4.3 ps and
@@ -341,3 +341,7 @@ The models' ``clk`` insertion from the pin in functional mode is 341.3 to
 441.5 ps (mean 402.5 ps) at SS, 252.8 to 345.6 ps (mean 303.7 ps) at TT and
 201.9 to 291.2 ps (mean 246.8 ps) at FF; ``dogpf.v`` links with 178,279
 instances and 708 ports.
+
+The flow's extraction ``6_final.spef`` (the views' ``dogpf.spef``) and
+sign-off's ``SS.spef``, ``TT.spef`` and ``FF.spef`` of this run are the same
+file apart from the date line (``diff`` after the header).
