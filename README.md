@@ -77,7 +77,7 @@ runs/route-fourth-pass.rst, and so10 on eco10 in runs/eco-route-rb5.rst.
 | static IR drop | 2.4% of the supply at full-rate power | 1.06% VDD (6.68 mV) and 0.89% VSS at 155.8 mW (met) | r13 |
 | hand-off views | every view read back, constraints that stand alone | all read-backs pass, each mode's constraints read at every corner with no sign-off file; every read-back fails on its spoilt copy; the reference registers are those that sign-off chose in all 15 mode and corner sessions | `make views`, `make views-fault` on a copy of r13's build folder |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
-| CI time | about 20 minutes | 3,224 s for commit 12458ac on the CI machine; 4,249 s locally for 14a00da, `.ci/run` from a clean clone with an empty HOME and `CI_CORES=3` on 3 cores beside the global and detailed route of r13 (passed) | CI, local run ci13 |
+| CI time | about 20 minutes | 3,224 s for commit 12458ac on the CI machine; 3,593 s locally for b73f547, `.ci/run` from a clean clone with an empty HOME on this machine's 15 cores with nothing else running (passed) | CI, local run ci14 |
 
 Sign-off run r13 ends **SIGNOFF PASS**: 28 checks pass (lock, design,
 bench, coverage, mutants, gatesim, equivalence, size, RTL, structure,
@@ -239,8 +239,8 @@ layout of the RTL of commit aa05283.
   which the outline was fixed (clock tree, hold and repair buffers added
   after synthesis).
 - CI is over the 20-minute aim: the CI machine took 3,224 s for 12458ac
-  (1,676 s for 055fb57), and a local run 4,249 s with `CI_CORES=3` beside the
-  route of r13.
+  (1,676 s for 055fb57), and a local run 3,593 s for b73f547 on 15 cores
+  (ci14).
 - The four-state reset check elaborates the RTL with Yosys first, because
   Icarus Verilog does not read the RTL's packed-array parameters and
   concurrent assertions.
