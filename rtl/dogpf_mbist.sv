@@ -56,22 +56,25 @@ module dogpf_mbist (
   logic [11:0] fail_run;
 
   // TAP REQUEST
-  // The reset clears the synchronizer and the seen flag, so the acknowledge is low during the reset
-  // and the TAP keeps its request. A request that is high when the reset ends is then seen as new,
-  // and is started or refused as any other.
+  // The clk-domain reset keeps the clk side's record of the handshake. The synchronizer has no reset,
+  // and in the reset the seen flag can only fall, with the synchronized request. A request that was
+  // started or refused before the reset therefore stays acknowledged through it and is not taken
+  // again, while the TAP may still end the handshake during the reset. A request that the clk side
+  // has not taken when the reset asserts is seen as new when it ends, and is started or refused as
+  // any other.
   dogpf_sync #(
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .clear (rst),
+    .clear (1'b0),
     .d     (tap_request),
     .q     (tap_request_sync)
   );
 
   always_ff @(posedge clk) begin
     if (rst)
-      tap_request_seen <= 1'b0;
+      tap_request_seen <= tap_request_seen && tap_request_sync;
     else
       tap_request_seen <= tap_request_sync;
   end

@@ -2205,16 +2205,19 @@ module dogpf_tb;
       fail($sformatf("%s: in_ready low in %0d of %0d cycles", what, ready_low, cycles));
   endtask
 
-  // A reset that meets a TAP request before the TAP has seen it acknowledged is followed by a run
-  // of that request. This waits for such a run, and then clears its status with a reset that
-  // meets no request.
-  task automatic drain_tap_request();
+  // A reset that meets a TAP request that the clk side has already taken, before the TAP has seen
+  // it acknowledged, is followed by no run: the clk side keeps the request acknowledged through the
+  // reset. This watches for such a run, and then clears the status with a reset that meets no
+  // request.
+  task automatic no_run_after_taken_request(string what);
     logic [31:0] samples[$];
     longint found;
     wait_internal_reset();
-    ahb_watch(REG_MBIST_STATUS, 200, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
-    if (found >= 0)
+    ahb_watch(REG_MBIST_STATUS, 400, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
+    if (found >= 0) begin
+      fail($sformatf("%s: a run started after the reset, for a request that had already run", what));
       ahb_watch(REG_MBIST_STATUS, 4000, MBIST_DONE, MBIST_DONE, 1'b1, samples, found);
+    end
     pulse_rst_n(RESET_CYCLES);
     wait_internal_reset();
   endtask
@@ -2248,10 +2251,15 @@ module dogpf_tb;
   // from after the request has risen, and held past the point where the clk
   // side would have acknowledged it. Every reset ends after the rising edge of
   // tck that leaves Update-DR, so the request is high at its end whichever
-  // edge of Update-DR raises it. A reset whose rst_n falls before the request
-  // rises meets a request that the clk side has not seen, which must run after
-  // the reset. The later ones may meet a run that the reset ends, and then give
-  // a run after the reset or none. The next request must run each time.
+  // edge of Update-DR raises it. The request rises on the falling tck edge in
+  // Update-DR, and the clk side takes it at the third clk edge after that; the
+  // internal reset asserts at the second clk edge after rst_n falls. A reset
+  // whose rst_n falls before the request rises therefore asserts before the clk
+  // side can take the request, which must run after the reset. One whose rst_n
+  // falls more than two clk periods after the rise asserts after the run has
+  // started, and no run may follow it, since the clk side keeps the request
+  // acknowledged. In between, either outcome is accepted. The next request must
+  // run each time.
   task automatic rst_during_tap_request();
     int delays[5] = '{0, 0, 0, 14, 30};
     int lengths[5] = '{27, 45, 120, 60, 60};
@@ -2280,6 +2288,10 @@ module dogpf_tb;
         outcome[0]++;
         if (found < 0)
           fail($sformatf("%s: the request that the reset met did not run after it", what));
+      end else if (rst_fall_time > update_time + TCK_PERIOD / 2.0 + 2.0 * period_ns) begin
+        outcome[2]++;
+        if (found >= 0)
+          fail($sformatf("%s: a run started after the reset, for a request that had already started", what));
       end else begin
         outcome[found >= 0 ? 1 : 2]++;
       end
@@ -2294,6 +2306,57 @@ module dogpf_tb;
     if (test_errors() == errors_before)
       $display("R4 check passed: rst_n alone while the TAP request is high: %0d met a request not yet seen, which ran after the reset; of the later ones %0d ran after the reset and %0d did not; the next request ran each time",
                outcome[0], outcome[1], outcome[2]);
+  endtask
+
+  // R4: rst_n alone after a TAP request that the clk side has taken, with tck
+  // stopped low in Run-Test/Idle, as IEEE 1149.1 allows: the DR scan of
+  // MBIST_CTRL ends with one tck cycle into Run-Test/Idle, and tck then stops.
+  // The TAP cannot see the acknowledge and holds its request through the reset.
+  // One Update-DR is one request and gives at most one run, so no run may follow
+  // the reset: MBIST_STATUS reads 0 and in_ready stays high for 3,000 cycles.
+  // Three resets come 100 to 2,100 cycles after the run has ended, 3 to 10
+  // cycles long, and one stops the run 500 cycles after it has started. When
+  // tck runs again the handshake ends, and the next request must run.
+  task automatic rst_after_request_tck_stopped();
+    int gaps[4] = '{100, 1100, 2100, -500};
+    int lengths[4] = '{3, 10, 6, 4};
+    logic [31:0] samples[$];
+    longint found;
+    int errors_before = test_errors();
+    foreach (gaps[index]) begin
+      string what = gaps[index] >= 0 ?
+        $sformatf("R4 rst_n of %0d cycles %0d cycles after a TAP run, tck stopped", lengths[index], gaps[index]) :
+        $sformatf("R4 rst_n of %0d cycles %0d cycles into a TAP run, tck stopped", lengths[index], -gaps[index]);
+      tap_instruction(IR_MBIST_CTRL);
+      tap_request_mbist(1'b0);
+      tck_stopped = 1'b1;
+      if (gaps[index] >= 0) begin
+        wait_mbist_run(what, samples, found);
+        if (samples[$] !== MBIST_DONE)
+          fail($sformatf("%s: the run before the reset ends with MBIST_STATUS %08h", what, samples[$]));
+        repeat (gaps[index]) @(posedge clk);
+      end else begin
+        ahb_watch(REG_MBIST_STATUS, 300, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
+        if (found < 0)
+          fail($sformatf("%s: the request did not start a run", what));
+        repeat (-gaps[index]) @(posedge clk);
+      end
+      if (tap_tck !== 1'b0)
+        fail($sformatf("%s: the test is wrong, tck is not stopped low", what));
+      pulse_rst_n(lengths[index]);
+      wait_internal_reset();
+      expect_no_bist({what, ", after the reset"}, 3000, 32'h0);
+      tck_stopped = 1'b0;
+      repeat (4)
+        tap_move(1'b0);
+      tap_request_mbist(1'b0);
+      wait_mbist_run({what, ", next TAP request with tck running"}, samples, found);
+      pulse_rst_n(RESET_CYCLES);
+      if (test_errors() != errors_before)
+        break;
+    end
+    if (test_errors() == errors_before)
+      $display("R4 check passed: rst_n after a TAP request that has run, with tck stopped, starts no run, and the next request runs");
   endtask
 
   // A TAP BIST request whose Update-DR falls inside the internal reset, with
@@ -2542,11 +2605,12 @@ module dogpf_tb;
     // reset ends two edges after rst_n rises, so three periods are allowed. A
     // reset whose rst_n falls before that edge asserts before the clk side can
     // see the request, which the TAP then keeps: it must run after the reset.
-    // A reset that starts after the TAP has seen the acknowledge and lowered
-    // the request (two tck edges and half a period after the run started, one
-    // tck period allowed on top) meets no request and must start no run. In
-    // between, either outcome is accepted: a run that the reset ended, or one
-    // after it.
+    // The clk side takes the request at the third clk edge after it rises, and
+    // the internal reset asserts at the second clk edge after rst_n falls, so a
+    // reset whose rst_n falls more than two clk periods after the rise asserts
+    // after the run has started. It must start no run after it, whether the TAP
+    // has lowered the request by then or still holds it. In between, either
+    // outcome is accepted: a run that the reset ended, or one after it.
     for (int delay = 0; delay <= start_cycles + int'(4.0 * TCK_PERIOD / period_ns); delay++) begin
       int errors_before = test_errors();
       realtime update_time;
@@ -2568,10 +2632,10 @@ module dogpf_tb;
         reset_outcome[1]++;
         if (found < 0)
           fail($sformatf("rst_n %0d cycles after Update-DR, before the request rose: no run after the reset", delay));
-      end else if (rst_fall_time > update_time + start_cycles * period_ns + 3.5 * TCK_PERIOD) begin
+      end else if (rst_fall_time > update_time + TCK_PERIOD / 2.0 + 2.0 * period_ns) begin
         reset_outcome[2]++;
         if (found >= 0)
-          fail($sformatf("rst_n %0d cycles after Update-DR: a run started after the reset", delay));
+          fail($sformatf("rst_n %0d cycles after Update-DR, after the request was taken: a run started after the reset", delay));
       end else begin
         reset_outcome[found >= 0 ? 3 : 4]++;
       end
@@ -2588,7 +2652,7 @@ module dogpf_tb;
       if (test_errors() != errors_before)
         break;
     end
-    $display("rst_n in each cycle of a TAP BIST request: %0d resets before the request ran normally, %0d with rst_n falling before the request ran after the reset, %0d after the handshake left no run, and of the others %0d gave a run after the reset and %0d none",
+    $display("rst_n in each cycle of a TAP BIST request: %0d resets before the request ran normally, %0d with rst_n falling before the request ran after the reset, %0d after the request was taken left no run after the reset, and of the others %0d gave a run after the reset and %0d none",
              reset_outcome[0], reset_outcome[1], reset_outcome[2], reset_outcome[3], reset_outcome[4]);
 
     // tap_trst_n in each phase of a TAP to clk BIST request
@@ -2627,11 +2691,13 @@ module dogpf_tb;
 
     // R4 TAP to clk request against a reset of one domain
     pulse_rst_n(RESET_CYCLES);
-    drain_tap_request();
+    no_run_after_taken_request("rst_n after the last tap_trst_n trial");
     trst_after_bist();
     trst_during_tap_request();
     pulse_rst_n(RESET_CYCLES);
     rst_during_tap_request();
+    pulse_rst_n(RESET_CYCLES);
+    rst_after_request_tck_stopped();
     pulse_rst_n(RESET_CYCLES);
     tap_request_in_reset();
 
