@@ -101,8 +101,34 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(LAYOUT_ORFS) do-cts
 
+# FUNCTIONAL ECO DR50 (ECO_DR50=1, outside the build and CI)
+# A build folder that holds the flow of commit 0be660e (RTL aa05283, run r13) through the global
+# route, with that global route and its constraints saved as DR50_BASE and DR50_SDC, takes the TAP
+# request handshake of DR50 by a netlist change of three cells on the global route
+# (flow/eco_dr50.tcl), which reads the register names of this RTL's synthesis (variant dr50).
+# Every later stage is the build's own: detailed route, routed ECO, GDS, sign-off against the dr50
+# synthesis and every own check:
+#   make -k -j2 signoff ECO_DR50=1
+# The stages up to the global route are then taken as they stand and not rebuilt.
+DR50_BASE  ?= $(RESULTS)/5_1_grt_aa05283.odb
+DR50_SDC   ?= $(RESULTS)/5_1_grt_aa05283.sdc
+DR50_SYNTH := $(WORK_HOME)/results/asap7/dogpf/dr50/1_2_yosys.v
+$(STAMPS)/eco_dr50.sha: STAMP_INPUTS = flow/eco_dr50.tcl
+
+$(DR50_SYNTH): $(STAMPS)/synth.sha
+	$(ORFS) FLOW_VARIANT=dr50 do-yosys-canonicalize do-yosys
+
+ifeq ($(ECO_DR50),1)
+$(RESULTS)/5_1_grt.odb: $(DR50_BASE) $(DR50_SDC) $(DR50_SYNTH) $(STAMPS)/eco_dr50.sha
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_dr50.tcl ECO_INPUT_ODB=$(DR50_BASE) \
+		ECO_INPUT_SDC=$(DR50_SDC) ECO_SYNTH_NETLIST=$(DR50_SYNTH) ECO_OUTPUT_ODB=$@.new \
+		ECO_OUTPUT_SDC=$(RESULTS)/5_1_grt.sdc RUN_LOG_NAME_STEM=5_1_eco_dr50
+	grep -q "ECO DR50: applied" $(LOGS)/5_1_eco_dr50.log
+	mv $@.new $@
+else
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(LAYOUT_ORFS) do-5_1_grt
+endif
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ROUTE_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_pre.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -236,7 +262,7 @@ signoff: signoff-run final-chains final-shift final-mbist layout-figures layout-
 # --record writes this run's main figures to runs/signoff.csv, which the record check of later runs
 # compares against; the file is committed from the run that made it.
 signoff-run: $(ECO)/6_final.gds
-	signoff run signoff/dogpf.toml --record --out build/signoff
+	signoff run signoff/dogpf.toml --record --out build/signoff $(if $(filter 1,$(ECO_DR50)),-D synth=dr50)
 
 # The final checks run each own check on the routed database and then on its spoilt copy.
 final-chains: $(ECO)/6_final.odb

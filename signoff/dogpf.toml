@@ -2,8 +2,13 @@ include = ["signoff/dogpf.limits.toml", "signoff/dogpf.power.toml"]
 design = "design.json"
 patience = 4
 
+# The synthesised netlist is the base flow's. A build with the functional ECO DR50 compares the layout
+# with the synthesis of this RTL, in the flow variant dr50 (-D synth=dr50).
+[vars]
+synth = "base"
+
 [files]
-synth = "build/flow/results/asap7/dogpf/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/dogpf/$synth/1_2_yosys.v"
 odb = "build/flow/results/asap7/dogpf/eco/6_final.odb"
 gds = "build/flow/results/asap7/dogpf/eco/6_final.gds"
 
