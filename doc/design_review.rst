@@ -22,7 +22,10 @@ an empty build folder and from a reading of release 1.0's hand-off, and are
 fixed in the flow, the checks and the documents of release 1.1. Row DR49
 comes from a report on transfers that meet the ``clk``-domain reset, and is
 fixed in the RTL of commit aa05283, rebuilt from an empty folder and signed
-off in run r13.
+off in run r13. Row DR50 comes from a report that a reset of the ``clk``
+domain made the block take a TAP BIST request again that it had already run,
+and is fixed in the RTL of commit 8b1b8c3, laid out by a netlist change on
+r13's global route (run r14).
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +543,10 @@ off in run r13.
        otherwise ends with the two-cycle ERROR response and does nothing. The
        decision is taken on the synchronized reset, so the deferred-write
        register is gone and the write in the reset's last cycle carries the
-       wait state itself. The reset clears the ``clk`` side's request
-       synchronizer and acknowledge to 0, so the TAP keeps its request and
-       the ``clk`` side starts or refuses it after the reset.
+       wait state itself. A TAP request that the ``clk`` side has not taken
+       when the reset asserts keeps a low acknowledge, so the TAP keeps it
+       and the ``clk`` side starts or refuses it after the reset (in the form
+       of DR50).
      - bench, every run (the AHB-Lite response rules in the reset);
        ``test=ahb`` (writes of PREDICT, SEED and MBIST_CTRL and a read of ID
        at each edge across a reset: ERROR and nothing done, or OKAY and done);
@@ -557,3 +561,34 @@ off in run r13.
        cycles, and the requests that the reset met did not run (12 errors).
        Layout of this RTL: run r13, SIGNOFF PASS with every own check, BIST
        through the TAP on its routed netlist in 2,857 cycles.
+   * - DR50
+     - A ``clk``-domain reset after the ``clk`` side had taken a TAP BIST
+       request, before the TAP saw the acknowledge (TCK stopped low in
+       Run-Test/Idle after the DR scan, as IEEE 1149.1 allows), cleared the
+       request synchronizer and the acknowledge, so the request that the TAP
+       still held was seen as new after the reset: one Update-DR gave a second
+       run, ``in_ready`` stayed low for 2,560 cycles and an AHB-Lite BIST start
+       in that time was refused. A reset during a run that the TAP had not yet
+       seen acknowledged did the same.
+     - serious
+     - The reset no longer rewrites the ``clk`` side's record of the
+       handshake. The request synchronizer has no reset, and in the reset the
+       seen flag, which is the acknowledge, can only fall, with the
+       synchronized request. A request started or refused before the reset
+       stays acknowledged and is not taken again; a run that the reset stops
+       is not run again and MBIST_STATUS reads 0. A request not yet taken when
+       the reset asserts is started or refused after it, at the first ``clk``
+       edge after the internal reset ends where it rose two edges or more
+       before that edge.
+     - ``test=resets``: R4 case of a TAP request that has run, TCK stopped,
+       and ``rst_n`` of 3 to 10 cycles 100 to 2,100 cycles after done or 500
+       cycles into the run, then no run and ``in_ready`` high for 3,000 cycles
+       and the next request running once TCK runs; the reset sweep over a TAP
+       request and the R4 sweep expect no run after a reset whose ``rst_n``
+       falls more than two ``clk`` periods after the request rises; DR49's
+       Update-DR in the reset kept. On the RTL of aa05283 the test failed with
+       5 errors (seed 10): MBIST_STATUS read 0x00010000 (busy) and ``in_ready``
+       was low in 2,564 of 3,000 cycles after the reset. Layout: run r14,
+       r13's global route with the three cells of the handshake changed
+       (``flow/eco_dr50.tcl``), routed and signed off by the build's own
+       stages.

@@ -357,17 +357,30 @@ two-stage synchronizer on each side:
   rises. The acknowledge rises at the same edge, and falls when the ``clk``
   side sees the request fall.
 
-While the ``clk`` side's internal reset is asserted, its synchronized request
-and its acknowledge are held at 0, so the TAP keeps a pending request and
-takes a new Update-DR. A request that is high when the reset ends is seen
-rise at the third ``clk`` edge after the reset ends, and is started or refused
-as any other; MBIST_STATUS then shows busy and done, or refused. A run that
-the reset stops leaves MBIST_STATUS at 0, and its request counts as
-acknowledged once the TAP has seen the acknowledge high; if the TAP has not,
-the request is seen again after the reset. ``tap_trst_n`` lowers the
-request and sets the TAP's synchronized acknowledge to 1, so a new request
-waits until the ``clk`` side's acknowledge is seen low. A run that has started
-is not affected by ``tap_trst_n``.
+The ``clk``-domain reset keeps the ``clk`` side's record of the handshake. The
+request synchronizer has no reset and runs through it, and the acknowledge,
+which is the ``clk`` side's record that it has seen the request, does not rise
+while the internal reset is asserted and falls only with the synchronized
+request:
+
+- A request that the ``clk`` side has started or refused before the internal
+  reset asserts stays acknowledged through the reset and is not taken again,
+  whether the reset meets the run or comes after it has ended, and whether or
+  not the TAP has seen the acknowledge yet (TCK may be stopped). A run that
+  the reset stops is not run again, and MBIST_STATUS reads 0 after the reset.
+  The TAP lowers the request when it sees the acknowledge, during the reset or
+  after it, and the acknowledge then falls.
+- A request that the ``clk`` side has not taken when the internal reset
+  asserts, one raised by an Update-DR during the reset included, is kept by
+  the TAP, whose acknowledge stays low, and is started or refused after the
+  reset as any other: at the first ``clk`` edge after the internal reset ends
+  where two ``clk`` edges or more fall between the request's rise and that
+  edge, and otherwise at the third or fourth ``clk`` edge after it rises.
+  MBIST_STATUS then shows busy and done, or refused.
+
+``tap_trst_n`` lowers the request and sets the TAP's synchronized acknowledge
+to 1, so a new request waits until the ``clk`` side's acknowledge is seen low.
+A run that has started is not affected by ``tap_trst_n``.
 
 The BIST status returns to ``tck`` through synchronizers, and the fail bits
 are loaded into the TAP only when the synchronized done bit is 1, so a capture
@@ -387,10 +400,12 @@ Requests that meet
      - refused; refused bit set
    * - AHB-Lite access during BIST
      - served normally; a start is refused
-   * - ``rst_n`` during a TAP to ``clk`` request that the ``clk`` side has not yet seen, or Update-DR of MBIST_CTRL during the internal reset
+   * - ``rst_n`` during a TAP to ``clk`` request that the ``clk`` side has not yet taken, or Update-DR of MBIST_CTRL during the internal reset
      - the TAP keeps the request, which is started or refused after the reset; MBIST_STATUS shows the outcome
    * - ``rst_n`` during a run requested from the TAP
-     - the run stops and MBIST_STATUS reads 0; a request that the TAP still holds after the reset is started or refused again
+     - the run stops, is not run again, and MBIST_STATUS reads 0, whether or not the TAP has seen the acknowledge
+   * - ``rst_n`` after a run requested from the TAP has ended, while the TAP still holds the request (TCK stopped before the TAP saw the acknowledge)
+     - no run: MBIST_STATUS reads 0 and ``in_ready`` stays high; the handshake ends when TCK runs again
    * - ``tap_trst_n`` during a TAP to ``clk`` request
      - the request falls, and the run starts if the ``clk`` side saw it rise first and otherwise not (the order is free)
    * - Update-DR of MBIST_CTRL while the TAP still sees the previous acknowledge high

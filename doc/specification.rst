@@ -445,10 +445,11 @@ scan flop, and the ports close with it: ``in_ready``, ``rs_valid`` and
 ``oc_valid`` are low while it is asserted. An AHB-Lite NONSEQ or SEQ data
 phase in the reset gets one wait state and then the two-cycle ERROR response,
 unless the reset ends with that wait state, and then the transfer completes
-with OKAY after it; a TAP BIST request that meets the reset is started or
-refused after it (interface specification, sections AHB-Lite and TAP). Outside test mode
-no output of the ``clk`` domain changes except just after a rising edge of
-``clk``. The enable of the lane and core gates is forced on while the internal
+with OKAY after it; a TAP BIST request that the ``clk`` side has not yet taken
+when the reset asserts is started or refused after it, and one that it has
+taken is not taken again (interface specification, sections AHB-Lite and
+TAP). Outside test mode no output of the ``clk`` domain changes except just
+after a rising edge of ``clk``. The enable of the lane and core gates is forced on while the internal
 reset is asserted (DR8). Synthesis gates only registers whose reset acts under
 their enable, so a combined gate may stay closed in reset.
 

@@ -119,8 +119,12 @@ request. The request is set on the falling edge of TCK in Update-DR, when the
 shifted bit is 1 and the TAP sees the acknowledge of the previous request low,
 as IEEE 1149.1 asks of an update stage. It falls on the first falling edge of
 TCK after the synchronized acknowledge is high. An Update-DR while the
-acknowledge is still seen high raises nothing and is lost. An Update-DR while the
-``clk`` domain is in reset is kept and is started or refused after the reset.
+acknowledge is still seen high raises nothing and is lost. A request that the
+``clk`` domain has not yet taken when its reset asserts, or whose Update-DR falls
+in that reset, is kept and is started or refused after the reset. A request
+that the ``clk`` domain has taken stays acknowledged through its reset and is
+not run again, even where TCK stopped before the TAP saw the acknowledge: one
+Update-DR gives at most one run.
 The handshake is given in full in the interface specification, section TAP.
 
 The routed netlist of run eco3 is built from this RTL (commit 5372191). The
