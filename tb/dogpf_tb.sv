@@ -2359,6 +2359,43 @@ module dogpf_tb;
       $display("R4 check passed: rst_n after a TAP request that has run, with tck stopped, starts no run, and the next request runs");
   endtask
 
+  // R4: rst_n that meets a TAP run and lasts long enough for the TAP, with tck
+  // running, to see the acknowledge and lower the request inside the reset. The
+  // acknowledge must then fall inside the reset too, so that a new Update-DR
+  // made in the reset raises a new request, which must run after the reset;
+  // the stopped run itself must not run again.
+  task automatic rst_over_handshake_end();
+    logic [31:0] samples[$];
+    longint found;
+    bit in_reset_at_update;
+    int errors_before = test_errors();
+    string what = "R4 rst_n of 400 cycles over the end of a TAP handshake, Update-DR in the reset";
+    tap_instruction(IR_MBIST_CTRL);
+    tap_request_mbist(1'b0);
+    ahb_watch(REG_MBIST_STATUS, 300, MBIST_BUSY, MBIST_BUSY, 1'b1, samples, found);
+    if (found < 0)
+      fail($sformatf("%s: the first request did not start a run", what));
+    fork
+      pulse_rst_n(400);
+      begin
+        wait (rst_n === 1'b0);
+        #(6.0 * TCK_PERIOD);
+        tap_request_mbist(1'b0);
+        #(TCK_PERIOD / 2.0);
+        in_reset_at_update = internal_reset_now();
+      end
+    join
+    if (!in_reset_at_update)
+      fail($sformatf("%s: the test is wrong, the second request rose outside the internal reset", what));
+    wait_internal_reset();
+    wait_mbist_run({what, ", the request made in the reset"}, samples, found);
+    if (samples[$] !== MBIST_DONE)
+      fail($sformatf("%s: the run after the reset ends with MBIST_STATUS %08h", what, samples[$]));
+    expect_no_bist({what, ", after that run"}, 1000, MBIST_DONE);
+    if (test_errors() == errors_before)
+      $display("R4 check passed: the TAP ended a handshake inside rst_n, and its next Update-DR in the reset ran once after it");
+  endtask
+
   // A TAP BIST request whose Update-DR falls inside the internal reset, with
   // the TAP in Run-Test/Idle and MBIST_CTRL loaded before rst_n falls. The DR
   // scan starts 8 to 90 clk cycles after rst_n falls, and rst_n rises 0 to 3
@@ -2698,6 +2735,8 @@ module dogpf_tb;
     rst_during_tap_request();
     pulse_rst_n(RESET_CYCLES);
     rst_after_request_tck_stopped();
+    pulse_rst_n(RESET_CYCLES);
+    rst_over_handshake_end();
     pulse_rst_n(RESET_CYCLES);
     tap_request_in_reset();
 
