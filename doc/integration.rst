@@ -310,9 +310,12 @@ the two-cycle ERROR response, and does nothing; the one that starts in the
 last cycle of the reset, whose address phase is in the first cycle after
 ``rst_n`` rises, completes with OKAY after the wait state instead (design
 review DR19, DR49). A master that sees ERROR from the block repeats the
-transfer once ``rst_n`` has risen. A TAP BIST request that meets the reset is
-kept and started or refused after it (DR49). Either reset may be applied alone
-at any time, and leaves the other domain running.
+transfer once ``rst_n`` has risen. A TAP BIST request that the ``clk`` side has
+not taken when the reset asserts is kept and started or refused after it; one
+that it has taken is not run again, even where TCK is stopped before the TAP
+sees the acknowledge, and a run that the reset stops reads 0 in MBIST_STATUS
+after it (DR49, DR50). Either reset may be applied alone at any time, and
+leaves the other domain running.
 
 Scan test
 =========

@@ -10,16 +10,22 @@ memory BIST, an IEEE 1149.1 TAP and AHB-Lite control.
 
 ## State of this commit
 
-The RTL is that of commit aa05283 (design review DR49): an AHB-Lite NONSEQ or
-SEQ data phase in the `clk`-domain reset waits one cycle and then ends with
-ERROR, or completes with OKAY where the reset ended with that cycle, and a TAP
-BIST request that meets the reset is kept and started or refused after it.
-Its layout was rebuilt from an empty folder in run r13 (`make -k -j2
-signoff` from a clean clone, one restart after the detailed route), which
-ends **SIGNOFF PASS**, and every own check passes on its database. The
-figures below are r13's unless a row names another run. This RTL is not a
-release: release 1.1 is commit 055fb57 with the RTL of 5372191
-(doc/release-notes.rst). The run record is runs/reset-transfers-r13.rst.
+The RTL is that of commit 8b1b8c3 (design review DR50): the `clk`-domain
+reset keeps the `clk` side's record of the TAP BIST request handshake, so a
+request that the `clk` side has taken before the reset is not run again, even
+with TCK stopped before the TAP saw the acknowledge, and one that it has not
+taken is started or refused after the reset. DR49's AHB-Lite behaviour in the
+reset is unchanged. Its layout is run r14, the functional ECO DR50 on the
+global route of run r13 (`make -k -j2 signoff ECO_DR50=1`, section
+"Functional ECO DR50"), which builds the detailed route, the routed ECO, the
+GDS, sign-off and every own check again. At this commit r14 has built the ECO, the detailed route (0 violations after 9 passes, 4 h 8 min at 12 threads), the routed ECO (setup +5.0 ps and hold +3.4 ps in its own view; 998 cells changed flavour, no cell moved) and the GDS. Its sign-off and own checks have not run: the working session ended first, and `make -k -j2 signoff ECO_DR50=1` in its folder takes it up there.
+
+**This RTL is not signed off yet.** The layout signed off last is r13's, of
+the RTL of commit aa05283, which runs a TAP request again after such a reset;
+its figures stand below, marked r13. The function figures are f14's, of this
+RTL. Neither RTL is a release: release 1.1 is commit 055fb57 with the RTL of
+5372191 (doc/release-notes.rst). The run records are
+runs/tap-request-reset-r14.rst and runs/reset-transfers-r13.rst.
 
 ![Routed layout of run r13](runs/layout-route.png)
 
@@ -34,6 +40,9 @@ off by so10, and `runs/layout-place.png` the placed database of commit
 
 ## Targets and results
 
+Rows marked f14 are `make function` at commit 3edab4d, sign-off's function
+checks of this RTL (runs/tap-request-reset-r14.rst). Rows marked r13 are of
+the RTL of aa05283, whose layout r14 reuses up to the global route.
 Run r13 is `make -k -j2 signoff` from a clean clone of commit aa05283 whose
 `build` link named an empty folder: synthesis, floorplan, placement, clock
 tree, global and detailed route, the routed ECO, the GDS, sign-off and every
@@ -45,24 +54,24 @@ the GDS took 6 h 59 min and sign-off 3 h 0 min (10 h 36 min of running from the 
 the flow's stages about twice as slowly as r11's (each stage's time in
 runs/reset-transfers-r13.rst). Every figure below marked r13 comes from that
 run; f13 is `make function` at commit fd01bc0, the sign-off's function checks
-of the same RTL. Release run r11 (RTL 5372191) is recorded in
+of that RTL. Release run r11 (RTL 5372191) is recorded in
 runs/release-1.1.rst, release 1.0 (eco3, sign-off run so4) in
 runs/route-fourth-pass.rst, and so10 on eco10 in runs/eco-route-rb5.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, f13 and r13 |
-| latency, last input beat to first resampled beat | at most 320 cycles, equal for every tile of a stream with no conflict since the block was last idle | 298 cycles from the clk edge that takes the last input beat to the edge that takes the first resampled beat, spread 0 (the bench's figure `latency_cycles` reads 297, since it notes the input beat after its edge and the output beat before its own) | sign-off bench, f13 and r13 |
-| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 clk cycles from the TAP's Update-DR to the first AHB-Lite read of MBIST_STATUS, made every cycle, that shows done (the TAP's own poll ends later, after done has crossed the tck synchronizers) | sign-off bench, f13 and r13 |
+| sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, f14 (f13 and r13 the same) |
+| latency, last input beat to first resampled beat | at most 320 cycles, equal for every tile of a stream with no conflict since the block was last idle | 298 cycles from the clk edge that takes the last input beat to the edge that takes the first resampled beat, spread 0 (the bench's figure `latency_cycles` reads 297, since it notes the input beat after its edge and the output beat before its own) | sign-off bench, f14 (f13 and r13 the same) |
+| memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 clk cycles from the TAP's Update-DR to the first AHB-Lite read of MBIST_STATUS, made every cycle, that shows done (the TAP's own poll ends later, after done has crossed the tck synchronizers) | sign-off bench, f14 (f13 and r13 the same) |
 | memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | r13 (`make final-mbist`) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, f13 and r13 |
-| coverage | 90% of lines and branches | 99.72% of lines, 98.89% of branches | sign-off coverage, f13 and r13 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, f14 (f13 and r13 the same) |
+| coverage | 90% of lines and branches | 99.72% of lines, 98.89% of branches | sign-off coverage, f14 (f13 and r13 the same) |
 | size | 150,000 cells, sign-off allows 1.5 times | 146,964 cells, buffers and ties aside (161,791 at synthesis) | r13 |
 | die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,695.8 um2, 333.936 x 208.710 um (met) | r13 (sign-off goals and `make layout-figures`) |
 | utilization, aspect | 53%, 1.6:1 | 56.5% of the core after routing (cells 26,802 um2 with 33.2 um2 of spare cells, RAMs 11,236 um2; sign-off reads 56.8%), 1.600:1; the outline was fixed for 53% of the frozen RTL | r13 (`make layout-figures`) |
 | chain balance, hop length, lockup latches | 2%, 25 um, a latch at every change of clock gate or branch | 1,863 to 1,864 flops, worst hop 20.4 um, 1,960 lockup latches, every hop judged against the built tree | r13 (`make final-chains`) |
 | scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | r13 (`make final-shift`) |
-| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | r13 (`make xcheck`) |
+| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | this RTL (`make xcheck`, and in run r14), and r13 |
 | SLVT share | at most 25% of instances | 8.0% (14,174 of 178,267) | r13 (`make layout-figures`) |
 | hold buffers | at most 8% of cell area | 2.42% (8,880 buffers, 647 of 26,802 um2) | r13 (`make layout-figures`) |
 | setup after global route, flow constraints | timing nearly met before detailed routing | -39.2 ps, 415 endpoints, 0 overflow (r11: -21.6 ps on 229) | r13 |
@@ -125,7 +134,7 @@ route was signed off by so10 (runs/eco-route-rb5.rst, runs/views-eco10.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit aa05283, the last change under `rtl/` (the
+The RTL is frozen at commit 8b1b8c3, the last change under `rtl/` (the
 specification, section "RTL freeze"). The first freeze was at f7b9c74. The
 change at 5372191 was made for the routed design of runs route3 and eco1: the
 AHB-Lite outcome at reset, the registered BIST status for output setup at
@@ -134,10 +143,37 @@ the reset and Update-DR timing of the TAP's BIST request (design review, rows
 DR19 to DR23). Runs route3 and eco1 were of f7b9c74; rebuild rb3, route4,
 eco3, eco10 and release run r11 are of 5372191. The change at aa05283 answers
 the report on transfers that meet the `clk`-domain reset (DR49); run r13 is
-of it. Layout, constraints and testbench can still change. A later RTL change
-names the sign-off report, design-review finding or failing test that needs
-it. No ECO script or patch of an earlier layout stands outside the flow: the
-routed ECO of `flow/` is part of every build.
+of it. The change at 8b1b8c3 answers the report that a reset of the `clk`
+domain made the block take a TAP BIST request again that it had already run
+(DR50); run r14 lays it out by ECO. Layout, constraints and testbench can
+still change. A later RTL change names the sign-off report, design-review
+finding or failing test that needs it.
+
+## Functional ECO DR50
+
+`flow/eco_dr50.tcl` is the one ECO script that stands outside the build: a
+plain `make` never runs it. It runs on the global route of commit 0be660e
+(RTL aa05283, the flow of run r13) and changes three cells of the request
+handshake to the RTL of 8b1b8c3: the AND2 and NOR2 of the two synchronizer
+stages take their data net on both inputs, so they pass it without the reset,
+and the seen flag's AND2 gives way to an OA21x2 of (seen | ~rst) & sync at its
+place. The three registers take the names of this RTL's synthesis, which the
+make runs in flow variant dr50. Every connection is checked before it
+changes, so the script stops on any other database. To build run r14's
+layout:
+
+1. build commit 0be660e through `make grt` (or take r13's build folder), and
+   save `build/flow/results/asap7/dogpf/base/5_1_grt.odb` and `5_1_grt.sdc`
+   as `5_1_grt_aa05283.odb` and `5_1_grt_aa05283.sdc` (or name them with
+   `DR50_BASE` and `DR50_SDC`);
+2. at this commit, in the same build folder, run
+   `make -k -j2 signoff ECO_DR50=1`. The stages up to the global route are
+   taken as they stand; the ECO writes the global route, and the detailed
+   route, routed ECO, GDS, sign-off (against the dr50 synthesis, `-D
+   synth=dr50`) and every own check follow as in any build.
+
+A plain `make -k -j2 signoff` at this commit from an empty folder builds a
+new layout of this RTL from synthesis on, with no ECO; it has not been run.
 
 ## Using the repository
 
@@ -160,6 +196,7 @@ Icarus Verilog and Python 3.
 | `make scan-chains`, `make scan-shift` | chain definition and check, and shift simulation through all 16 chains; the `-fault` targets show each failing on a bad input |
 | `make ir-estimate`, `make ir-grid` | static drop estimate of the placed database at sign-off's feed points, and of `IR_ODB` with its grid rebuilt from `flow/pdn.tcl` |
 | `make layout-figures`, `make clock-tree` | SLVT share, hold-buffer area and outline; skew, insertion delay and RAM clocks; the `-fault` targets show each failing on a spoilt copy |
+| `make -k -j2 signoff ECO_DR50=1` | run r14's layout: the functional ECO DR50 on the saved global route of commit 0be660e, then everything after it as `make -k signoff` does (section "Functional ECO DR50") |
 | `make -k signoff` | everything to GDS, then `signoff run --record` (which writes `runs/signoff.csv`) and every own check; `-j2` runs the own checks beside sign-off |
 | `make views` | hand-off views of the ECO database in `build/views` (GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, stand-alone mode SDCs, chain definition, spare-cell list), each read back by the tool that uses it; `make views-fault` shows every read-back failing on a spoilt copy |
 | `make ir-map` | the drop map of the IR report, from sign-off's drop analysis |
@@ -202,8 +239,14 @@ layout runs (runs/ci-time.rst):
 
 ## Open work
 
-`signoff/pending` is empty: sign-off and every own check pass on r13, the
-layout of the RTL of commit aa05283.
+`signoff/pending` is empty. Sign-off and the own checks have not yet run on
+r14, the layout of this RTL; they all pass on r13, the layout of the RTL of
+commit aa05283.
+
+- Run r14 stopped after its GDS, when the working session ended; sign-off and the own checks on its database are still to run (3 h 0 min of sign-off on r13). The own checks after the GDS were stopped as they began, and no result of them is kept.
+- r14's layout is an ECO of r13's global route. A rebuild of this RTL from an
+  empty folder (`make -k -j2 signoff` with no ECO) has not been run; on this
+  machine it takes about 10 h 36 min of running (r13).
 
 - Run r13 was one make from an empty folder, but it was stopped after the
   detailed route, when the working session ended, and started again in the
@@ -225,8 +268,8 @@ layout of the RTL of commit aa05283.
 - The clock hooks name some nets after their driving instance; the ECO stage
   renames them (536 before the routed ECO on r13). The hooks themselves are
   not changed.
-- The RTL of aa05283 is not released: release 1.1 keeps the RTL of 5372191,
-  and release 1.2 is deferred.
+- The RTLs of aa05283 and 8b1b8c3 are not released: release 1.1 keeps the
+  RTL of 5372191, and release 1.2 is deferred.
 
 ## Known weaknesses
 
@@ -256,8 +299,9 @@ layout of the RTL of commit aa05283.
   as the per-lane merge-flag copies do. The scatter stall and the divisors
   still drive every lane from one register each.
 - A four-state simulation cannot show the `clk`-side request synchronizer
-  known after `rst_n` alone (DR22), because without `tap_trst_n` the TAP's
-  test mode, and with it the `clk` domain's reset, is unknown too.
+  known after `rst_n` alone (DR22): it has no reset of its own (DR50) and is
+  known once the TAP's request is, and without `tap_trst_n` the TAP's test
+  mode, and with it the `clk` domain's reset, is unknown too.
 - The kit's fast-corner SIMPLE RVT Liberty is a 2025 characterization,
   named `asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407` inside, linked under the 2020
   file name that the other corners keep. It has the same cells, pins and
@@ -278,7 +322,8 @@ layout of the RTL of commit aa05283.
 - The two SRAM wrappers repeat each other apart from their width.
 - The net renaming stands in all three ECO scripts (`flow/eco_route.tcl`,
   `flow/eco.tcl`, `flow/eco_apply.tcl`) and the extraction procedure in the
-  first two; moving them into one file changes the stamp of the routed ECO
+  first two, and `flow/eco_dr50.tcl` repeats the first one's library
+  preamble; moving them into one file changes the stamp of the routed ECO
   and reruns it.
 - The ECO mends hold and setup by threshold and clock swaps only. Should its
   guard still find a net to split for slew, it routes the whole block again
@@ -300,9 +345,18 @@ layout of the RTL of commit aa05283.
   (DR49). AHB-Lite asks HREADYOUT to be high while the bus itself is in
   reset; where the bus shares `rst_n` this happens only for a transfer held
   in the address register when the reset asserted.
-- A TAP BIST request that the `clk` side has taken just before `rst_n`, and
-  whose acknowledge the TAP has not yet sampled, is run again after the
-  reset: the reset stops the first run and the TAP still holds the request.
+- In r14's layout the AND2 of the first request-synchronizer stage and the
+  NOR2 of the second take one net on both inputs, so they serve as a buffer
+  and an inverter where a new synthesis of this RTL has none
+  (`flow/eco_dr50.tcl`). Their delay stays in the crossing and in the
+  synchronizer's stage-to-stage path, which sign-off times.
+- The `clk` side keeps a TAP request that it has taken acknowledged through
+  the `clk`-domain reset (DR50). A TAP that has lost its own state in that
+  time, or a request that the TAP lowered and raised again inside the reset,
+  is handled by the four-phase handshake as the interface specification
+  says; a run that the reset stops is not run again, and MBIST_STATUS reads 0
+  after it, so a boot controller must request the BIST again after such a
+  reset if it needs the result.
 - The bench's power-up gives `tap_trst_n` a falling edge 10 ps in, since a
   simulator applies the TAP's asynchronous reset only on an edge; from a
   random start at 0 a random TAP request otherwise started a run after the
