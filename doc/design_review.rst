@@ -25,7 +25,7 @@ fixed in the RTL of commit aa05283, rebuilt from an empty folder and signed
 off in run r13. Row DR50 comes from a report that a reset of the ``clk``
 domain made the block take a TAP BIST request again that it had already run,
 and is fixed in the RTL of commit 8b1b8c3, laid out by a netlist change on
-r13's global route (run r14).
+r13's global route and signed off (run r14).
 
 .. list-table::
    :header-rows: 1
@@ -590,5 +590,6 @@ r13's global route (run r14).
        5 errors (seed 10): MBIST_STATUS read 0x00010000 (busy) and ``in_ready``
        was low in 2,564 of 3,000 cycles after the reset. Layout: run r14,
        r13's global route with the three cells of the handshake changed
-       (``flow/eco_dr50.tcl``), routed and signed off by the build's own
-       stages.
+       (``flow/eco_dr50.tcl``), routed by the build's own stages: SIGNOFF
+       PASS with every own check, BIST through the TAP on its routed
+       netlist in 2,857 cycles.

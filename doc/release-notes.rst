@@ -21,7 +21,9 @@ passing, and ``make views`` on a copy of its build folder passes every
 read-back (runs/reset-transfers-r13.rst). It changed again at commit 8b1b8c3
 (DR50): a TAP BIST request that the ``clk`` side has taken is not run again
 after a ``clk``-domain reset. Its layout is run r14, an ECO of r13's global
-route (runs/tap-request-reset-r14.rst), whose GDS is written and whose sign-off has not been run yet. Neither RTL is
+route (runs/tap-request-reset-r14.rst), whose sign-off ends SIGNOFF PASS with
+every own check passing, and ``make views`` on a copy of its build folder
+passes every read-back. Neither RTL is
 released, and release 1.2 is deferred. The notes below are those of release
 1.1 and its RTL, commit 5372191.
 

@@ -643,11 +643,11 @@ Rows after the merge of clock gating and the timing fixes:
      - reset-transfers-r13.rst
    * - r14
      - 8b1b8c3 RTL, f13d72b flow; make -k -j2 signoff ECO_DR50=1 on r13's stages to the global route (functional ECO DR50 on its global route)
-     - GDS (sign-off and own checks not run); detailed route 0 violations after 9 passes, 4 h 8 min, 36.9 GB
-     - +5.0 (routed ECO's view, SS)
-     - 0 (routed ECO's view)
-     - +3.4 ps (routed ECO's view, FF)
+     - sign-off; detailed route 0 violations after 9 passes, 4 h 8 min, 36.9 GB; no ECO split
+     - +5.0 (sign-off, SS)
+     - 0
+     - +4.4 ps, met
      - 0 (r13's global route)
-     - not run
-     - as r13 (three cells changed)
+     - pass
+     - 26,802 without RAMs, fill and taps
      - tap-request-reset-r14.rst

@@ -8,14 +8,14 @@ dogpf,bench_tile_cycles,258
 dogpf,cell_area_um2,26801.9
 dogpf,core_area_um2,67370.2
 dogpf,die_area_um2,69695.8
-dogpf,excepted_endpoints,19234
+dogpf,excepted_endpoints,19226
 dogpf,exceptions,19
-dogpf,hold_slack_ns,0.005522
+dogpf,hold_slack_ns,0.004351
 dogpf,max_delays_ns,10.938
 dogpf,period_ns,0.938
-dogpf,power_mw,155.773
-dogpf,setup_slack_ns,0.00597
-dogpf,synth_cells,161791
+dogpf,power_mw,155.758
+dogpf,setup_slack_ns,0.00501
+dogpf,synth_cells,162009
 dogpf,tile_cycles_over_stream,0
 dogpf,timed_endpoints,346920
-dogpf,wire_length_um,1.13875e+06
+dogpf,wire_length_um,1.13877e+06

@@ -200,17 +200,166 @@ Before the skew swaps u_ram_s3_1's clock lead read -7.1 ps and u_ram_s1_1's
 The ECO ends with hold at +3.37 ps in its own view, 1.3 ps under r13's +4.65
 ps; sign-off's hold at FF is read on its own extraction and constraints.
 
-State at the end of the working session
-=======================================
+Restart and sign-off
+====================
 
 The finishing steps (fill, final report and extraction) wrote ``6_final.odb``
 at 19:31 and the GDS at 19:46. The make then began the own checks (the shift
-and BIST simulations of the routed netlist, two jobs) and had not started
-sign-off when it was stopped at 19:48, because the working session had to
-end; nothing of those checks is kept. Layout time from the start of the make
-to the GDS was 5 h 18 min, synthesis of variant dr50 and the ECO included
-(r13: 6 h 59 min from an empty folder).
+and BIST simulations of the routed netlist, two jobs) and was stopped at
+19:48, before sign-off started, because the working session had to end;
+nothing of those checks was kept. Layout time from the start of the make to
+the GDS was 5 h 18 min, synthesis of variant dr50 and the ECO included (r13:
+6 h 59 min from an empty folder).
 
-Sign-off, the own checks and the views of r14 are still to run:
-``make -k -j2 signoff ECO_DR50=1`` in the same folder takes the GDS as it
-stands and runs them.
+The next working session made a new clone of commit 7460543 (which changes
+only documents after 3edab4d) on the same machine, linked its ``build`` to
+the same folder and ran ``make -k -j2 signoff ECO_DR50=1`` again at 21:05.
+Every content stamp matched, so no stage was built again; the make went
+straight to the four-state check, sign-off and the own checks. Sign-off ran
+from 21:05 to 00:18 (3 h 13 min; r13: 3 h 0 min) and ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2660 s
+   PASS  slack        105 of 105 items passed, 5497 s
+   PASS  routing      6 of 6 items passed, 11582 s
+   SIGNOFF PASS dogpf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is the file that this run wrote with ``--record``.
+Sign-off's equivalence compared the final netlist with the dr50 synthesis
+(``-D synth=dr50``): the same port bits, 358 of 358 outputs, and 30,328 of
+30,328 registers' next states, clocks and resets proved equal (with
+``scan_en`` at 0, scan outputs not compared), and 1,156 of 1,156 macro
+inputs. The gate-level simulation ran the bench of commit 3edab4d, with the
+new reset cases, on the routed netlist. The routing check's rules item reads
+``0 violations``; the strips' own markers were not read one by one here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13
+     - r14
+   * - setup, worst over modes and corners
+     - +6.0 ps at SS (lane 2's scatter end step, ``g_step[6].digits_in[0]``
+       to ``g_step[7].remainder_in[22]``)
+     - +5.0 ps at SS in func, capture, mbist and tap (lane 0's scatter end
+       step, ``g_step[7].digits_in[0]`` to ``g_step[8].digits_in[0]``);
+       shift +1,824.4 ps
+   * - hold
+     - +5.5 ps at FF (lane 0's weight, ``partial[44]`` to ``partial[60]``)
+     - +4.4 ps at FF in every mode (a scan hop of the cell table,
+       ``prefix_mass[611]`` to ``prefix_mass[559]``'s scan input)
+   * - worst slew
+     - 279.4 ps (SS)
+     - 284.7 ps (SS) against 320 ps, 0 pins over
+   * - clock slew at TT, port skew
+     - 41.7 ps; 30.5 ps in func, capture, mbist and tap (39.2 ps in shift)
+     - 42.1 ps, 0 of 31,863 clock pins over; 26.8 ps in func, capture, mbist
+       and tap against 46.9 ps (36.9 ps in shift against 500 ps)
+   * - IR drop, power
+     - 1.06% VDD (6.68 mV), 0.89% VSS, 155.8 mW
+     - 1.06% VDD (6.67 mV), 0.89% VSS, 155.8 mW
+   * - cells, buffers and ties aside (synthesis)
+     - 146,964 (161,791)
+     - 147,125 (162,009, variant dr50; the layout keeps r13's cells but
+       three)
+   * - wire length (signal nets)
+     - 1,138,754 um, 1,876,567 vias
+     - 1,138,771 um, 1,876,993 vias
+
+Hold at sign-off (+4.4 ps at FF) is 1.1 ps under r13's and 1.0 ps above the
+routed ECO's own figure (+3.4 ps); the worst hold path is a scan hop with no
+logic between the flops, and every path meets.
+
+Own checks
+==========
+
+Every own check ran in the same make on the ECO variant's ``6_final.odb``
+(21:05 to 22:24, beside sign-off), and every ``-fault`` target failed on its
+spoilt copy as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r13
+     - r14
+   * - chains (``make final-chains``)
+     - 16 chains of 1,863 to 1,864 flops (29,819), worst hop 20.4 um, 1,960
+       lockup latches
+     - the same: 16 chains of 1,863 to 1,864 flops, worst hop 20.4 um,
+       1,960 lockup latches on 29,803 hops, none missing; the swap fault
+       fails 4 checks and the branch fault 1
+   * - shift simulation of every chain
+     - pass
+     - pass; the chain file one flop too long fails (chain 0, 125 of 257
+       bits wrong)
+   * - BIST through the TAP on the routed netlist
+     - 2,857 ``clk`` cycles, all 12 pass
+     - 2,857 ``clk`` cycles, all 12 pass, ``in_ready`` high after the run;
+       a stuck bit in u_ram_s0_0 fails that macro alone
+   * - clock tree, extracted
+     - skew 65.4 ps SS, 65.6 ps FF; insertion 447.5 ps mean, 481.5 ps
+       latest; RAM leads 24.0 to 62.7 ps
+     - skew 67.2 ps SS (419.1 to 486.3 ps), 67.8 ps FF (245.4 to 313.1 ps);
+       insertion 451.7 ps mean, 486.3 ps latest; RAM leads 31.7 to 75.7 ps;
+       the spoilt copy fails 4 checks
+   * - layout figures
+     - SLVT 8.0% (14,174 of 178,267), hold buffers 2.42%, utilization 56.5%
+     - SLVT 7.9% (14,021 of 178,267), hold buffers 2.42% (8,880, 647 of
+       26,802 um2), utilization 56.5% (cells 26,802 um2, RAMs 11,236 um2),
+       outline 333.936 x 208.710 um; the spoilt copy fails 4 checks
+   * - four-state reset check
+     - pass
+     - pass; the copy with one reset removed fails
+
+The clock skew is 1.8 ps wider at SS than on r13 and the RAM leads span
+31.7 to 75.7 ps. The clock tree is r13's; the routed ECO's RAM-lead step
+swapped 9 clock cells, as on r13, and its clock-cell choices differ since the
+route differs. Which swaps make the 1.8 ps was not traced. All stay inside
+their own targets (75 ps, 20 to 80 ps).
+
+Views
+=====
+
+``make views ECO_DR50=1`` and then ``make views-fault ECO_DR50=1`` ran on a
+copy of r14's flow folder (``cp -a``, in a second clone of commit 7460543;
+the content stamps matched and no stage ran again), from 23:14 to 00:38 (beside sign-off until
+00:18). Every read-back passed (0 FAIL lines in
+``readback.txt``: layout, GDS, five Liberty models, each mode's constraints
+at every corner, chains). The reference registers of the view constraints
+are the same in all five modes at each corner, and sign-off's timing run
+chose the same ones in all 15 mode and corner sessions (compared in each
+session's ``effective.sdc``):
+
+.. code-block:: text
+
+   SS  clk u_back.g_bank[1].u_write.bank_wdata[26]$_DFF_P_/CLK              tck u_tap.scan_mode$_DFFE_PN0P_/CLK
+   TT  clk u_front.g_lane[0].u_weight.w3[0]$_DFF_P_/CLK                     tck u_tap.fail_held[2]$_DFFE_PN0P_/CLK
+   FF  clk u_front.g_lane[1].u_arrival.taken_particle[3]$_DFFE_PP_/CLK      tck u_tap.fail_held[0]$_DFFE_PN0P_/CLK
+
+The models' ``clk`` insertion from the pin in functional mode is 335.8 to
+446.1 ps (mean 406.4 ps) at SS, 250.1 to 344.7 ps (mean 306.2 ps) at TT and
+200.5 to 290.4 ps (mean 248.3 ps) at FF; ``dogpf.v`` links with 178,279
+instances and 708 ports. The flow's extraction ``6_final.spef`` and
+sign-off's ``SS.spef``, ``TT.spef`` and ``FF.spef`` of this run are the same
+file apart from the header (``diff`` after line 9).
+
+``make views-fault ECO_DR50=1`` (00:39 to 00:42) then failed every read-back
+on its spoilt copy, as it must:
+
+.. code-block:: text
+
+   FAIL  outline: bounding box (0,0;333.936,208.71) against the abstract's 334.936 x 208.710 um
+   FAIL  obstructions: layers M1 M2 M4 M5 M6 M7 M8 M9; outline left open on M3
+   FAIL  insertion: no clock tree paths or mean arrival for clk
+   FAIL  flow-only: 3 commands of the flow SDC, 1 in the hand-off files {dogpf_func.sdc: set_multicycle_path -setup 10 -from [get_ports scan_en]}
+   FAIL  stand-alone: 7 files, 3 lines that source or name anything outside the folder {dogpf_ports.sdc:6 names /opt/signoff} ...
+
+Layout picture
+==============
+
+``runs/layout-route.png`` is ``scripts/layout_picture.py`` on r14's
+``6_final.def``. The placement is r13's but for the OA21x2, so the picture
+matches r13's.

@@ -17,20 +17,21 @@ with TCK stopped before the TAP saw the acknowledge, and one that it has not
 taken is started or refused after the reset. DR49's AHB-Lite behaviour in the
 reset is unchanged. Its layout is run r14, the functional ECO DR50 on the
 global route of run r13 (`make -k -j2 signoff ECO_DR50=1`, section
-"Functional ECO DR50"), which builds the detailed route, the routed ECO, the
-GDS, sign-off and every own check again. At this commit r14 has built the ECO, the detailed route (0 violations after 9 passes, 4 h 8 min at 12 threads), the routed ECO (setup +5.0 ps and hold +3.4 ps in its own view; 998 cells changed flavour, no cell moved) and the GDS. Its sign-off and own checks have not run: the working session ended first, and `make -k -j2 signoff ECO_DR50=1` in its folder takes it up there.
+"Functional ECO DR50"), which built the detailed route (0 violations after 9
+passes, 4 h 8 min at 12 threads), the routed ECO (998 cells changed flavour,
+no cell moved), the GDS, sign-off and every own check again.
 
-**This RTL is not signed off yet.** The layout signed off last is r13's, of
-the RTL of commit aa05283, which runs a TAP request again after such a reset;
-its figures stand below, marked r13. The function figures are f14's, of this
-RTL. Neither RTL is a release: release 1.1 is commit 055fb57 with the RTL of
-5372191 (doc/release-notes.rst). The run records are
-runs/tap-request-reset-r14.rst and runs/reset-transfers-r13.rst.
+**Sign-off run r14 ends SIGNOFF PASS**, and every own check passes on its
+database (section "Targets and results"). The function figures are f14's, of
+this RTL. The RTL is not a release: release 1.1 is commit 055fb57 with the
+RTL of 5372191 (doc/release-notes.rst). The run records are
+runs/tap-request-reset-r14.rst (this RTL) and runs/reset-transfers-r13.rst
+(the RTL of aa05283, whose stages r14 keeps up to the global route).
 
-![Routed layout of run r13](runs/layout-route.png)
+![Routed layout of run r14](runs/layout-route.png)
 
-The picture is the final database of run r13 (`scripts/layout_picture.py` on
-its `6_final.def`). Macros are dark grey along the south edge, with the
+The picture is the final database of run r14 (`scripts/layout_picture.py` on
+its `6_final.def`); its placement is r13's but for one cell. Macros are dark grey along the south edge, with the
 arrival buffers west and the sorted banks east, mirrored pairs standing back
 to back. Red is the cell table, orange the scatter and dividers, purple and
 pink the router and resampler. Most cells lose their unit's name in flat
@@ -41,20 +42,19 @@ off by so10, and `runs/layout-place.png` the placed database of commit
 ## Targets and results
 
 Rows marked f14 are `make function` at commit 3edab4d, sign-off's function
-checks of this RTL (runs/tap-request-reset-r14.rst). Rows marked r13 are of
-the RTL of aa05283, whose layout r14 reuses up to the global route.
-Run r13 is `make -k -j2 signoff` from a clean clone of commit aa05283 whose
-`build` link named an empty folder: synthesis, floorplan, placement, clock
-tree, global and detailed route, the routed ECO, the GDS, sign-off and every
-own check in one make. The make was stopped once, after the detailed route
-had written its database, and started again in the same folder an hour
-later; it went on from the start of the routed ECO, which had not finished,
-and built no finished stage again. Layout to
-the GDS took 6 h 59 min and sign-off 3 h 0 min (10 h 36 min of running from the start to the verdict), on a machine that runs
-the flow's stages about twice as slowly as r11's (each stage's time in
-runs/reset-transfers-r13.rst). Every figure below marked r13 comes from that
-run; f13 is `make function` at commit fd01bc0, the sign-off's function checks
-of that RTL. Release run r11 (RTL 5372191) is recorded in
+checks of this RTL, and rows marked r14 are sign-off and the own checks of
+run r14, its layout (runs/tap-request-reset-r14.rst). Run r14 is
+`make -k -j2 signoff ECO_DR50=1` in a clone of commit f13d72b whose build
+folder held r13's stages up to the global route: synthesis of this RTL
+(variant dr50), the ECO on r13's global route, the detailed route, the routed
+ECO and the GDS, 5 h 18 min. The make was stopped after the GDS, when a
+working session ended, and started again in the same folder from a new clone
+of commit 7460543 (documents only after 3edab4d), where every content stamp
+matched; sign-off then took 3 h 13 min and the own checks ran beside it.
+Rows marked r13 are of run r13, `make -k -j2 signoff` from an empty folder
+at commit aa05283 (runs/reset-transfers-r13.rst), whose netlist, floorplan,
+placement, clock tree and global route r14 keeps; r13 took 6 h 59 min to
+its GDS and 10 h 36 min to its verdict. Release run r11 (RTL 5372191) is recorded in
 runs/release-1.1.rst, release 1.0 (eco3, sign-off run so4) in
 runs/route-fourth-pass.rst, and so10 on eco10 in runs/eco-route-rb5.rst.
 
@@ -63,39 +63,40 @@ runs/route-fourth-pass.rst, and so10 on eco10 in runs/eco-route-rb5.rst.
 | sustained rate | 256 + CELLS/16 cycles a tile (258 at 32 cells) | 258 | sign-off bench, f14 (f13 and r13 the same) |
 | latency, last input beat to first resampled beat | at most 320 cycles, equal for every tile of a stream with no conflict since the block was last idle | 298 cycles from the clk edge that takes the last input beat to the edge that takes the first resampled beat, spread 0 (the bench's figure `latency_cycles` reads 297, since it notes the input beat after its edge and the output beat before its own) | sign-off bench, f14 (f13 and r13 the same) |
 | memory BIST through the TAP, RTL | under 20,000 clk cycles | 2,580 clk cycles from the TAP's Update-DR to the first AHB-Lite read of MBIST_STATUS, made every cycle, that shows done (the TAP's own poll ends later, after done has crossed the tck synchronizers) | sign-off bench, f14 (f13 and r13 the same) |
-| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | r13 (`make final-mbist`) |
+| memory BIST through the TAP, routed netlist | all 12 macros pass, under 20,000 clk cycles | 2,857 cycles, all 12 pass; a planted fault fails u_ram_s0_0 alone | r14 (`make final-mbist`; r13 the same) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, f14 (f13 and r13 the same) |
 | coverage | 90% of lines and branches | 99.72% of lines, 98.89% of branches | sign-off coverage, f14 (f13 and r13 the same) |
-| size | 150,000 cells, sign-off allows 1.5 times | 146,964 cells, buffers and ties aside (161,791 at synthesis) | r13 |
-| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,695.8 um2, 333.936 x 208.710 um (met) | r13 (sign-off goals and `make layout-figures`) |
-| utilization, aspect | 53%, 1.6:1 | 56.5% of the core after routing (cells 26,802 um2 with 33.2 um2 of spare cells, RAMs 11,236 um2; sign-off reads 56.8%), 1.600:1; the outline was fixed for 53% of the frozen RTL | r13 (`make layout-figures`) |
-| chain balance, hop length, lockup latches | 2%, 25 um, a latch at every change of clock gate or branch | 1,863 to 1,864 flops, worst hop 20.4 um, 1,960 lockup latches, every hop judged against the built tree | r13 (`make final-chains`) |
-| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | r13 (`make final-shift`) |
-| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | this RTL (`make xcheck`, and in run r14), and r13 |
-| SLVT share | at most 25% of instances | 8.0% (14,174 of 178,267) | r13 (`make layout-figures`) |
-| hold buffers | at most 8% of cell area | 2.42% (8,880 buffers, 647 of 26,802 um2) | r13 (`make layout-figures`) |
-| setup after global route, flow constraints | timing nearly met before detailed routing | -39.2 ps, 415 endpoints, 0 overflow (r11: -21.6 ps on 229) | r13 |
-| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 8 passes, peak 35.7 GB, 4 h 18 min at 12 threads; the routed ECO's guard split nothing, so the block was routed once | r13 |
-| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 65.4 ps at SS, 65.6 ps at FF (met) | r13 (`make clock-tree`), extracted |
-| clock insertion (own target) | mean at most 520 ps at SS | 447.5 ps mean, 481.5 ps latest (met) | r13, extracted |
-| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 24.0 to 62.7 ps (met) | r13, extracted |
-| port-register clock skew (sign-off) | at most 46.9 ps | 30.5 ps worst in func, capture, mbist and tap (met; 39.2 ps in shift against 500 ps) | r13 |
-| clock slew (sign-off) | at most 60 ps at TT | 41.7 ps, 0 of 31,863 clock pins over (met) | r13 |
-| setup and hold, all modes and corners (sign-off) | met | setup +6.0 ps at SS (lane 2's scatter end step, `g_step[6].digits_in[0]` to `g_step[7].remainder_in[22]`, in func, capture, mbist and tap); hold +5.5 ps at FF (lane 0's weight, `partial[44]` to `partial[60]`) (met) | r13 |
-| slew and load (sign-off electrical) | within the kit's limits | worst slew 279.4 ps at SS against 320 ps, 0 pins over; worst load 17.1 fF against 23.0 fF (met) | r13 |
-| static IR drop | 2.4% of the supply at full-rate power | 1.06% VDD (6.68 mV) and 0.89% VSS at 155.8 mW (met) | r13 |
-| hand-off views | every view read back, constraints that stand alone | all read-backs pass, each mode's constraints read at every corner with no sign-off file; every read-back fails on its spoilt copy; the reference registers are those that sign-off chose in all 15 mode and corner sessions | `make views`, `make views-fault` on a copy of r13's build folder |
+| size | 150,000 cells, sign-off allows 1.5 times | 147,125 cells, buffers and ties aside, in the synthesis of this RTL (162,009 with them); the layout keeps r13's netlist (146,964 and 161,791) but for three cells | r14 |
+| die area | at most 69,700 um2, outline 333.94 x 208.71 um fixed at RTL freeze | 69,695.8 um2, 333.936 x 208.710 um (met) | r14 (sign-off goals and `make layout-figures`) |
+| utilization, aspect | 53%, 1.6:1 | 56.5% of the core after routing (cells 26,802 um2 with 33.2 um2 of spare cells, RAMs 11,236 um2; sign-off reads 56.8%), 1.600:1; the outline was fixed for 53% of the frozen RTL | r14 (`make layout-figures`) |
+| chain balance, hop length, lockup latches | 2%, 25 um, a latch at every change of clock gate or branch | 1,863 to 1,864 flops, worst hop 20.4 um, 1,960 lockup latches, every hop judged against the built tree | r14 (`make final-chains`) |
+| scan shift simulation | all 16 chains | passes on the routed netlist; the chain file one flop too long fails | r14 (`make final-shift`) |
+| four-state reset simulation | no unknown control output after reset | passes; a copy with one reset removed fails | r14 (`make xcheck`) |
+| SLVT share | at most 25% of instances | 7.9% (14,021 of 178,267) | r14 (`make layout-figures`) |
+| hold buffers | at most 8% of cell area | 2.42% (8,880 buffers, 647 of 26,802 um2) | r14 (`make layout-figures`) |
+| setup after global route, flow constraints | timing nearly met before detailed routing | -39.2 ps, 415 endpoints, 0 overflow (r11: -21.6 ps on 229) | r13, whose global route r14 keeps with eight nets routed again |
+| detailed routing | no violation, within the 48 GB machine with no swap | 0 violations after 9 passes, peak 36.9 GB, 4 h 8 min at 12 threads; the routed ECO's guard split nothing, so the block was routed once | r14 (r13: 8 passes, 35.7 GB) |
+| clock skew (own target, specification section Clock distribution) | at most 75 ps at SS and FF | 67.2 ps at SS, 67.8 ps at FF (met) | r14 (`make clock-tree`), extracted |
+| clock insertion (own target) | mean at most 520 ps at SS | 451.7 ps mean, 486.3 ps latest (met) | r14, extracted |
+| RAM clock lead (own target) | 20 to 80 ps ahead of the driving flops | all 12, 31.7 to 75.7 ps (met) | r14, extracted |
+| port-register clock skew (sign-off) | at most 46.9 ps | 26.8 ps worst in func, capture, mbist and tap (met; 36.9 ps in shift against 500 ps) | r14 |
+| clock slew (sign-off) | at most 60 ps at TT | 42.1 ps, 0 of 31,863 clock pins over (met) | r14 |
+| setup and hold, all modes and corners (sign-off) | met | setup +5.0 ps at SS (lane 0's scatter end step, `g_step[7].digits_in[0]` to `g_step[8].digits_in[0]`, in func, capture, mbist and tap); hold +4.4 ps at FF in every mode (a scan hop of the cell table, `prefix_mass[611]` to `prefix_mass[559]`) (met) | r14 |
+| slew and load (sign-off electrical) | within the kit's limits | worst slew 284.7 ps at SS against 320 ps, 0 pins over; worst load 16.3 fF against 23.0 fF (met) | r14 |
+| static IR drop | 2.4% of the supply at full-rate power | 1.06% VDD (6.67 mV) and 0.89% VSS at 155.8 mW (met) | r14 |
+| hand-off views | every view read back, constraints that stand alone | all read-backs pass, each mode's constraints read at every corner with no sign-off file; every read-back fails on its spoilt copy; the reference registers are those that sign-off chose in all 15 mode and corner sessions | `make views ECO_DR50=1`, `make views-fault ECO_DR50=1` on a copy of r14's build folder |
 | constraints in every mode | `signoff run --early` passes | passes in CI on the legalized global placement | `make ci` |
 | CI time | about 20 minutes | 3,224 s for commit 12458ac on the CI machine; 3,593 s locally for b73f547, `.ci/run` from a clean clone with an empty HOME on this machine's 15 cores with nothing else running (passed) | CI, local run ci14 |
 
-Sign-off run r13 ends **SIGNOFF PASS**: 28 checks pass (lock, design,
+Sign-off run r14 ends **SIGNOFF PASS** (as r13 did on the RTL of aa05283): 28 checks pass (lock, design,
 bench, coverage, mutants, gatesim, equivalence, size, RTL, structure,
 crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals),
 and frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults
 and record (figures written with `--record` to `runs/signoff.csv`) have
-nothing to judge. Every own check
-passes on r13's database: chains, shift simulation, BIST through the TAP, the
+nothing to judge. Its equivalence compares the final netlist with the
+synthesis of this RTL (variant dr50, `-D synth=dr50`). Every own check
+passes on r14's database: chains, shift simulation, BIST through the TAP, the
 four-state check, the clock tree and the layout figures, and every one of
 their `-fault` targets fails on its spoilt copy.
 
@@ -239,14 +240,15 @@ layout runs (runs/ci-time.rst):
 
 ## Open work
 
-`signoff/pending` is empty. Sign-off and the own checks have not yet run on
-r14, the layout of this RTL; they all pass on r13, the layout of the RTL of
-commit aa05283.
+`signoff/pending` is empty. Sign-off and every own check pass on r14, the
+layout of this RTL.
 
-- Run r14 stopped after its GDS, when the working session ended; sign-off and the own checks on its database are still to run (3 h 0 min of sign-off on r13). The own checks after the GDS were stopped as they began, and no result of them is kept.
 - r14's layout is an ECO of r13's global route. A rebuild of this RTL from an
   empty folder (`make -k -j2 signoff` with no ECO) has not been run; on this
   machine it takes about 10 h 36 min of running (r13).
+- Run r14 was stopped once, after its GDS, when a working session ended, and
+  started again in the same folder from a new clone; its sign-off and own
+  checks ran in the second make, and no stage was built again.
 
 - Run r13 was one make from an empty folder, but it was stopped after the
   detailed route, when the working session ended, and started again in the
@@ -273,12 +275,12 @@ commit aa05283.
 
 ## Known weaknesses
 
-- Sign-off's setup margin is +6.0 ps (r13, lane 2's scatter end step at SS)
-  and its hold margin +5.5 ps at FF: thin margins, held by threshold and
-  clock swaps on the routed block. On r13 the routed block started 83 ps
-  short of setup in the ECO's view (-39.2 ps at the global route), and
-  1,173 cells changed flavour to close it.
-- Utilization after routing is 56.5% of the core (r13) against the 53% at
+- Sign-off's setup margin is +5.0 ps (r14, lane 0's scatter end step at SS)
+  and its hold margin +4.4 ps at FF (a scan hop): thin margins, held by
+  threshold and clock swaps on the routed block. On r14 the routed block
+  started 65 ps short of setup in the ECO's view (r13: 83 ps; -39.2 ps at
+  r13's global route), and 998 cells changed flavour to close it.
+- Utilization after routing is 56.5% of the core (r14) against the 53% at
   which the outline was fixed (clock tree, hold and repair buffers added
   after synthesis).
 - CI is over the 20-minute aim: the CI machine took 3,224 s for 12458ac
@@ -292,7 +294,7 @@ commit aa05283.
 - Several strips have no flop within 25 um of their scan pins, so the stitch
   draws up to three end flops of such a chain towards its pins, which costs
   some of them slack.
-- 1,960 lockup latches on r13 (6.6% of the 29,819 scan flops; 1,845 on
+- 1,960 lockup latches on r14 and r13 (6.6% of the 29,819 scan flops; 1,845 on
   r11, 1,837 on eco10, 1,973 on eco9), because chains cross region borders
   as well as clock groups.
 - Synthesis merges identical registers unless they carry a keep attribute,
